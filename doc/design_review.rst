@@ -1,0 +1,92 @@
+Snoop-filter slice design review
+================================
+
+The architecture of the slice was reviewed against the requirements before design work began, by readings that worked
+concrete cases through it. Every finding was shown with a failing case, and the architecture was changed as the fix column
+says. The Snoop-filter slice specification describes the design after these fixes. R10 was found later, while the
+specification was written, and was handled in the same way.
+
+Two corrections were made before the review. Requests that wait for BIRsp return their memory and completion queue
+places and take them again when their last BIRsp arrives, and host writes are exempt from the line compare with an
+entry that waits for BIRsp. Both are covered by ``test=writeback`` and by the message model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Directory writes waited in a queue whose non-empty flag withheld accepts. A stream of reads that each install
+       a host was accepted at a to a+4, wrote at a+6 to a+10, and was accepted again at a+11, which is 5 in 11 cycles
+       (455 per 1,000) against one in two.
+     - serious
+     - A decision that writes the directory withholds exactly the next accept, and its write takes the tag port in the
+       cycle after, from one register.
+     - ``test=workload`` (phase of reads that write the directory), pipeline model
+   * - R2
+     - A BISnp could reach a host ahead of the Cmp that granted it the line. Host h reads L and its Cmp-S waits behind
+       a low ``s2m_cmp_ready``, a DMA write to L snoops h, h answers having no copy yet, and then caches stale data that
+       the directory no longer lists.
+     - serious
+     - A BISnp leaves only after every completion queued before its snoop was decided has left. The integration notes
+       require the transaction layer to keep that order to each host.
+     - ``test=backpressure`` (completion back-pressure with snoops to lines just granted), message model
+   * - R3
+     - The victim could be a line whose read still waited for BIRsp. In a full set, h's read of V waits for g, k's miss
+       in the same set picks V's way and recalls V from h, and h later receives V with no directory entry.
+     - serious
+     - Entries record their way, and ways held by live entries of the set are masked from the victim choice. A read
+       that finds every way held is served without a copy.
+     - ``test=recall`` (recall against a waiting read in a full set), message model, pipeline model
+   * - R4
+     - A refused candidate stayed in the single candidate register. DMA write D1 to L snoops g, D2 to L is refused and
+       holds the register, g's writeback of L never reaches the compare, and g never answers.
+     - serious
+     - A header leaves its queue only on accept. A refused candidate stays at its queue head and the arbiter moves to
+       the next port, with both next candidates prepared a cycle ahead. Data is written to its line once.
+     - ``test=writeback`` (next-stepping host with line conflicts), message model deadlock check
+   * - R5
+     - Read misses that recall a victim hold an entry for a host round trip, so with full sets they fall below one in
+       two cycles once the round trip exceeds about 58 cycles.
+     - minor
+     - None in the design, because the requirements bound such requests by entries and round trips. The bound is
+       stated beside the write bound, and the throughput figures are measured on requests that need no
+       back-invalidate.
+     - Specification, section Sign-off names, and ``test=workload``
+   * - R6
+     - The ECO reserve could be filled by host writes that need snoops. With 28 DMA writes waiting on g and four
+       entries free, four host writes to lines that g holds take the last entries, and g's writebacks find none.
+     - serious
+     - Within the reserve only a host write whose line matches an entry waiting for BIRsp is accepted. The base already
+       has that match and counts it in a ring-readable counter.
+     - ``test=writeback`` on the ECO revision with snooping host writes, message model of the ECO revision
+   * - R7
+     - Both data ports could be given the last free buffer line. With 63 of 64 lines held, both readies were high, a
+       writeback and a DMA write were taken in the same cycle, and one line received both.
+     - serious
+     - Each data port holds a line of its own taken from the free list ahead of time, and its ready requires that line.
+     - ``test=backpressure`` (buffer filled with credits withheld, both data ports offering)
+   * - R8
+     - Flops behind functional clock gates did not reset. A core reset alone, while entry 3 waits for BIRsp on L, left
+       entry 3 valid, so requests to L blocked after the reset and a late BIRsp released pre-reset data to memory.
+     - serious
+     - The ``clock_gate`` wrapper ORs the synchronized reset of its domain into the enable.
+     - ``test=core_reset`` (reset in mid-traffic with snoops outstanding, then an access in the first cycle after it)
+   * - R9
+     - One data port alone reached only 4 writes in 9 cycles (444 per 1,000). Write and drain of a line are six cycles
+       apart, so every fourth write met a drain, slipped a cycle, and the registered ready lost another.
+     - serious
+     - A data port is ready for the next cycle when its input register is empty or will be written in that cycle.
+       Drains are known a cycle ahead.
+     - ``test=workload`` (phases of DMA writes alone and host writes alone)
+   * - R10
+     - With a registered ready and a header that leaves its queue only on accept, a header occupies its queue from the
+       end of cycle 0 to the end of cycle 2. A queue of two entries gives at most 2 accepts in 3 cycles from one port
+       (667 per 1,000) against one in each cycle.
+     - serious
+     - The header queue of each port has three entries.
+     - ``test=workload`` (no-write figure from one port), ``test=latency``, pipeline model

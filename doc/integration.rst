@@ -1,0 +1,116 @@
+Snoop-filter slice integration notes
+====================================
+
+The slice ``snoop_filter_slice`` is a hard block with one instance for each DDR5 channel. It sits between the
+transaction layer of the hosts, the peer DMA engine and one channel of the memory controller, and it joins the register
+ring of the controller. The ports and their cycle-level behaviour are specified in the Snoop-filter slice interface.
+
+Clocks and resets
+-----------------
+
+``clk`` must run at 850 MHz from the tree that also clocks the transaction layer and the memory controller. The block
+keeps its insertion delay within 350 ps and its skew within 80 ps, and the port budgets assume that the neighbours'
+flops see the same clock edge as the boundary flops of the slice. ``ring_clk`` runs at 200 MHz and may be asynchronous
+to ``clk``. In the ``shift`` mode both clocks run at 100 MHz.
+
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time, because each is synchronized
+inside its own domain. Each must stay low for at least four cycles of its clock while that clock runs. After
+``rst_n`` rises the slice initializes its directory, and its readies rise between 2,050 and 2,060 ``clk`` cycles
+later. The two resets are independent. A core reset discards every request in the slice without a completion, and a
+ring reset discards a ring response in progress.
+
+After a core reset the slice counts 16 credits and ignores ``mc_credit`` until its initialization ends. The request
+queue and credit return of the memory controller must therefore be reset by the same ``rst_n``, and no credit may be
+returned afterwards for a request sent before the reset.
+
+Order to each host
+------------------
+
+The slice sends a BISnp only after every host completion queued before that snoop was decided has left on
+``s2m_cmp``. The transaction layer must keep this order on the way to each host, so that a completion that grants a
+line always reaches the host before a later snoop of that line. It must also take completions without waiting for a
+snoop to be taken, because the snoops wait for the completions.
+
+A host answers every BISnp with one BIRsp that carries the ``bitag`` of the snoop and its own host number. A host that
+writes the line back first sends the BIRsp only after the Cmp of that write. A BIRsp that matches no snoop in flight
+is logged, counted and dropped.
+
+Memory-controller link
+----------------------
+
+``mc_req`` has no ready. Each cycle with ``mc_req_valid`` high is one request, and the slice sends one only while it
+holds a credit. The memory controller starts with room for 16 requests and returns one credit with each cycle of
+``mc_credit`` high, at most one in each cycle. Requests are in the order in which the slice has ordered them, and the
+memory controller must keep that order for requests to one line. A DMA write carries host 0 and the tag
+``{8'h00, dma_wr_tag}``. The read data goes from the memory controller to the requester, not through the slice.
+
+Ring strap
+----------
+
+``ring_node_id`` is the number of this slice on the register ring. It must be tied to a value that no other node on
+the ring uses, and it may change only while ``ring_rst_n`` holds the ring side in reset. The slice forwards every flit
+with one ``ring_clk`` cycle of delay and takes off the requests addressed to it.
+
+Scan
+----
+
+``scan_en`` and ``scan_mode`` must be tied to 0 in function and set to 1 in the ``shift`` mode. The 16 chains run from
+``scan_in[15:0]`` to ``scan_out[15:0]``, with at most 800 flops each. Chain 15 is on ``ring_clk`` and the others on
+``clk``. While ``scan_mode`` is 1 the reset synchronizers follow their pins, so the tester controls ``rst_n`` and
+``ring_rst_n``.
+
+Port budgets and pins
+---------------------
+
+The chip may use up to the budget below outside the slice, on either side of the boundary. Inputs are timed as driven
+by BUFx2_ASAP7_75t_L, and outputs as loading 4 fF.
+
+=========================== ========== ====================== ======== ======
+interface                   edge       ports                  budget   pins
+=========================== ========== ====================== ======== ======
+host channels               north      ``m2s_req``,           0.47 ns  652
+                                       ``m2s_rwd``,
+                                       ``s2m_cmp``
+BISnp and BIRsp             north      ``s2m_bisnp``,         0.53 ns  58
+                                       ``m2s_birsp``
+core clock and reset        north      ``clk``, ``rst_n``              2
+DMA                         west       ``dma_wr``,            0.64 ns  570
+                                       ``dma_cmp``
+memory controller           south      ``mc_req``,            0.42 ns  571
+                                       ``mc_credit``
+ring                        east       ``ring_in``,           2.5 ns   100
+                                       ``ring_out``,
+                                       ``ring_node_id``
+ring clock and reset        east       ``ring_clk``,                   2
+                                       ``ring_rst_n``
+scan                        east       ``scan_*``             shift    34
+=========================== ========== ====================== ======== ======
+
+North and south pins are on M5 and east and west pins on M4, spaced by interface along the part of each edge that
+faces their logic. ``clk`` and ``rst_n`` are near the centre of the north edge.
+
+Power
+-----
+
+The supply pins of the block are the M8 and M9 mesh, VDD and VSS. The static IR drop inside the block is held within
+3% of the supply on each rail, with 2.0 mW for each tag macro and 1.5 mW for each buffer macro. That 3% is the block's
+own share, so the chip grid must deliver the supply to the mesh pins within its own share on top of it, at the feed
+pitch assumed by the block's IR check.
+
+Hand-off views
+--------------
+
+======== ===========================================================================================
+view     contents
+======== ===========================================================================================
+GDS      the routed block with the macros merged
+LEF      the abstract with pins, blockages up to M7 and the M8 and M9 supply mesh
+Liberty  timing model of the block at the sign-off corners
+netlist  the routed netlist with scan chains, for equivalence and simulation
+SPEF     parasitics extracted from the routed block
+SDC      the constraints by mode, ``func`` and ``shift``
+======== ===========================================================================================
+
+The Liberty views of the SRAM macros are typical only and carry a 10% derate. Every timing figure through a macro,
+and so the block Liberty model and the slack reported for paths that enter or leave the macros, is an estimate. The
+macro powers in the IR check are given figures, not derived from the macro views.

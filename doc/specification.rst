@@ -1,0 +1,514 @@
+Snoop-filter slice specification
+================================
+
+The slice ``snoop_filter_slice`` keeps an inclusive directory of the lines of one DDR5 channel that up to four hosts
+may cache, and it orders every request to that channel. The memory expander has four such slices, one for each
+channel. Host requests, host writes with data, back-invalidate responses (BIRsp) and peer DMA writes enter on
+valid/ready ports. Back-invalidate snoops (BISnp), completions and an ordered stream of requests with write data to
+the memory controller leave it. A register-ring node on its own clock gives software access to configuration,
+status and error registers. The slice is one flat level of about 50,000 cells with ten SRAM macros, in ASAP7 at
+850 MHz.
+
+The ports and everything seen at them, cycle by cycle, are specified in the Snoop-filter slice interface.
+
+Units
+-----
+
+=================== =========================================================================== ===================
+unit                function                                                                    main state
+=================== =========================================================================== ===================
+``ingress``         a header queue for each request port, the input data registers of the two   3 headers a port,
+                    data ports, and the round-robin arbiter that loads the candidate register   2 x 512 data bits
+``write_buffer``    64 lines of 512 bits in two 64x256 macros, the free list of lines and the   64-bit free vector
+                    scheduler of the single buffer port
+``tracker``         ``TRACKER_DEPTH`` entries, the compare of the candidate against every live  about 85 bits an
+                    entry, accept, allocation and the free count                                entry
+``tag_pipeline``    eight ways of one 2048x39 macro each, SEC-DED decode and encode, tag        read registers for
+                    compare, victim choice, the decision and the directory write register       each way
+``back_invalidate`` BISnp issue from entries with snoops to send, BIRsp matching by tracker     2 bits for each
+                    index and host                                                              host of each entry
+``memory_queue``    the ordered queue to the memory controller, its credit counter and the      16 requests
+                    output register
+``completion``      the completion queues for hosts and for the DMA engine                      8 and 4 entries
+``ring_node``       flit forwarding on ``ring_clk``, the crossing to the core, and the control, about 400 flops
+                    status, counter and error registers
+=================== =========================================================================== ===================
+
+``TRACKER_DEPTH`` is 32 and may be set from 24 to 48. It moves the size more than any other parameter, because every
+entry holds a 38-bit line address that is compared in every cycle. It is fixed after the first synthesis, within that
+range, at the value that brings the cell count nearest to 50,000. Every other size is fixed.
+
+Requests and directory actions
+------------------------------
+
+A line address has 38 bits, of which bits 10 to 0 are the set and bits 37 to 11 the tag. A directory entry holds 32
+data bits under 7 check bits of a (39,32) Hsiao code.
+
+========== ======================================
+bits       field
+========== ======================================
+26:0       tag
+30:27      presence, one bit for each host 3 to 0
+31         exclusive
+38:32      check bits
+========== ======================================
+
+An entry with no presence bit set is empty, and the empty codeword is all zeros. After a core reset the slice writes
+it to all 2048 sets before any port is ready. Every accepted request reads the eight ways of its set once, and the
+decision then acts as follows. h is the requesting host.
+
+====================== ================================= ========================== ================= =================
+request                found in the directory            directory change           back-invalidate   memory controller
+====================== ================================= ========================== ================= =================
+read shared            miss                              install h in an empty way, victim's hosts    read at once
+                                                         or in a victim way
+read shared            hit, no other exclusive holder    add h if absent, clear     none              read at once
+                                                         exclusive
+read shared            hit, another host g exclusive     h only                     g                 read after BIRsp
+read own               hit with h alone                  h only, exclusive          none              read at once
+read own               hit with other hosts              h only, exclusive          other listed      read after BIRsp
+                                                                                    hosts
+read own               miss                              install h exclusive        victim's hosts    read at once
+read shared or own     miss, every way held              none (served without a     none              read at once
+                                                         copy)
+clean evict            hit with h                        remove h                   none              none
+clean evict            miss, or hit without h            none                       none              none
+host write             miss, or hit with h alone         entry emptied              none              write at once
+host write             hit with other hosts              entry emptied              other listed      write after BIRsp
+                                                                                    hosts
+host write             line has an entry waiting for     none                       none              write at once,
+                       BIRsp                                                                          ahead of the wait
+DMA write              miss                              none                       none              write at once
+DMA write              hit                               entry emptied              every listed host write after BIRsp
+reserved opcode 3      anything                          none                       none              none
+====================== ================================= ========================== ================= =================
+
+Read shared completes with Cmp-S and read own with Cmp-E. A read served without a copy, a clean evict, a host write
+and the reserved opcode complete with Cmp, and a DMA write completes on ``dma_cmp``. Each completion is queued when
+its request is ordered. The reserved opcode is also logged as a protocol error.
+
+A victim is the first empty way, or else the way named by a rotating pointer among the ways that no live entry holds.
+A read that waits for BIRsp holds the way in which it installed its host, and the set compare at accept gives the
+mask of such ways. When every way of a full set is held, the read is served without a copy. A recall snoops the
+victim's hosts with BISnpInv and needs no memory access. The read that recalls is ordered at its decision, and its
+tracker entry then becomes the recall entry, with the victim's line address, until the last BIRsp.
+
+A single-bit error is corrected, and the corrected entry is written back unless the decision writes another way of
+the set. A double-bit error is logged with set and way and counted, and the way is treated as empty, so coherence is
+lost for the line it held and the log reports it. A BIRsp that matches no snoop in flight is a protocol error, logged
+and dropped.
+
+Ordering and back-invalidate
+----------------------------
+
+A BISnp is issued only after every host completion that was queued in or before the cycle of its snoop's decision has
+left the slice. A host therefore never sees a snoop of a line ahead of the completion that granted it the line. The
+transaction layer must keep that order to each host, which the Snoop-filter slice integration notes state.
+
+A host answers a BISnp with BIRsp. A host of the next stepping may first write the line back on ``m2s_rwd``, and it
+sends the BIRsp only after the Cmp of that write. A host write is therefore never held by an entry that waits for
+BIRsp. It is accepted past that entry and ordered ahead of the waiting read or write, which then takes effect last.
+The BIRsp port is always ready outside reset.
+
+A request that waits for BIRsp gives back its places in the memory and completion queues at its decision, and takes
+them again, ahead of new requests, when its last BIRsp arrives. Otherwise waiting requests could hold every place in
+the memory queue while the host write that they wait for needs one.
+
+Pipeline
+--------
+
+Cycle 0 is the handshake at the input port. An uncontended request reaches ``mc_req_valid`` within 9 cycles of that
+handshake, which is the latency limit.
+
+===== =========== ==================================================================================
+cycle stage       work
+===== =========== ==================================================================================
+0     port        header into its queue, data into the port's input register
+1     arbitrate   candidate register loaded, data written into its buffer line
+2     accept      candidate compared with every live entry, accept, entry allocated
+3     tag read    set presented to the eight tag macros
+4     correct     read data corrected beside each pair of macros and registered
+5     match       tag compare, hit way, presence, exclusive, victim
+6     decide      action, new entry with check bits, enqueue to memory, completion or snoop
+7     issue       memory queue head to the output register, buffer read for a write
+8     port        ``mc_req_valid`` for a read, completion and snoop valid
+9     port        ``mc_req_valid`` for a write
+===== =========== ==================================================================================
+
+The drain read of a write is announced to the buffer in the cycle before it takes place, so the buffer port is
+scheduled a cycle ahead. Every accepted request reads the tag macros once. A decision that writes the directory
+withholds the accept of the next cycle, and its write takes the tag port in the cycle after that, from a single write
+register. Each directory write therefore costs exactly one accept. A read that converts its entry into a recall entry
+does so in the cycle in which it is ordered and its directory write is registered.
+
+The buffer port serves drain reads first and then the waiting input registers. Each data port takes a free line into
+a register of its own ahead of time and is ready only while it holds one, so two ports never receive the same line.
+Data is written into its line once, from the input register, whatever happens to the header in arbitration.
+
+A request that writes neither the directory nor the buffer is accepted in every cycle, and one that writes either is
+accepted every second cycle. A write that needs a back-invalidate, and a read miss that recalls a victim, hold a
+tracker entry for one host round trip, so they are limited to one per entry per round trip. With 32 entries and full
+sets, recalling reads fall below one in two cycles once the round trip exceeds about 58 cycles. The throughput
+figures are therefore measured on requests that need no back-invalidate.
+
+Buffer lines are held from the handshake until the drain read. Lines that wait for anything other than memory credits
+are held by tracker entries and by the DMA ingress (three headers and its reserved line), at most
+``TRACKER_DEPTH`` + 4 and so 52 at the largest depth. A host write can therefore always obtain one of the 64 lines
+once the memory queue drains.
+
+Accept rules and the one-cycle loop
+-----------------------------------
+
+A candidate is accepted when all of these hold:
+
+- no live entry blocks it,
+- a tracker entry is free,
+- the memory and completion queues have a place reserved for it,
+- the decision of the previous cycle wrote no directory entry.
+
+An entry blocks a candidate when their line addresses are equal, or when their sets are equal and the entry has not
+yet finished its directory write or decided that it needs none. A host write is not blocked by the line compare with
+an entry that waits for BIRsp, so host writes are held only by entries that finish without any host action. A header
+leaves its port queue only when it is accepted. When the candidate is refused, the next candidate comes from the next
+port in rotation, so a blocked port never holds back the others. The next candidate for accept and the next for
+refusal are both prepared a cycle ahead, so the reload adds only a 2:1 select.
+
+These terms, the allocation and the reload of the candidate register form one loop that must close in one cycle,
+because two requests to one line must never both be accepted. An entry allocated in one cycle is compared in the
+next. The free count, the queue reservations and the directory-write flag are registers, so only the compare and the
+exemption lie on the loop. The estimate below counts gate levels at about 30 ps each at SS.
+
+============================================================== ======
+step                                                           levels
+============================================================== ======
+38-bit line compare and 11-bit set compare against every entry 5
+entry state and host-write exemption                           2
+OR of the blocking terms of up to 48 entries                   3
+accept, with the registered terms                              1
+fan-out to allocation, queue pop and clock-gate enables        4
+2:1 reload of the candidate register                           1
+total in the base                                              16
+ECO reserve compare                                            2
+============================================================== ======
+
+With about 130 ps for clock-to-output, setup and uncertainty and about 100 ps of wire in the centre column, the loop
+needs about 710 ps of the 1,176 ps period in the base. The ECO leaves 18 levels against the 25 that fit. The loop must
+keep these two levels of spare in the base at sign-off. The figures are estimates, and the timing of the placement run
+is the measure.
+
+Memories
+--------
+
+================================ ================ =============== ============================================
+instances                        macro            size (um)       placement
+================================ ================ =============== ============================================
+``u_way0`` to ``u_way7``         fakeram7_2048x39 20.33 x 166.6   four facing pairs, MY and R0, pins toward a
+                                                                  shared channel
+``u_buffer_low`` (bits 255:0),   fakeram7_64x256  33.25 x 46.8    one facing pair in the south band
+``u_buffer_high`` (bits 511:256)
+================================ ================ =============== ============================================
+
+Every macro sits behind a wrapper (``tag_ram``, ``buffer_ram``). The kit ships only a black box for
+fakeram7_64x256, so the project writes simulation models of both macros, with a plain write and the read data
+registered at the clock edge. The signal pins lie on one long edge in M4. A tag macro has 92 signal pins spread over
+the 166.6 um edge, and a buffer macro has 521 on consecutive M4 tracks of its 46.8 um edge.
+
+The Liberty views of both macros are typical only and carry a 10% derate, so every figure through them is an
+estimate. They give 218 ps from clock to read data (240 ps with the derate), 50 ps of setup and about 50 ps of hold at
+every corner. The estimated slack at the macro boundaries, with 35 ps of uncertainty, 70 ps clock-to-output and 25 ps
+setup for a flop, is:
+
+========================================================= ============= ====================================
+path                                                      time left     used by
+========================================================= ============= ====================================
+set register to the address pins of eight macros          1,021 ps      fan-out over up to 105 um
+tag read data to the corrected read register              876 ps        SEC-DED decode, about 260 ps
+input data register to the buffer write pins              1,021 ps      about 200 um of wire from the north
+buffer read data to the ``mc_req`` output register        876 ps        about 80 um of wire
+========================================================= ============= ====================================
+
+Clocks
+------
+
+============ ============ ============================== =====================================
+clock        port         period                         domain
+============ ============ ============================== =====================================
+``clk``      ``clk``      1.176 ns (850 MHz), 10 ns      everything but the ring side of
+                          in shift                       ``ring_node``
+``ring_clk`` ``ring_clk`` 5 ns (200 MHz), 10 ns in shift the ring side of ``ring_node``
+============ ============ ============================== =====================================
+
+The two clocks are asynchronous and are declared so in the constraints. A ring access reaches the core registers
+through a request and acknowledge handshake with two-flop synchronizers, and its address and data are held stable
+until the acknowledge. The core-ready state crosses to the ring side through a two-flop synchronizer. These and the
+two reset synchronizers are the only crossings. Every flop is clocked on the rising edge. Clock gates are ICG cells
+behind the ``clock_gate`` wrapper, with the test enable from ``scan_en``. They gate the wide registers, which are the
+tracker entries, header queue entries, data registers and queue storage. The clock tree must keep insertion delay
+within 350 ps and skew within 80 ps, so that the slice balances with the transaction layer and the memory controller
+on the same clock.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each is synchronized into its own domain by a ``reset_sync``
+wrapper, and the logic resets synchronously. Scan flops in ASAP7 have no asynchronous reset, so no flop has one. The
+``clock_gate`` wrapper ORs the synchronized reset of its domain into the functional enable, because a gated flop that
+resets synchronously resets only while its gate is open.
+
+A core reset alone empties the tracker, the queues and the buffer, discards the requests in them, and reinitializes
+the directory. Every core ready and valid is 0 from the edge at which the reset takes effect until the initialization
+of 2048 sets ends, and ``mc_credit`` is ignored in that time. The slice then counts 16 credits. The ring keeps
+forwarding flits and answers requests to this node with an error response. All registers of the ring map are in the
+``clk`` domain and reset with the core.
+
+A ring reset alone clears the ring side of ``ring_node``. ``ring_out_valid`` is 0 and ``ring_in`` is ignored while it
+lasts, and an access in flight in the core completes with its response discarded. The core ports and the registers
+are unaffected.
+
+No port accepts a transfer while the logic behind it is in reset. The cycle-level behaviour of both resets at every
+port is given in the Snoop-filter slice interface, section Resets.
+
+Modes and scan
+--------------
+
+The sign-off modes are ``func`` and ``shift``. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both
+are 1 and both clocks run at 100 MHz. The design uses full scan with 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``) of at most 800 flops. Chain 15 holds the ``ring_clk`` flops and chains 0 to 14 the ``clk``
+flops, so no chain crosses a domain. ``scan_mode`` makes the reset synchronizers follow their pins, so that the scan
+controls the resets. The chains are stitched by the flow after placement, and ``scan_out`` is tied to 0 in the RTL.
+
+From the unit sizes the slice has about 7,700 flops. About 150 of them, the ring side of ``ring_node``, go to chain
+15, and the other 7,550 give about 500 flops to each of chains 0 to 14, well under 800. These counts are estimates
+until scan insertion reports them.
+
+Targets
+-------
+
+The targets are the specification's limits. The sign-off command checks those marked "sign-off", which the locked
+limits file holds, and the project's own scripts measure the rest.
+
+============================== ================================================================== ===============
+target                         limit                                                              checked by
+============================== ================================================================== ===============
+core clock                     850 MHz (1.176 ns) at SS, 0.63 V, 100 C, hold also at FF           sign-off
+clock uncertainty              35 ps for setup, 8 ps for hold, both clocks and modes              sign-off
+on-chip variation              5% derate                                                          sign-off
+ring clock                     200 MHz (5 ns), asynchronous to the core clock                     sign-off
+scan shift                     100 MHz (10 ns) on both clocks                                     sign-off
+scan chains                    16 chains of at most 800 flops, full scan                          own script
+clock gating                   ICG cells throughout, behind ``clock_gate``                        own script
+clock tree                     insertion delay at most 350 ps, skew at most 80 ps                 own script
+host channels                  0.47 ns input and output delay                                     sign-off
+BISnp and BIRsp                0.53 ns input and output delay                                     sign-off
+DMA channels                   0.64 ns input and output delay                                     sign-off
+memory controller              0.42 ns input and output delay                                     sign-off
+ring                           2.5 ns input and output delay on ``ring_clk``                      sign-off
+threshold voltage mix          LVT unrestricted, SLVT at most 35% of cells                        own script
+outline                        a rectangle of aspect at most 1.3 at 52% starting utilization      own script
+pin edges                      host channels north, memory controller south, DMA west, ring east  own script
+routing                        signals on M1 to M7                                                sign-off
+static IR drop                 at most 3% on each rail, 2.0 mW a tag macro, 1.5 mW a buffer macro sign-off
+size                           about 50,000 cells, ceiling 100,000                                sign-off
+macros                         ten, at least 29,800 um2 of macro area                             sign-off
+throughput, no writes          at least 1,000 accepts per 1,000 cycles                            sign-off
+throughput, writes             at least 500 accepts per 1,000 cycles                              sign-off
+latency                        at most 9 cycles from handshake to ``mc_req_valid``                sign-off
+port behaviour                 unchanged cycle for cycle against the traces of the frozen RTL     own script
+physical checks                DRC and LVS with no class of error beyond a stock ASAP7 block      sign-off
+ECO                            at most 300 cells added or moved, every target above still met     sign-off
+============================== ================================================================== ===============
+
+Floorplan
+---------
+
+::
+
+                       north: host channels, clk, rst_n
+    +-----------------------------------------------------------------+
+    | host ingress and RwD input register | BISnp, completions | ring |
+    +------+---------------------+------------+---------------------+-+
+    | DMA  | W0 | W1  W2 | W3    |  arbiter   | W4 | W5  W6 | W7    | |
+    | in-  | MY ch R0 MY ch R0   |  tracker   | MY ch R0 MY ch R0   | | east:
+    | gress|                     |  decision  |                     | | ring,
+    |      |                     |            |                     | | test
+    +------+---------------------+------------+---------------------+-+
+    | DMA cmp | buffer MY ch R0  | memory queue and output register   |
+    +-----------------------------------------------------------------+
+                       south: memory controller
+
+The eight ways form two groups of two facing pairs. Each pair is mirrored so that its pins face a channel, which holds
+that pair's read registers, SEC-DED decode and tag compare. Only a hit bit, four presence bits, an exclusive bit and
+the victim's tag leave each way for the centre. The centre column holds the one-cycle loop beside the arbiter and the
+decision. Host write data enters at the north, DMA data at the west and memory data leaves at the south, and the
+buffer sits where these three 512-bit buses meet, under the west group. Signals cross the macros on M5 to M7, since
+the macros block M1 to M4 only.
+
+The core area follows from 52% starting utilization, counted as standard cells after scan insertion plus macros over
+the core area, which is the definition used by the floorplan tools and by the placement figure of sign-off. The
+planned 50,000 cells at a mean of 0.15 um2, including about 7,700 scan flops of 0.36 um2, give about 7,500 um2. The
+macros take 8 x 3,387 + 2 x 1,556 = 30,208 um2 by their LEF outlines.
+
+======================================= ===================================================== ==============
+quantity                                derivation                                            value
+======================================= ===================================================== ==============
+core area                               (7,500 + 30,208) / 0.52                               72,515 um2
+core height                             north band + tag band + south band, 30 + 166.6 + 55   252 um
+core width                              72,515 / 252                                          288 um
+aspect                                  288 / 252                                             1.14
+utilization                             37,708 / (288 x 252)                                  52.0%
+======================================= ===================================================== ==============
+
+The tag band is the height of a tag macro. The south band holds the buffer pair, 46.8 um tall, with a 2 um halo above
+and below and rows for the output flops of the 571 south pins, which gives 55 um. The north band holds about
+1,600 um2 of cells (the header queues, the RwD input register, the BISnp and completion outputs and the ring node).
+At no more than 40% local density over the 200 um of width that the host logic uses, this needs 20 um, and the macro
+halo and the pin buffers of 712 pins bring it to 30 um.
+
+Across the tag band the width is divided as follows. A tag channel is 14 um wide. Its two 2 um macro halos, about
+6 um of M3 and M5 tracks for the 140 wires that run along it (address, write data and the read data into the
+registers) at half track use, 1 um for a power strap pair and under 1 um for the pair's 300 cells give 12 um. The
+remaining 2 um hold the buffers that the 50 ps hold of the macro pins needs. A group is four macros, two channels and a 4 um gap
+between the back edges of its inner macros.
+
+==================== ============== ================================================================
+column               width (um)     contents
+==================== ============== ================================================================
+DMA ingress          20             DMA header queue and input register
+west group           113.3          W0 MY, channel, W1 R0, gap, W2 MY, channel, W3 R0
+centre               36             arbiter, tracker, decision, back-invalidate issue
+east group           113.3          W4 to W7 as the west group
+east margin          5.4            pin buffers of the ring and test pins
+total                288
+==================== ============== ================================================================
+
+The channel of the outer pair lies 18 + 20.33 + 14 + 20.33 + 4 + 20.33 + 7 = 104 um from the centre line, so every
+tag macro is within about 110 um of the loop and the decision.
+
+The buffer channel is 20 um wide. A buffer macro has a signal pin on every M4 track of its edge, so the channel takes
+1,042 pin connections in 46.8 um. The 512 read-data wires leave east on M6 over the R0 macro, and the 512 DMA
+write-data wires arrive from the west on M6 over the MY macro. Over a buffer macro M6 has 731 tracks at its 0.064 um
+pitch, about 650 of them outside the straps, so either bus fits. The 512 host write-data wires arrive from the north
+and run down the channel on M5 and M7, which give 20.8 and 15.6 tracks a micrometre, so they need 14.1 um. With the
+two 2 um halos this gives 18 um, and the write-data multiplexer takes the rest.
+
+The pins are placed by interface on the edges of the block. North and south pins are on M5 and east and west pins on
+M4. Both layers have a 0.048 um track pitch in the ASAP7 technology LEF, so an edge of 288 um has 6,000 tracks and one
+of 252 um has 5,250. The core edges are used below, and the die edges are a little longer.
+
+======= ======================================================= ===== =============== ========================
+edge    ports                                                   pins  length at 2     share of the edge
+                                                                      tracks a pin
+======= ======================================================= ===== =============== ========================
+north   ``m2s_req`` 60, ``m2s_rwd`` 570, ``s2m_cmp`` 22,        712   68.4 um         24% of 288 um
+        ``m2s_birsp`` 10, ``s2m_bisnp`` 48, ``clk``, ``rst_n``
+west    ``dma_wr`` 560, ``dma_cmp`` 10                          570   54.7 um         22% of 252 um
+south   ``mc_req`` 570, ``mc_credit`` 1                         571   54.8 um         19% of 288 um
+east    ring 100, ``ring_clk``, ``ring_rst_n``, scan 34         136   13.1 um         5% of 252 um
+total                                                           1,989
+======= ======================================================= ===== =============== ========================
+
+Every edge holds its pins at a spacing of two tracks with a wide margin. Even at four tracks a pin the north edge
+would use 137 um of its 288 um. The outline is therefore set by area, not by pins, and the pins of each interface are
+spread over the part of the edge nearest their logic. The ``m2s_rwd`` data pins sit above the west group, where the
+write data turns down to the buffer, and the ``mc_req`` pins sit below the memory queue. The floorplan script derives
+these numbers from the synthesized netlist, finds macros and pins by query, and places the pins by interface on these
+edges.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps that pass over the macros and reach their M4 supply
+pins, and an M8 and M9 mesh that forms the supply pins of the block. The limit of 3% on each rail is the block's own
+share of the drop, since the drops of the levels of a hierarchy add.
+
+=================================== ============================================
+quantity                            value
+=================================== ============================================
+tag macros                          8 x 2.0 mW = 16.0 mW
+buffer macros                       2 x 1.5 mW = 3.0 mW
+macro current at 0.63 V             30 mA
+limit on each rail                  3%, 18.9 mV at 0.63 V and 21 mV at 0.7 V
+share of the M8 and M9 mesh         1%
+share of the M5 and M6 straps       1%
+share of the rails and via stacks   1%
+=================================== ============================================
+
+The tag macros draw most of the current and stand in a 166.6 um band, so the M5 and M6 straps over them must reach
+the M4 supply pins of every macro, and the strap pitch over the tag band is set by the 1% share. The sign-off IR check
+takes the macro powers above, with power sources on the top mesh at the pitch at which the chip feeds it. The cell
+power comes from the activity of the workload run. The macro powers are given figures, not derived from the
+typical-only views.
+
+Timing budgets
+--------------
+
+Every port is registered at the boundary, ready outputs included, because 420 to 640 ps of the 1,176 ps period are
+spent outside. The port budgets are taken between clock edges at the flops of the slice and of its neighbours, which
+balance their insertion delay to the same clock. A boundary flop has about 70 ps from clock to output and 25 ps of
+setup in the SS library, and the setup uncertainty is 35 ps.
+
+===================================== ======== =================== ===================
+interface                             budget   left on an input    left on an output
+                                               path                path
+===================================== ======== =================== ===================
+host channels (``m2s_req``,           470 ps   646 ps              601 ps
+``m2s_rwd``, ``s2m_cmp``)
+BISnp and BIRsp                       530 ps   586 ps              541 ps
+DMA (``dma_wr``, ``dma_cmp``)         640 ps   476 ps              431 ps
+memory controller                     420 ps   696 ps              651 ps
+ring (of 5,000 ps)                    2,500 ps 2,440 ps            2,395 ps
+===================================== ======== =================== ===================
+
+The time left covers the wire and buffers between the pin and its flop, less 5% for on-chip variation. An input
+reaches its flop through at most a few gates. The deepest input paths are the readies of the output channels, which
+reload the output register through about four levels, and the valid of a data port, which enables the clock gate of
+its input register. Both fit in the 476 ps of the DMA budget with room for wire from the west edge. Inputs are driven
+by BUFx2_ASAP7_75t_L and outputs load 4 fF in the constraints.
+
+ECO provisions
+--------------
+
+The next revision accepts DMA writes and host reads only while more than four tracker entries are free, and sets
+``STICKY[4]`` when that reserve holds back a DMA write. The last four entries are kept for host writebacks that answer
+a snoop, so within the reserve a host write is accepted only when its line matches an entry that waits for BIRsp.
+Other host writes can themselves need snoops and would otherwise fill the reserve. Clean evicts and the reserved
+opcode are held by the reserve as well. The change is made as an ECO of at most 300 cells on the signed-off database.
+
+The base provides for it in these ways:
+
+- the free count of the tracker is a register, readable on the ring as ``FREE_COUNT``,
+- ``STICKY[4]`` is reserved and reads 0,
+- the match of a host write against an entry waiting for BIRsp already exists and is counted in
+  ``WRITEBACK_PAST_WAIT_COUNT``,
+- the accept loop keeps two gate levels of spare for the compare with four,
+- placement room is left near the accept logic.
+
+New flops join existing clock-gate leaves and scan chains. Idle buffers and inverter pairs near the ECO point may be
+reused, as the reference on ECO with existing buffers and inverters describes. The ECO is a script on the frozen
+database, with its RTL and test change as a patch, and it has its own sign-off configuration with the same limits.
+
+Sign-off names
+--------------
+
+===================== ================================================================================================
+item                  name
+===================== ================================================================================================
+level                 ``snoop_filter_slice``, the only hardened level
+limits                ``signoff/snoop_filter_slice.limits.toml``, locked
+configurations        ``signoff/snoop_filter_slice.toml``, and ``signoff/snoop_filter_slice_eco.toml`` with the same
+                      limits
+modes                 ``func``, ``shift``
+throughput figures    ``FIGURE nowrite_accepts_per_kcycle N`` and ``FIGURE write_accepts_per_kcycle N``, checked as
+                      ``bench_nowrite_accepts_per_kcycle`` and ``bench_write_accepts_per_kcycle``
+latency figure        ``FIGURE mc_latency_max_cycles N``, checked as ``bench_mc_latency_max_cycles``
+===================== ================================================================================================
+
+The throughput figures count accepted requests per 1,000 cycles under continuous offer of requests that need no
+back-invalidate, and the workload run of the testbench prints them. The write figure is the lowest of four phases,
+which are DMA writes alone, host writes alone, both together, and host reads that write the directory. The latency
+figure is the longest time from handshake to ``mc_req_valid`` of uncontended requests of every kind.
+
+Protocol model results
+----------------------
+
+The results of the message model and the pipeline model are recorded in the model documentation.
