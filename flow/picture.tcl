@@ -1,0 +1,19 @@
+set platform_dir $::env(PLATFORM_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_2048x39 fakeram7_64x256} {
+  read_lef $platform_dir/lef/$lef.lef
+}
+read_def $::env(DEF)
+
+# cells, macros and pins, without the supply mesh that would hide them
+proc draw {} {
+  gui::fit
+  gui::set_display_controls "*" visible true
+  foreach hidden {Nets/Power Nets/Ground Instances/Physical/* Misc/* Tracks/* Heat\ Maps/* Rulers} {
+    gui::set_display_controls $hidden visible false
+  }
+  gui::set_display_controls "Misc/Scale bar" visible true
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+  save_image -resolution [expr {$height / 1000.0}] $::env(IMAGE)
+}
+gui::show draw false
