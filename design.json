@@ -50,12 +50,29 @@
   ],
   "bench": {
     "top": "snoop_filter_slice_tb",
-    "files": [],
+    "files": [
+      "tb/models/fakeram7_2048x39.v",
+      "tb/models/fakeram7_64x256.v",
+      "tb/models/ICGx1_ASAP7_75t_L.v",
+      "tb/reference_model.sv",
+      "tb/snoop_filter_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=snoop",
+      "+test=next_step",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
