@@ -1,0 +1,2107 @@
+`timescale 1ns/1ps
+
+package snoop_filter_slice_tb_pkg;
+  import reference_model_pkg::*;
+
+  class pending_response;
+    int host;
+    int bitag;
+    logic [37:0] addr;
+    longint due;
+    sf_waiter waiter;
+    sf_request writeback;
+    bit unmatched;
+  endclass
+
+  class ring_response;
+    logic [46:0] flit;
+    bit own_slot;
+    logic [46:0] request;
+    longint ring_cycle;
+  endclass
+endpackage
+
+module snoop_filter_slice_tb;
+  import reference_model_pkg::*;
+  import snoop_filter_slice_tb_pkg::*;
+
+  localparam int TRACKER_DEPTH = 32;
+  localparam int CREDITS = 16;
+  localparam int INIT_CYCLES = 2048;
+  // a reset takes effect at the third or fourth edge after its pin falls, and outputs are 0 after that edge
+  localparam int RESET_ASSERT_CYCLES = 4;
+  localparam int INIT_MIN = 2050;
+  localparam int INIT_MAX = 2060;
+  localparam int RING_RESPONSE_CYCLES = 12;
+
+  // clocks
+  real period_ns = 1.176;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #0.731;
+    forever begin
+      #2.5;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // ports
+  logic m2s_req_valid = 1'b0;
+  wire m2s_req_ready;
+  logic [1:0] m2s_req_opcode = '0;
+  logic [1:0] m2s_req_host = '0;
+  logic [15:0] m2s_req_tag = '0;
+  logic [37:0] m2s_req_addr = '0;
+  logic m2s_rwd_valid = 1'b0;
+  wire m2s_rwd_ready;
+  logic [1:0] m2s_rwd_host = '0;
+  logic [15:0] m2s_rwd_tag = '0;
+  logic [37:0] m2s_rwd_addr = '0;
+  logic [511:0] m2s_rwd_data = '0;
+  wire s2m_cmp_valid;
+  logic s2m_cmp_ready = 1'b0;
+  wire [1:0] s2m_cmp_host;
+  wire [15:0] s2m_cmp_tag;
+  wire [1:0] s2m_cmp_opcode;
+  logic m2s_birsp_valid = 1'b0;
+  wire m2s_birsp_ready;
+  logic [1:0] m2s_birsp_host = '0;
+  logic [5:0] m2s_birsp_bitag = '0;
+  wire s2m_bisnp_valid;
+  logic s2m_bisnp_ready = 1'b0;
+  wire [1:0] s2m_bisnp_host;
+  wire [5:0] s2m_bisnp_bitag;
+  wire [37:0] s2m_bisnp_addr;
+  logic dma_wr_valid = 1'b0;
+  wire dma_wr_ready;
+  logic [7:0] dma_wr_tag = '0;
+  logic [37:0] dma_wr_addr = '0;
+  logic [511:0] dma_wr_data = '0;
+  wire dma_cmp_valid;
+  logic dma_cmp_ready = 1'b0;
+  wire [7:0] dma_cmp_tag;
+  wire mc_req_valid;
+  wire mc_req_write;
+  wire [1:0] mc_req_host;
+  wire [15:0] mc_req_tag;
+  wire [37:0] mc_req_addr;
+  wire [511:0] mc_req_data;
+  logic mc_credit = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [46:0] ring_in_flit = '0;
+  wire ring_out_valid;
+  wire [46:0] ring_out_flit;
+  logic [3:0] ring_node_id = 4'h6;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  snoop_filter_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .m2s_req_valid(m2s_req_valid),
+    .m2s_req_ready(m2s_req_ready),
+    .m2s_req_opcode(m2s_req_opcode),
+    .m2s_req_host(m2s_req_host),
+    .m2s_req_tag(m2s_req_tag),
+    .m2s_req_addr(m2s_req_addr),
+    .m2s_rwd_valid(m2s_rwd_valid),
+    .m2s_rwd_ready(m2s_rwd_ready),
+    .m2s_rwd_host(m2s_rwd_host),
+    .m2s_rwd_tag(m2s_rwd_tag),
+    .m2s_rwd_addr(m2s_rwd_addr),
+    .m2s_rwd_data(m2s_rwd_data),
+    .s2m_cmp_valid(s2m_cmp_valid),
+    .s2m_cmp_ready(s2m_cmp_ready),
+    .s2m_cmp_host(s2m_cmp_host),
+    .s2m_cmp_tag(s2m_cmp_tag),
+    .s2m_cmp_opcode(s2m_cmp_opcode),
+    .m2s_birsp_valid(m2s_birsp_valid),
+    .m2s_birsp_ready(m2s_birsp_ready),
+    .m2s_birsp_host(m2s_birsp_host),
+    .m2s_birsp_bitag(m2s_birsp_bitag),
+    .s2m_bisnp_valid(s2m_bisnp_valid),
+    .s2m_bisnp_ready(s2m_bisnp_ready),
+    .s2m_bisnp_host(s2m_bisnp_host),
+    .s2m_bisnp_bitag(s2m_bisnp_bitag),
+    .s2m_bisnp_addr(s2m_bisnp_addr),
+    .dma_wr_valid(dma_wr_valid),
+    .dma_wr_ready(dma_wr_ready),
+    .dma_wr_tag(dma_wr_tag),
+    .dma_wr_addr(dma_wr_addr),
+    .dma_wr_data(dma_wr_data),
+    .dma_cmp_valid(dma_cmp_valid),
+    .dma_cmp_ready(dma_cmp_ready),
+    .dma_cmp_tag(dma_cmp_tag),
+    .mc_req_valid(mc_req_valid),
+    .mc_req_write(mc_req_write),
+    .mc_req_host(mc_req_host),
+    .mc_req_tag(mc_req_tag),
+    .mc_req_addr(mc_req_addr),
+    .mc_req_data(mc_req_data),
+    .mc_credit(mc_credit),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_flit(ring_in_flit),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_flit(ring_out_flit),
+    .ring_node_id(ring_node_id),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  reference_model model = new();
+
+  // random numbers, independent of the simulator
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random32() % 100) < percent;
+  endfunction
+
+  function automatic logic [511:0] random_line_data();
+    logic [511:0] value;
+    for (int i = 0; i < 16; i++)
+      value[32*i +: 32] = random32();
+    return value;
+  endfunction
+
+  function automatic logic [37:0] line_address(int tag, int set);
+    return {27'(tag), 11'(set)};
+  endfunction
+
+  // run state
+  bit finishing = 1'b0;
+  logic [7:0] registers_to_check [] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07,
+                                       8'h10, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18, 8'h19};
+  string test_name = "workload";
+  int max_errors = 5;
+  longint cycle = 0;
+  longint watchdog_cycles = 200000;
+  int bench_errors = 0;
+
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    $display("ERROR at %0t cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + model.errors;
+  endfunction
+
+  // traffic and agent settings
+  int cmp_ready_percent = 100;
+  int dma_cmp_ready_percent = 100;
+  int bisnp_ready_percent = 100;
+  bit cmp_ready_force_low = 1'b0;
+  bit dma_cmp_ready_force_low = 1'b0;
+  int credit_delay_min = 2;
+  int credit_delay_max = 2;
+  bit credit_hold = 1'b0;
+  int birsp_delay_min = 2;
+  int birsp_delay_max = 12;
+  int next_step_percent = 0;
+  bit hold_lines [longint];
+  bit hold_all_birsp = 1'b0;
+
+  // core reset tracking
+  bit core_reset_seen = 1'b0;
+  longint reset_low_edges = 0;
+  bit initializing = 1'b1;
+  longint release_cycle = 0;
+  longint ready_cycle = 0;
+  longint port_ready_cycle [4] = '{-1, -1, -1, -1};
+  int init_count = 0;
+
+  // input ports
+  sf_request req_queue [$];
+  sf_request rwd_queue [$];
+  sf_request dma_queue [$];
+  sf_request req_current;
+  sf_request rwd_current;
+  sf_request dma_current;
+  longint handshakes [3] = '{0, 0, 0};
+  longint window_begin = -1;
+  longint window_end = -1;
+  longint window_handshakes [3] = '{0, 0, 0};
+  longint last_handshake_cycle [3] = '{0, 0, 0};
+
+  // BIRsp agent
+  pending_response responses [$];
+  pending_response response_current;
+  longint birsp_sent = 0;
+  longint bisnp_seen = 0;
+
+  // memory controller agent
+  longint mc_seen = 0;
+  longint credits_returned = 0;
+  longint credit_due [$];
+  int max_outstanding = 0;
+
+  // completion stability
+  bit cmp_stalled = 1'b0;
+  logic [19:0] cmp_stalled_payload = '0;
+  bit dma_cmp_stalled = 1'b0;
+  logic [7:0] dma_cmp_stalled_payload = '0;
+  bit bisnp_stalled = 1'b0;
+  logic [45:0] bisnp_stalled_payload = '0;
+
+  // host tags: 16-bit, kept at 0x100 and above so that no host tag looks like a DMA tag at the memory controller
+  int next_host_tag [4] = '{16'h0100, 16'h0100, 16'h0100, 16'h0100};
+  int next_dma_tag = 0;
+
+  function automatic int take_host_tag(int host);
+    int tag;
+    for (int attempt = 0; attempt < 65536; attempt++) begin
+      tag = next_host_tag[host];
+      next_host_tag[host] = (tag == 16'hffff) ? 16'h0100 : tag + 1;
+      if (!model.host_tag_busy(host, tag))
+        return tag;
+    end
+    return -1;
+  endfunction
+
+  // DMA tags are given when the write is first offered, so that long queues never run out of them
+  function automatic int take_dma_tag();
+    int tag;
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      tag = next_dma_tag;
+      next_dma_tag = (tag + 1) & 8'hff;
+      if (!model.dma_tag_busy(tag))
+        return tag;
+    end
+    return -1;
+  endfunction
+
+  function automatic sf_request make_host_request(kind_t kind, int host, logic [37:0] addr);
+    int port = (kind == HOST_WRITE) ? PORT_RWD : PORT_REQ;
+    logic [511:0] data = (kind == HOST_WRITE) ? random_line_data() : '0;
+    return model.new_request(port, kind, host, take_host_tag(host), addr, data);
+  endfunction
+
+  function automatic sf_request make_dma_write(logic [37:0] addr);
+    return model.new_request(PORT_DMA, DMA_WRITE, 0, -1, addr, random_line_data());
+  endfunction
+
+  function automatic void send(sf_request r);
+    case (r.port)
+      PORT_REQ: req_queue.push_back(r);
+      PORT_RWD: rwd_queue.push_back(r);
+      default: dma_queue.push_back(r);
+    endcase
+  endfunction
+
+  function automatic sf_request request(kind_t kind, int host, logic [37:0] addr);
+    sf_request r = (kind == DMA_WRITE) ? make_dma_write(addr) : make_host_request(kind, host, addr);
+    send(r);
+    return r;
+  endfunction
+
+  // random traffic
+  bit traffic_on = 1'b0;
+  int traffic_req_percent = 30;
+  int traffic_rwd_percent = 15;
+  int traffic_dma_percent = 10;
+  int traffic_reserved_percent = 0;
+  int traffic_bad_birsp_percent = 0;
+  int hot_sets [$];
+  int hot_tags = 12;
+  int cold_sets = 256;
+  int cold_set_base = 1024;
+  int hot_percent = 60;
+
+  function automatic logic [37:0] random_traffic_line();
+    if (hot_sets.size() > 0 && chance(hot_percent))
+      return line_address(random_range(1, hot_tags), hot_sets[random_range(0, hot_sets.size() - 1)]);
+    return line_address(random_range(1, 3), cold_set_base + random_range(0, cold_sets - 1));
+  endfunction
+
+  function automatic sf_request random_host_read();
+    int host = random_range(0, 3);
+    logic [37:0] addr = random_traffic_line();
+    bit [3:0] hosts;
+    bit exclusive;
+    kind_t kind;
+    if (model.host_line_busy(host, addr))
+      return null;
+    hosts = model.hosts_of(addr);
+    exclusive = model.exclusive_of(addr);
+    if (chance(traffic_reserved_percent))
+      kind = RESERVED_OP;
+    else if (!hosts[host])
+      kind = chance(5) ? CLEAN_EVICT : chance(50) ? READ_SHARED : READ_OWN;
+    else if (!exclusive)
+      kind = chance(50) ? READ_OWN : CLEAN_EVICT;
+    else
+      kind = CLEAN_EVICT;
+    return model.new_request(PORT_REQ, kind, host, take_host_tag(host), addr, '0);
+  endfunction
+
+  function automatic sf_request random_host_write();
+    int host = random_range(0, 3);
+    logic [37:0] addr = random_traffic_line();
+    if (model.host_line_busy(host, addr))
+      return null;
+    return model.new_request(PORT_RWD, HOST_WRITE, host, take_host_tag(host), addr, random_line_data());
+  endfunction
+
+  function automatic sf_request random_dma_write();
+    return model.new_request(PORT_DMA, DMA_WRITE, 0, -1, random_traffic_line(), random_line_data());
+  endfunction
+
+  function automatic void generate_traffic();
+    sf_request r;
+    if (!traffic_on)
+      return;
+    if (req_current == null && req_queue.size() == 0 && chance(traffic_req_percent)) begin
+      r = random_host_read();
+      if (r != null && model.can_commit(r))
+        req_queue.push_back(r);
+    end
+    if (rwd_current == null && rwd_queue.size() == 0 && chance(traffic_rwd_percent)) begin
+      r = random_host_write();
+      if (r != null && model.can_commit(r))
+        rwd_queue.push_back(r);
+    end
+    if (dma_current == null && dma_queue.size() == 0 && chance(traffic_dma_percent)) begin
+      r = random_dma_write();
+      r.tag = take_dma_tag();
+      if (model.can_commit(r))
+        dma_queue.push_back(r);
+    end
+    if (response_current == null && chance(traffic_bad_birsp_percent)) begin
+      pending_response bad = new();
+      bad.host = random_range(0, 3);
+      bad.bitag = random_range(TRACKER_DEPTH, 63);
+      bad.due = cycle;
+      bad.unmatched = 1'b1;
+      responses.push_back(bad);
+    end
+  endfunction
+
+  // input ports: a request is committed to the model when it is first offered
+  function automatic void offer(int port);
+    sf_request r;
+    case (port)
+      PORT_REQ: begin
+        if (req_current != null || req_queue.size() == 0 || !model.can_commit(req_queue[0]))
+          return;
+        r = req_queue.pop_front();
+        req_current = r;
+        m2s_req_opcode <= (r.kind == READ_SHARED) ? 2'd0 : (r.kind == READ_OWN) ? 2'd1 : (r.kind == CLEAN_EVICT) ? 2'd2 : 2'd3;
+        m2s_req_host <= 2'(r.host);
+        m2s_req_tag <= 16'(r.tag);
+        m2s_req_addr <= r.addr;
+      end
+      PORT_RWD: begin
+        if (rwd_current != null || rwd_queue.size() == 0 || !model.can_commit(rwd_queue[0]))
+          return;
+        r = rwd_queue.pop_front();
+        rwd_current = r;
+        m2s_rwd_host <= 2'(r.host);
+        m2s_rwd_tag <= 16'(r.tag);
+        m2s_rwd_addr <= r.addr;
+        m2s_rwd_data <= r.data;
+      end
+      default: begin
+        if (dma_current != null || dma_queue.size() == 0)
+          return;
+        if (dma_queue[0].tag < 0)
+          dma_queue[0].tag = take_dma_tag();
+        if (!model.can_commit(dma_queue[0]))
+          return;
+        r = dma_queue.pop_front();
+        dma_current = r;
+        dma_wr_tag <= 8'(r.tag);
+        dma_wr_addr <= r.addr;
+        dma_wr_data <= r.data;
+      end
+    endcase
+    model.commit(r, cycle);
+  endfunction
+
+  function automatic void count_handshake(int port);
+    handshakes[port]++;
+    last_handshake_cycle[port] = cycle;
+    if (cycle >= window_begin && cycle < window_end)
+      window_handshakes[port]++;
+  endfunction
+
+  function automatic void take_input_handshakes();
+    if (m2s_req_valid && m2s_req_ready) begin
+      if (req_current == null)
+        bench_fail("bench: request handshake with nothing offered");
+      else begin
+        model.handshake(req_current, cycle);
+        req_current = null;
+        count_handshake(PORT_REQ);
+      end
+    end
+    if (m2s_rwd_valid && m2s_rwd_ready) begin
+      if (rwd_current == null)
+        bench_fail("bench: write handshake with nothing offered");
+      else begin
+        model.handshake(rwd_current, cycle);
+        rwd_current = null;
+        count_handshake(PORT_RWD);
+      end
+    end
+    if (dma_wr_valid && dma_wr_ready) begin
+      if (dma_current == null)
+        bench_fail("bench: DMA handshake with nothing offered");
+      else begin
+        model.handshake(dma_current, cycle);
+        dma_current = null;
+        count_handshake(PORT_DMA);
+      end
+    end
+  endfunction
+
+  function automatic void drive_input_valids();
+    m2s_req_valid <= (req_current != null);
+    m2s_rwd_valid <= (rwd_current != null);
+    dma_wr_valid <= (dma_current != null);
+  endfunction
+
+  // BIRsp agent
+  function automatic bit response_ready(pending_response p);
+    if (p.unmatched)
+      return p.due <= cycle;
+    if (p.due > cycle || hold_all_birsp)
+      return 1'b0;
+    if (hold_lines.exists(longint'(p.addr)))
+      return 1'b0;
+    if (p.writeback != null && !p.writeback.cmp_seen)
+      return 1'b0;
+    if (p.waiter != null && !model.birsp_allowed(p.waiter))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void take_birsp_handshake();
+    sf_waiter w;
+    if (!(m2s_birsp_valid && response_current != null))
+      return;
+    if (!m2s_birsp_ready) begin
+      bench_fail("BIRsp port not ready outside reset");
+      return;
+    end
+    w = model.observe_birsp(response_current.host, response_current.bitag, cycle);
+    birsp_sent++;
+    if (w == null && !response_current.unmatched)
+      bench_fail($sformatf("model found no snoop for BIRsp host %0d bitag %0d", response_current.host, response_current.bitag));
+    if (w != null && response_current.unmatched)
+      bench_fail("bench: a BIRsp meant as unmatched found a snoop");
+    response_current = null;
+  endfunction
+
+  function automatic void offer_birsp();
+    if (response_current != null)
+      return;
+    foreach (responses[i])
+      if (response_ready(responses[i])) begin
+        response_current = responses[i];
+        responses.delete(i);
+        m2s_birsp_host <= 2'(response_current.host);
+        m2s_birsp_bitag <= 6'(response_current.bitag);
+        break;
+      end
+    m2s_birsp_valid <= (response_current != null);
+  endfunction
+
+  function automatic void schedule_response(int host, int bitag, logic [37:0] addr, sf_waiter w, bit had_exclusive);
+    pending_response p = new();
+    p.host = host;
+    p.bitag = bitag;
+    p.addr = addr;
+    p.waiter = w;
+    p.due = cycle + random_range(birsp_delay_min, birsp_delay_max);
+    // a host of the next stepping writes a modified line back before it answers
+    if (had_exclusive && chance(next_step_percent)) begin
+      int tag = take_host_tag(host);
+      if (tag >= 0) begin
+        p.writeback = model.new_request(PORT_RWD, HOST_WRITE, host, tag, addr, random_line_data());
+        p.writeback.next_step_writeback = 1'b1;
+        rwd_queue.push_front(p.writeback);
+      end
+    end
+    responses.push_back(p);
+  endfunction
+
+  // outputs of the slice
+  function automatic void observe_outputs();
+    // memory controller and credits
+    if (mc_req_valid) begin
+      sf_request r;
+      mc_seen++;
+      if (mc_seen - credits_returned > CREDITS)
+        bench_fail($sformatf("memory request beyond the %0d credits (%0d outstanding)", CREDITS, mc_seen - credits_returned));
+      if (mc_seen - credits_returned > max_outstanding)
+        max_outstanding = int'(mc_seen - credits_returned);
+      r = model.observe_mc(mc_req_write, int'(mc_req_host), int'(mc_req_tag), mc_req_addr, mc_req_data, cycle);
+      credit_due.push_back(cycle + random_range(credit_delay_min, credit_delay_max));
+    end
+    if (mc_credit)
+      credits_returned++;
+
+    // host completions
+    if (s2m_cmp_valid && s2m_cmp_ready) begin
+      sf_request r = model.observe_completion(int'(s2m_cmp_host), int'(s2m_cmp_tag), int'(s2m_cmp_opcode), cycle);
+      cmp_stalled = 1'b0;
+    end
+    else if (cmp_stalled && (!s2m_cmp_valid || cmp_stalled_payload !== {s2m_cmp_host, s2m_cmp_tag, s2m_cmp_opcode}))
+      bench_fail("completion changed or dropped while not taken");
+    if (s2m_cmp_valid && !s2m_cmp_ready) begin
+      cmp_stalled = 1'b1;
+      cmp_stalled_payload = {s2m_cmp_host, s2m_cmp_tag, s2m_cmp_opcode};
+    end
+
+    // DMA completions
+    if (dma_cmp_valid && dma_cmp_ready) begin
+      sf_request r = model.observe_dma_completion(int'(dma_cmp_tag), cycle);
+      dma_cmp_stalled = 1'b0;
+    end
+    else if (dma_cmp_stalled && (!dma_cmp_valid || dma_cmp_stalled_payload !== dma_cmp_tag))
+      bench_fail("DMA completion changed or dropped while not taken");
+    if (dma_cmp_valid && !dma_cmp_ready) begin
+      dma_cmp_stalled = 1'b1;
+      dma_cmp_stalled_payload = dma_cmp_tag;
+    end
+
+    // snoops
+    if (s2m_bisnp_valid && s2m_bisnp_ready) begin
+      int host = int'(s2m_bisnp_host);
+      bit had_exclusive = (model.view_of(s2m_bisnp_addr, host) == VIEW_E);
+      sf_waiter w = model.observe_bisnp(host, int'(s2m_bisnp_bitag), s2m_bisnp_addr, cycle);
+      bisnp_seen++;
+      bisnp_stalled = 1'b0;
+      schedule_response(host, int'(s2m_bisnp_bitag), s2m_bisnp_addr, w, had_exclusive);
+    end
+    else if (bisnp_stalled && (!s2m_bisnp_valid || bisnp_stalled_payload !== {s2m_bisnp_host, s2m_bisnp_bitag, s2m_bisnp_addr}))
+      bench_fail("BISnp changed or dropped while not taken");
+    if (s2m_bisnp_valid && !s2m_bisnp_ready) begin
+      bisnp_stalled = 1'b1;
+      bisnp_stalled_payload = {s2m_bisnp_host, s2m_bisnp_bitag, s2m_bisnp_addr};
+    end
+  endfunction
+
+  function automatic void drive_agent_outputs();
+    s2m_cmp_ready <= !cmp_ready_force_low && chance(cmp_ready_percent);
+    dma_cmp_ready <= !dma_cmp_ready_force_low && chance(dma_cmp_ready_percent);
+    s2m_bisnp_ready <= chance(bisnp_ready_percent);
+    if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      void'(credit_due.pop_front());
+      mc_credit <= 1'b1;
+    end
+    else
+      mc_credit <= 1'b0;
+  endfunction
+
+  function automatic void quiet_inputs();
+    m2s_req_valid <= 1'b0;
+    m2s_rwd_valid <= 1'b0;
+    dma_wr_valid <= 1'b0;
+    m2s_birsp_valid <= 1'b0;
+    s2m_cmp_ready <= 1'b0;
+    dma_cmp_ready <= 1'b0;
+    s2m_bisnp_ready <= 1'b0;
+    mc_credit <= 1'b0;
+  endfunction
+
+  function automatic bit any_output_active();
+    return m2s_req_ready || m2s_rwd_ready || dma_wr_ready || m2s_birsp_ready ||
+           s2m_cmp_valid || s2m_bisnp_valid || dma_cmp_valid || mc_req_valid;
+  endfunction
+
+  // a core reset drops every transfer in flight on both sides, the memory controller's included
+  function automatic void enter_core_reset();
+    model.reset_core();
+    req_current = null;
+    rwd_current = null;
+    dma_current = null;
+    response_current = null;
+    responses.delete();
+    credit_due.delete();
+    mc_seen = 0;
+    credits_returned = 0;
+    cmp_stalled = 1'b0;
+    dma_cmp_stalled = 1'b0;
+    bisnp_stalled = 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    model.now = cycle;
+    if (cycle > watchdog_cycles) begin
+      bench_fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+
+    if (!rst_n) begin
+      if (reset_low_edges == 0)
+        enter_core_reset();
+      reset_low_edges++;
+      initializing = 1'b1;
+      init_count = 0;
+      if (reset_low_edges > RESET_ASSERT_CYCLES && any_output_active())
+        bench_fail("a port is ready or valid while the core is in reset");
+      quiet_inputs();
+    end
+    else begin
+      if (reset_low_edges != 0) begin
+        release_cycle = cycle;
+        reset_low_edges = 0;
+        port_ready_cycle = '{-1, -1, -1, -1};
+      end
+      note_ready(0, m2s_req_ready);
+      note_ready(1, m2s_rwd_ready);
+      note_ready(2, dma_wr_ready);
+      note_ready(3, m2s_birsp_ready);
+      if (initializing) begin
+        if (m2s_birsp_ready) begin
+          initializing = 1'b0;
+          ready_cycle = cycle;
+          if (cycle - release_cycle < INIT_MIN - 1 || cycle - release_cycle > INIT_MAX + 1)
+            bench_fail($sformatf("ports ready %0d cycles after rst_n rose, expected %0d to %0d", cycle - release_cycle, INIT_MIN, INIT_MAX));
+        end
+        else if (s2m_cmp_valid || s2m_bisnp_valid || dma_cmp_valid || mc_req_valid)
+          bench_fail("an output is valid during the directory initialization");
+      end
+      if (release_cycle != 0 && $isunknown({m2s_req_ready, m2s_rwd_ready, dma_wr_ready, m2s_birsp_ready, s2m_cmp_valid,
+                                            s2m_bisnp_valid, dma_cmp_valid, mc_req_valid}))
+        bench_fail("a ready or valid of the slice is unknown after the core reset");
+      if (!initializing) begin
+        init_count++;
+        if (init_count > 4 && !m2s_birsp_ready)
+          bench_fail("BIRsp port not ready after the initialization");
+      end
+      take_birsp_handshake();
+      observe_outputs();
+      take_input_handshakes();
+      generate_traffic();
+      offer(PORT_REQ);
+      offer(PORT_RWD);
+      offer(PORT_DMA);
+      drive_input_valids();
+      if (!initializing) begin
+        offer_birsp();
+        drive_agent_outputs();
+      end
+      else
+        quiet_inputs_outputs_only();
+    end
+    if (total_errors() >= max_errors && !finishing) begin
+      finishing = 1'b1;
+      finish_run();
+    end
+  end
+
+  // every core ready rises within the initialization window after rst_n rises
+  function automatic void note_ready(int port, logic ready);
+    longint elapsed = cycle - release_cycle;
+    if (!ready || port_ready_cycle[port] >= 0 || release_cycle == 0)
+      return;
+    port_ready_cycle[port] = cycle;
+    if (elapsed < INIT_MIN - 1 || elapsed > INIT_MAX + 1)
+      bench_fail($sformatf("ready %0d rose %0d cycles after rst_n rose, expected %0d to %0d", port, elapsed, INIT_MIN, INIT_MAX));
+  endfunction
+
+  function automatic void quiet_inputs_outputs_only();
+    m2s_birsp_valid <= 1'b0;
+    s2m_cmp_ready <= 1'b0;
+    dma_cmp_ready <= 1'b0;
+    s2m_bisnp_ready <= 1'b0;
+    mc_credit <= 1'b0;
+  endfunction
+
+  // ring master and monitor
+  ring_response ring_responses [$];
+  logic [46:0] ring_send_queue [$];
+  bit ring_background = 1'b0;
+  int ring_background_percent = 0;
+  longint ring_cycle = 0;
+  logic ring_previous_valid = 1'b0;
+  logic [46:0] ring_previous_flit = '0;
+  int ring_reset_edges = 0;
+  int ring_since_reset = 100;
+  bit ring_access_open = 1'b0;
+  longint ring_forwarded = 0;
+
+  function automatic bit is_request_to_node(logic [46:0] flit);
+    return !flit[46] && flit[45:42] == ring_node_id;
+  endfunction
+
+  function automatic logic [46:0] random_foreign_flit();
+    logic [46:0] flit;
+    flit[31:0] = random32();
+    flit[39:32] = 8'(random32());
+    flit[41:40] = 2'(random32());
+    flit[45:42] = 4'(random32());
+    flit[46] = chance(50);
+    if (!flit[46] && flit[45:42] == ring_node_id)
+      flit[45:42] = ring_node_id + 4'd1;
+    return flit;
+  endfunction
+
+  // each output slot is compared with the flit that the node took one ring cycle earlier
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      ring_since_reset = 0;
+      if (ring_reset_edges > RESET_ASSERT_CYCLES && ring_out_valid)
+        bench_fail("ring output valid while the ring side is in reset");
+      ring_in_valid <= 1'b0;
+      ring_previous_valid = 1'b0;
+    end
+    else begin
+      ring_reset_edges = 0;
+      if (ring_since_reset < 1000)
+        ring_since_reset++;
+      if (ring_since_reset > RESET_ASSERT_CYCLES + 1) begin
+        if (ring_previous_valid && !is_request_to_node(ring_previous_flit)) begin
+          if (!ring_out_valid || ring_out_flit !== ring_previous_flit)
+            bench_fail($sformatf("ring flit %h not forwarded unchanged (out valid %0d flit %h)", ring_previous_flit, ring_out_valid, ring_out_flit));
+          else
+            ring_forwarded++;
+        end
+        else if (ring_out_valid) begin
+          automatic ring_response resp = new();
+          resp.flit = ring_out_flit;
+          resp.own_slot = ring_previous_valid;
+          resp.request = ring_previous_flit;
+          resp.ring_cycle = ring_cycle;
+          if (!ring_out_flit[46] || ring_out_flit[45:42] != ring_node_id)
+            bench_fail($sformatf("ring output %h is neither a forwarded flit nor a response of this node", ring_out_flit));
+          else
+            ring_responses.push_back(resp);
+        end
+      end
+      ring_previous_valid = ring_in_valid;
+      ring_previous_flit = ring_in_flit;
+      if (ring_send_queue.size() > 0) begin
+        ring_in_valid <= 1'b1;
+        ring_in_flit <= ring_send_queue.pop_front();
+      end
+      else if (ring_background && chance(ring_background_percent)) begin
+        ring_in_valid <= 1'b1;
+        ring_in_flit <= random_foreign_flit();
+      end
+      else
+        ring_in_valid <= 1'b0;
+    end
+  end
+
+  function automatic logic [46:0] ring_request(bit write, logic [7:0] addr, logic [31:0] data);
+    return {1'b0, ring_node_id, write, 1'b0, addr, data};
+  endfunction
+
+  task automatic ring_wait_response(output ring_response resp, input int limit);
+    resp = null;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge ring_clk);
+      #0.01;
+      if (ring_responses.size() > 0) begin
+        resp = ring_responses.pop_front();
+        return;
+      end
+    end
+  endtask
+
+  task automatic ring_access(bit write, logic [7:0] addr, logic [31:0] data, output logic [31:0] read_data, output bit error);
+    ring_response resp;
+    longint sent;
+    logic [46:0] flit = ring_request(write, addr, data);
+    if (ring_responses.size() != 0)
+      bench_fail($sformatf("ring: %0d responses that no access asked for", ring_responses.size()));
+    ring_responses.delete();
+    ring_send_queue.push_back(flit);
+    sent = ring_cycle;
+    ring_wait_response(resp, 400);
+    read_data = '0;
+    error = 1'b1;
+    if (resp == null) begin
+      bench_fail($sformatf("ring: no response to %s of register %h", write ? "write" : "read", addr));
+      return;
+    end
+    if (resp.flit[41] != write || resp.flit[39:32] != addr)
+      bench_fail($sformatf("ring: response %h does not echo %s of register %h", resp.flit, write ? "write" : "read", addr));
+    if ((write || resp.flit[40]) && resp.flit[31:0] != 0)
+      bench_fail($sformatf("ring: response %h carries data for a write or an error", resp.flit));
+    // the request enters on the edge after it is queued and is taken one edge later
+    if (!ring_background && resp.ring_cycle - sent > RING_RESPONSE_CYCLES + 3)
+      bench_fail($sformatf("ring: response %0d ring cycles after the request, more than %0d", resp.ring_cycle - sent - 2, RING_RESPONSE_CYCLES));
+    read_data = resp.flit[31:0];
+    error = resp.flit[40];
+  endtask
+
+  task automatic ring_read(logic [7:0] addr, output logic [31:0] value);
+    bit error;
+    ring_access(1'b0, addr, '0, value, error);
+    if (error)
+      bench_fail($sformatf("ring: read of register %h answered with an error", addr));
+  endtask
+
+  task automatic ring_write(logic [7:0] addr, logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    ring_access(1'b1, addr, value, unused, error);
+    if (error)
+      bench_fail($sformatf("ring: write of register %h answered with an error", addr));
+    if (addr == 8'h01 && value[0])
+      model.clear_counters();
+    if (addr == 8'h04)
+      model.sticky = model.sticky & ~value[4:0];
+    if (addr == 8'h05) begin
+      model.inject_mask = value[6:0];
+      model.inject_armed = value[7];
+    end
+    if (addr == 8'h06)
+      model.ecc_valid = 1'b0;
+    if (addr == 8'h07)
+      model.proto_events.delete();
+  endtask
+
+  task automatic check_register(logic [7:0] addr);
+    logic [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    bit error;
+    model.expected_register(int'(addr), expected, mask, error);
+    ring_read(addr, value);
+    if (addr == 8'h07) begin
+      if (!model.proto_log_ok(value))
+        bench_fail($sformatf("PROTO_LOG reads %h, no protocol error since the last clear gives that", value));
+    end
+    else if ((value & mask) !== (expected & mask))
+      bench_fail($sformatf("register %h reads %h, expected %h", addr, value, expected));
+  endtask
+
+  task automatic check_all_registers();
+    foreach (registers_to_check[i])
+      check_register(registers_to_check[i]);
+  endtask
+
+  // sequencing
+  task automatic clocks(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic bit bench_idle();
+    return model.quiet() && req_queue.size() == 0 && rwd_queue.size() == 0 && dma_queue.size() == 0 &&
+           req_current == null && rwd_current == null && dma_current == null &&
+           responses.size() == 0 && response_current == null;
+  endfunction
+
+  task automatic wait_idle(int limit = 20000);
+    int waited = 0;
+    while (!bench_idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!bench_idle()) begin
+      bench_fail($sformatf("slice not idle after %0d cycles (req %0d rwd %0d dma %0d responses %0d)", limit,
+                           req_queue.size(), rwd_queue.size(), dma_queue.size(), responses.size()));
+      model.report_open(8);
+    end
+    clocks(4);
+  endtask
+
+  task automatic wait_until_handshaken(sf_request r, int limit = 4000);
+    int waited = 0;
+    while (!r.handshaken && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!r.handshaken)
+      bench_fail($sformatf("%s never accepted at its port", r.describe()));
+  endtask
+
+  task automatic wait_completed(sf_request r, int limit = 4000);
+    int waited = 0;
+    while (!(r.cmp_seen && (!r.has_mc || r.mc_seen)) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(r.cmp_seen && (!r.has_mc || r.mc_seen)))
+      bench_fail($sformatf("%s did not complete", r.describe()));
+  endtask
+
+  task automatic wait_snooped(logic [37:0] addr, int limit = 2000);
+    int waited = 0;
+    longint key = longint'(addr);
+    while (waited < limit) begin
+      if (model.lines.exists(key) && model.lines[key].waiters.size() > 0 && model.lines[key].waiters[0].snooped != 0)
+        return;
+      @(posedge clk);
+      waited++;
+    end
+    bench_fail($sformatf("no BISnp for line %h", addr));
+  endtask
+
+  task automatic wait_init();
+    int waited = 0;
+    clocks(2);
+    while (initializing && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (initializing)
+      bench_fail("core never became ready after reset");
+    clocks(6);
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    clocks(low_cycles);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    clocks(10);
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    wait_init();
+    repeat (6) @(posedge ring_clk);
+  endtask
+
+  task automatic clear_counters();
+    ring_write(8'h01, 32'h1);
+  endtask
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    $display("handed over: %0d requests, %0d host writes, %0d DMA writes; %0d BISnp, %0d BIRsp, %0d recalls, %0d writebacks past a waiting entry, %0d reads without a copy, %0d cycles",
+             handshakes[PORT_REQ], handshakes[PORT_RWD], handshakes[PORT_DMA], bisnp_seen, birsp_sent, model.total_recalls,
+             model.total_writebacks_past_wait, model.total_no_copy, cycle);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d errors in run %s", total_errors(), test_name);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  // measured windows
+  task automatic measure_window(int warmup, output longint counts [3]);
+    window_handshakes[0] = 0;
+    window_handshakes[1] = 0;
+    window_handshakes[2] = 0;
+    window_begin = cycle + warmup + 1;
+    window_end = window_begin + 1000;
+    while (cycle < window_end + 1)
+      @(posedge clk);
+    counts = window_handshakes;
+    window_begin = -1;
+    window_end = -1;
+  endtask
+
+  // runs
+
+  function automatic void print_counts(string label, longint counts [3]);
+    $display("%s: %0d requests, %0d host writes, %0d DMA writes in 1000 cycles", label, counts[0], counts[1], counts[2]);
+  endfunction
+
+  logic [31:0] last_refusals = '0;
+
+  // with the slice otherwise quiet, only entries that wait for BIRsp are live
+  task automatic check_free_entries(string what);
+    int expected = TRACKER_DEPTH - model.live_waiters.size();
+    expect_register(8'h03, 32'(expected), what);
+    expect_register(8'h02, {18'b0, 6'(expected), 7'b0, 1'b1}, what);
+  endtask
+
+  task automatic check_phase_counters(string label);
+    logic [31:0] value;
+    ring_read(8'h11, value);
+    last_refusals = value;
+    $display("%s: REFUSE_COUNT %0d", label, value);
+    ring_read(8'h10, value);
+    if (value != 32'(model.count_accept))
+      bench_fail($sformatf("%s: ACCEPT_COUNT %0d, the ports handed over %0d", label, value, model.count_accept));
+    check_register(8'h12);
+    check_register(8'h19);
+    check_register(8'h13);
+  endtask
+
+  task automatic test_workload();
+    longint counts [3];
+    longint nowrite;
+    longint phase [4];
+    longint lowest;
+    logic [37:0] shared_lines [64];
+
+    power_on();
+    credit_delay_min = 3;
+    credit_delay_max = 3;
+
+    // host 0 shares one line in each of 64 sets
+    for (int i = 0; i < 64; i++) begin
+      shared_lines[i] = line_address(1, i * 16);
+      void'(request(READ_SHARED, 0, shared_lines[i]));
+    end
+    wait_idle();
+
+    // reads of lines the host already shares write neither the directory nor the buffer
+    clear_counters();
+    for (int i = 0; i < 1400; i++)
+      void'(request(READ_SHARED, 0, shared_lines[i % 64]));
+    measure_window(200, counts);
+    nowrite = counts[0];
+    print_counts("reads that hit", counts);
+    wait_idle();
+    check_phase_counters("reads that hit");
+    if (last_refusals > 2)
+      bench_fail($sformatf("%0d refused candidates with one no-write request offered in every cycle", last_refusals));
+
+    // DMA writes alone, to lines no host caches
+    clear_counters();
+    for (int i = 0; i < 900; i++)
+      void'(request(DMA_WRITE, 0, line_address(2 + i / 512, 512 + i % 512)));
+    measure_window(200, counts);
+    phase[0] = counts[2];
+    print_counts("DMA writes alone", counts);
+    wait_idle();
+    check_phase_counters("DMA writes alone");
+
+    // host writes alone
+    clear_counters();
+    for (int i = 0; i < 900; i++)
+      void'(request(HOST_WRITE, i % 4, line_address(8 + i / 512, 1024 + i % 512)));
+    measure_window(200, counts);
+    phase[1] = counts[1];
+    print_counts("host writes alone", counts);
+    wait_idle();
+    check_phase_counters("host writes alone");
+
+    // both data ports together
+    clear_counters();
+    for (int i = 0; i < 700; i++) begin
+      void'(request(DMA_WRITE, 0, line_address(20 + i / 512, i % 512)));
+      void'(request(HOST_WRITE, i % 4, line_address(20 + i / 512, 1536 + i % 512)));
+    end
+    measure_window(200, counts);
+    phase[2] = counts[1] + counts[2];
+    print_counts("both data ports", counts);
+    wait_idle();
+    check_phase_counters("both data ports");
+
+    // reads that install their host write the directory
+    clear_counters();
+    for (int i = 0; i < 900; i++)
+      void'(request(READ_SHARED, 1 + i % 3, line_address(40, (i * 7) % 2048)));
+    measure_window(200, counts);
+    phase[3] = counts[0];
+    print_counts("reads that write the directory", counts);
+    wait_idle();
+    check_phase_counters("reads that write the directory");
+    // every directory write withholds the next accept while the next read already waits as candidate
+    if (last_refusals < 850 || last_refusals > 900)
+      bench_fail($sformatf("%0d refused candidates for 900 reads that each write the directory", last_refusals));
+
+    lowest = phase[0];
+    for (int i = 1; i < 4; i++)
+      if (phase[i] < lowest)
+        lowest = phase[i];
+    $display("FIGURE nowrite_accepts_per_kcycle %0d", nowrite);
+    $display("FIGURE write_accepts_per_kcycle %0d", lowest);
+    if (nowrite < 1000 || lowest < 500)
+      $display("NOTE throughput below the stated rates (no-write %0d, write %0d)", nowrite, lowest);
+
+    // mixed traffic for the activity
+    clear_counters();
+    hot_sets = '{11'h0a5, 11'h1c3, 11'h2e7, 11'h70f};
+    hot_tags = 11;
+    cold_set_base = 256;
+    cold_sets = 1024;
+    traffic_req_percent = 45;
+    traffic_rwd_percent = 20;
+    traffic_dma_percent = 15;
+    next_step_percent = 25;
+    birsp_delay_min = 4;
+    birsp_delay_max = 40;
+    credit_delay_min = 2;
+    credit_delay_max = 10;
+    cmp_ready_percent = 90;
+    traffic_on = 1'b1;
+    clocks(3000);
+    traffic_on = 1'b0;
+    wait_idle();
+    check_all_registers();
+  endtask
+
+  // uncontended latency from the input handshake; expected cycles from the interface latency table, -1 for none
+  int latency_max = 0;
+
+  task automatic measure_latency(string label, kind_t kind, int host, logic [37:0] addr, int expect_cmp, int expect_mc, int expect_snoop);
+    sf_request r;
+    int latency;
+    int completion;
+    int snoop = -1;
+    wait_idle();
+    r = request(kind, host, addr);
+    wait_completed(r);
+    wait_idle();
+    completion = int'(r.cmp_cycle - r.handshake_cycle);
+    latency = r.has_mc ? int'(r.mc_cycle - r.handshake_cycle) : -1;
+    if (r.recall != null)
+      snoop = int'(r.recall.first_snoop_cycle - r.handshake_cycle);
+    $display("latency %s: completion %0d, mc_req_valid %0d, snoop %0d", label, completion, latency, snoop);
+    if (completion != expect_cmp || latency != expect_mc || snoop != expect_snoop)
+      bench_fail($sformatf("%s: completion %0d, memory request %0d, snoop %0d cycles after the handshake, expected %0d, %0d, %0d",
+                           label, completion, latency, snoop, expect_cmp, expect_mc, expect_snoop));
+    if (latency > latency_max)
+      latency_max = latency;
+  endtask
+
+  // a request that snoops: its snoop at 8, completion and memory request counted from the last BIRsp
+  task automatic measure_snoop_latency(string label, kind_t kind, int host, logic [37:0] addr, int expect_mc_after);
+    sf_request r;
+    int snoop;
+    int completion;
+    int latency;
+    wait_idle();
+    r = request(kind, host, addr);
+    wait_completed(r);
+    wait_idle();
+    if (r.waiter == null) begin
+      bench_fail($sformatf("%s: the model expected no snoop", label));
+      return;
+    end
+    snoop = int'(r.waiter.first_snoop_cycle - r.handshake_cycle);
+    completion = int'(r.cmp_cycle - r.waiter.retire_cycle);
+    latency = int'(r.mc_cycle - r.waiter.retire_cycle);
+    $display("latency %s: snoop %0d, completion r+%0d, mc_req_valid r+%0d", label, snoop, completion, latency);
+    // one BISnp in each cycle from cycle 8 on
+    if (r.waiter.last_snoop_cycle - r.waiter.first_snoop_cycle != $countones(r.waiter.hosts) - 1)
+      bench_fail($sformatf("%s: %0d snoops spread over %0d cycles", label, $countones(r.waiter.hosts),
+                           r.waiter.last_snoop_cycle - r.waiter.first_snoop_cycle + 1));
+    if (snoop != 8 || completion != 4 || latency != expect_mc_after)
+      bench_fail($sformatf("%s: snoop %0d, completion r+%0d, memory request r+%0d, expected 8, r+4, r+%0d", label, snoop, completion,
+                           latency, expect_mc_after));
+  endtask
+
+  task automatic test_latency();
+    logic [37:0] a = line_address(1, 11'h010);
+    logic [37:0] b = line_address(2, 11'h010);
+    logic [37:0] c = line_address(3, 11'h010);
+    logic [37:0] d = line_address(7, 11'h011);
+    // every row is measured and the figure printed, even when an earlier row is off
+    max_errors = 100;
+    power_on();
+    credit_delay_min = 2;
+    credit_delay_max = 2;
+    birsp_delay_min = 3;
+    birsp_delay_max = 3;
+    measure_latency("read shared, miss", READ_SHARED, 0, a, 8, 8, -1);
+    measure_latency("read shared, hit, host added", READ_SHARED, 1, a, 8, 8, -1);
+    measure_latency("read shared, hit, host present", READ_SHARED, 1, a, 8, 8, -1);
+    measure_latency("read own, miss", READ_OWN, 2, b, 8, 8, -1);
+    measure_latency("read shared, miss (to upgrade)", READ_SHARED, 3, c, 8, 8, -1);
+    measure_latency("read own, upgrade of a sole sharer", READ_OWN, 3, c, 8, 8, -1);
+    measure_latency("read own, sole owner again", READ_OWN, 3, c, 8, 8, -1);
+    measure_latency("read shared by the exclusive owner", READ_SHARED, 3, c, 8, 8, -1);
+    measure_latency("host write, miss", HOST_WRITE, 0, line_address(4, 11'h010), 8, 9, -1);
+    measure_latency("host write, hit by the writer alone", HOST_WRITE, 2, b, 8, 9, -1);
+    measure_latency("DMA write, miss", DMA_WRITE, 0, line_address(5, 11'h010), 8, 9, -1);
+    measure_latency("DMA write, emptied entry", DMA_WRITE, 0, b, 8, 9, -1);
+    measure_latency("clean evict", CLEAN_EVICT, 3, c, 8, -1, -1);
+    measure_latency("clean evict, host not listed", CLEAN_EVICT, 1, c, 8, -1, -1);
+    measure_latency("reserved opcode", RESERVED_OP, 1, line_address(6, 11'h010), 8, -1, -1);
+
+    // full set: the read goes to memory at once while the victim is recalled
+    for (int t = 1; t <= 8; t++)
+      void'(request(READ_SHARED, t % 4, line_address(t, 11'h020)));
+    wait_idle();
+    measure_latency("read shared, miss with a recall", READ_SHARED, 1, line_address(9, 11'h020), 8, 8, 10);
+    measure_latency("read own, miss with a recall", READ_OWN, 2, line_address(10, 11'h020), 8, 8, 10);
+    measure_latency("DMA write, miss in a full set", DMA_WRITE, 0, line_address(11, 11'h020), 8, 9, -1);
+    measure_latency("host write, miss in a full set", HOST_WRITE, 3, line_address(12, 11'h020), 8, 9, -1);
+
+    // requests that snoop
+    void'(request(READ_OWN, 0, d));
+    wait_idle();
+    measure_snoop_latency("read shared, exclusive holder", READ_SHARED, 1, d, 4);
+    measure_snoop_latency("read own, other sharers", READ_OWN, 2, d, 4);
+    void'(request(READ_SHARED, 0, d));
+    void'(request(READ_SHARED, 1, d));
+    measure_snoop_latency("host write, other sharers", HOST_WRITE, 0, d, 5);
+    void'(request(READ_SHARED, 1, d));
+    void'(request(READ_SHARED, 2, d));
+    void'(request(READ_SHARED, 3, d));
+    measure_snoop_latency("DMA write, three sharers", DMA_WRITE, 0, d, 5);
+
+    $display("FIGURE mc_latency_max_cycles %0d", latency_max);
+    if (latency_max > 9)
+      $display("NOTE latency above the 9-cycle limit");
+    check_all_registers();
+  endtask
+
+  // every host snoops and is snooped; recalls; reads that wait in a full set (R3)
+  task automatic hold_line(logic [37:0] addr);
+    hold_lines[longint'(addr)] = 1'b1;
+  endtask
+
+  task automatic test_snoop();
+    logic [37:0] line;
+    logic [37:0] first;
+    sf_request r;
+    int requester;
+    power_on();
+    birsp_delay_min = 1;
+    birsp_delay_max = 30;
+    credit_delay_min = 2;
+    credit_delay_max = 6;
+
+    for (int g = 0; g < 4; g++) begin
+      int h = (g + 1) % 4;
+      int k = (g + 2) % 4;
+      int m = (g + 3) % 4;
+      line = line_address(1 + g, 11'h100 + g);
+      void'(request(READ_OWN, g, line));
+      wait_idle();
+      void'(request(READ_SHARED, h, line));
+      wait_idle();
+      void'(request(READ_SHARED, k, line));
+      wait_idle();
+      void'(request(READ_OWN, m, line));
+      wait_idle();
+      void'(request(READ_SHARED, g, line));
+      wait_idle();
+      void'(request(READ_SHARED, h, line));
+      wait_idle();
+      void'(request(HOST_WRITE, k, line));
+      wait_idle();
+      void'(request(READ_SHARED, g, line));
+      void'(request(READ_SHARED, h, line));
+      void'(request(READ_SHARED, m, line));
+      wait_idle();
+      void'(request(DMA_WRITE, 0, line));
+      wait_idle();
+      void'(request(READ_OWN, k, line));
+      void'(request(CLEAN_EVICT, k, line));
+      wait_idle();
+    end
+
+    // back to back on one line from one port, so the order is the port's
+    for (int n = 0; n < 4; n++) begin
+      line = line_address(7, 11'h110 + n);
+      void'(request(READ_OWN, 0, line));
+      void'(request(READ_SHARED, 1, line));
+      void'(request(READ_OWN, 2, line));
+      void'(request(READ_SHARED, 3, line));
+      void'(request(READ_SHARED, 0, line));
+      void'(request(HOST_WRITE, 1, line));
+      void'(request(HOST_WRITE, 1, line_address(8, 11'h110 + n)));
+    end
+    wait_idle();
+
+    // recalls in a full set, victims with one to three hosts
+    for (int t = 1; t <= 8; t++) begin
+      void'(request(READ_SHARED, t % 4, line_address(t, 11'h200)));
+      if (t % 2 == 0)
+        void'(request(READ_SHARED, (t + 1) % 4, line_address(t, 11'h200)));
+      if (t % 3 == 0)
+        void'(request(READ_SHARED, (t + 2) % 4, line_address(t, 11'h200)));
+    end
+    wait_idle();
+    for (int t = 9; t <= 20; t++) begin
+      void'(request((t % 2) ? READ_OWN : READ_SHARED, t % 4, line_address(t, 11'h200)));
+      wait_idle();
+    end
+    for (int t = 21; t <= 28; t++)
+      void'(request(READ_SHARED, t % 4, line_address(t, 11'h200)));
+    wait_idle();
+
+    // R3: a read waits for BIRsp in a full set, and a miss must not recall its way
+    for (int t = 1; t <= 8; t++)
+      void'(request(READ_OWN, 0, line_address(t, 11'h300)));
+    wait_idle();
+    first = line_address(1, 11'h300);
+    hold_line(first);
+    r = request(READ_SHARED, 1, first);
+    wait_snooped(first);
+    r = request(READ_OWN, 2, line_address(20, 11'h300));
+    wait_completed(r);
+    clocks(100);
+    if (model.pending_victim[11'h300] != 0)
+      bench_fail("no recall seen for a miss in a full set");
+    // now every way gets a read that waits
+    for (int w = 0; w < WAYS; w++) begin
+      line = model.way_line[11'h300][w];
+      if (line == first)
+        continue;
+      requester = 0;
+      while (model.way_hosts[11'h300][w][requester])
+        requester++;
+      hold_line(line);
+      void'(request(READ_OWN, requester, line));
+      wait_snooped(line);
+    end
+    r = request(READ_SHARED, 3, line_address(21, 11'h300));
+    wait_completed(r);
+    if (r.cmp_opcode != CMP)
+      bench_fail("a read that found every way held was given a copy");
+    clocks(20);
+    check_free_entries("eight reads waiting for BIRsp");
+    hold_lines.delete();
+    wait_idle();
+    check_all_registers();
+
+    // random snoop traffic in a few sets
+    hot_sets = '{11'h321, 11'h322, 11'h4f0};
+    hot_tags = 10;
+    cold_set_base = 0;
+    cold_sets = 64;
+    hot_percent = 85;
+    traffic_req_percent = 40;
+    traffic_rwd_percent = 15;
+    traffic_dma_percent = 15;
+    traffic_on = 1'b1;
+    clocks(1500);
+    traffic_on = 1'b0;
+    wait_idle();
+    check_all_registers();
+  endtask
+
+  // next-stepping hosts write a modified line back before their BIRsp (R4)
+  task automatic test_next_step();
+    logic [37:0] line;
+    sf_request first;
+    sf_request second;
+    power_on();
+    next_step_percent = 100;
+    birsp_delay_min = 2;
+    birsp_delay_max = 20;
+
+    // DMA write D1 snoops host 1, D2 to the same line is refused behind it, the writeback passes both
+    line = line_address(1, 11'h040);
+    void'(request(READ_OWN, 1, line));
+    wait_idle();
+    first = request(DMA_WRITE, 0, line);
+    second = request(DMA_WRITE, 0, line);
+    void'(request(DMA_WRITE, 0, line_address(2, 11'h041)));
+    for (int i = 0; i < 6; i++)
+      void'(request(READ_SHARED, i % 4, line_address(3 + i, 11'h042)));
+    wait_idle();
+    if (first.mc_cycle >= second.mc_cycle)
+      bench_fail("second DMA write to a line reached memory ahead of the first");
+
+    // read own of a line another host holds modified
+    for (int g = 0; g < 4; g++) begin
+      line = line_address(10 + g, 11'h043);
+      void'(request(READ_OWN, g, line));
+      wait_idle();
+      void'(request(READ_OWN, (g + 1) % 4, line));
+      void'(request(READ_SHARED, (g + 2) % 4, line_address(11, 11'h044 + g)));
+      wait_idle();
+      void'(request(READ_SHARED, (g + 2) % 4, line));
+      wait_idle();
+    end
+
+    // host write to a line another host holds modified
+    line = line_address(20, 11'h045);
+    void'(request(READ_OWN, 2, line));
+    wait_idle();
+    void'(request(HOST_WRITE, 0, line));
+    wait_idle();
+
+    // recalls of modified victims
+    for (int t = 1; t <= 8; t++)
+      void'(request(READ_OWN, t % 4, line_address(t, 11'h050)));
+    wait_idle();
+    for (int t = 9; t <= 14; t++) begin
+      void'(request(READ_SHARED, t % 4, line_address(t, 11'h050)));
+      wait_idle();
+    end
+
+    // the writeback also passes a waiting read while the DMA port holds a refused write
+    line = line_address(30, 11'h046);
+    void'(request(READ_OWN, 3, line));
+    wait_idle();
+    void'(request(READ_OWN, 0, line));
+    wait_snooped(line);
+    void'(request(DMA_WRITE, 0, line));
+    void'(request(DMA_WRITE, 0, line_address(31, 11'h046)));
+    wait_idle();
+    check_all_registers();
+
+    // light mixed load with next-stepping hosts
+    next_step_percent = 60;
+    hot_sets = '{11'h051, 11'h052};
+    hot_tags = 10;
+    cold_set_base = 512;
+    cold_sets = 128;
+    traffic_req_percent = 20;
+    traffic_rwd_percent = 8;
+    traffic_dma_percent = 10;
+    traffic_on = 1'b1;
+    clocks(2000);
+    traffic_on = 1'b0;
+    wait_idle();
+    check_all_registers();
+  endtask
+
+  // SEC-DED through ERR_INJECT, reserved opcode and unmatched BIRsp
+  task automatic send_unmatched_birsp(int host, int bitag);
+    pending_response p = new();
+    p.host = host;
+    p.bitag = bitag;
+    p.due = cycle;
+    p.unmatched = 1'b1;
+    responses.push_back(p);
+    wait_idle();
+  endtask
+
+  task automatic expect_register(logic [7:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    ring_read(addr, value);
+    if (value !== expected)
+      bench_fail($sformatf("%s: register %h reads %h, expected %h", what, addr, value, expected));
+  endtask
+
+  task automatic test_errors();
+    logic [10:0] set = 11'h077;
+    logic [37:0] a = line_address(1, set);
+    logic [37:0] b = line_address(2, set);
+    logic [37:0] c = line_address(3, set);
+    logic [37:0] line;
+    sf_request r;
+    sf_request waiting;
+    int bitag;
+    power_on();
+
+    // single-bit error: stored by a decision's write, corrected and written back by the next lookup
+    void'(request(READ_SHARED, 0, a));
+    wait_idle();
+    ring_write(8'h05, 32'h0000_0081);
+    expect_register(8'h05, 32'h0000_0081, "ERR_INJECT armed");
+    void'(request(READ_SHARED, 1, a));
+    wait_idle();
+    expect_register(8'h05, 32'h0000_0001, "ERR_INJECT after use");
+    expect_register(8'h06, 32'h0, "ECC_LOG before the lookup");
+    void'(request(DMA_WRITE, 0, b));
+    wait_idle();
+    expect_register(8'h06, {16'b0, set, 3'd0, 1'b0, 1'b1}, "ECC_LOG after a single-bit error");
+    check_all_registers();
+    void'(request(DMA_WRITE, 0, c));
+    wait_idle();
+    check_register(8'h17);
+    check_register(8'h12);
+
+    // a second error while the log is valid keeps the first
+    line = line_address(1, 11'h0a9);
+    ring_write(8'h05, 32'h0000_0090);
+    void'(request(READ_SHARED, 2, line));
+    void'(request(DMA_WRITE, 0, line_address(2, 11'h0a9)));
+    wait_idle();
+    expect_register(8'h06, {16'b0, set, 3'd0, 1'b0, 1'b1}, "ECC_LOG keeps the first error");
+    check_register(8'h17);
+
+    // sticky bits clear by writing one
+    ring_write(8'h04, 32'h0);
+    check_register(8'h04);
+    ring_write(8'h04, 32'h1);
+    check_register(8'h04);
+    ring_write(8'h06, 32'h0);
+    expect_register(8'h06, 32'h0, "ECC_LOG cleared");
+    ring_write(8'h06, 32'h0);
+
+    // double-bit error: the way reads as empty until it is written again
+    ring_write(8'h05, 32'h0000_0083);
+    void'(request(READ_SHARED, 3, a));
+    wait_idle();
+    void'(request(DMA_WRITE, 0, b));
+    wait_idle();
+    expect_register(8'h06, {16'b0, set, 3'd0, 1'b1, 1'b1}, "ECC_LOG after a double-bit error");
+    check_all_registers();
+    r = request(READ_OWN, 0, a);
+    wait_idle();
+    void'(request(DMA_WRITE, 0, b));
+    wait_idle();
+    check_all_registers();
+
+    // an error in a way that the decision does not write stays and is counted again; a lookup with both kinds
+    ring_write(8'h06, 32'h0);
+    ring_write(8'h04, 32'h3);
+    line = line_address(5, set);
+    void'(request(READ_SHARED, 1, line));
+    wait_idle();
+    ring_write(8'h05, 32'h0000_00c0);
+    void'(request(READ_SHARED, 2, line));
+    wait_idle();
+    void'(request(READ_SHARED, 1, line_address(6, set)));
+    wait_idle();
+    ring_write(8'h05, 32'h0000_0086);
+    void'(request(READ_SHARED, 2, line_address(6, set)));
+    wait_idle();
+    check_all_registers();
+    ring_write(8'h06, 32'h0);
+    void'(request(DMA_WRITE, 0, line_address(7, set)));
+    wait_idle();
+    expect_register(8'h06, {16'b0, set, 3'd2, 1'b1, 1'b1}, "ECC_LOG after a lookup with a single and a double error");
+    check_all_registers();
+    void'(request(DMA_WRITE, 0, line_address(7, set)));
+    wait_idle();
+    check_all_registers();
+    ring_write(8'h05, 32'h0);
+
+    // reserved opcode
+    ring_write(8'h07, 32'h0);
+    void'(request(RESERVED_OP, 2, line_address(5, 11'h099)));
+    wait_idle();
+    expect_register(8'h07, {22'b0, 6'd0, 2'd2, 1'b1, 1'b1}, "PROTO_LOG after a reserved opcode");
+    check_register(8'h04);
+
+    // unmatched BIRsp while the log holds the first error
+    send_unmatched_birsp(1, 5);
+    expect_register(8'h07, {22'b0, 6'd0, 2'd2, 1'b1, 1'b1}, "PROTO_LOG keeps the first error");
+    check_register(8'h04);
+    ring_write(8'h07, 32'h0);
+    expect_register(8'h07, 32'h0, "PROTO_LOG cleared");
+    send_unmatched_birsp(3, 33);
+    expect_register(8'h07, {22'b0, 6'd33, 2'd3, 1'b0, 1'b1}, "PROTO_LOG after an unmatched BIRsp");
+    ring_write(8'h07, 32'h0);
+
+    // BIRsp from a host that was not snooped, with the bitag of a live snoop
+    line = line_address(1, 11'h0aa);
+    void'(request(READ_OWN, 0, line));
+    wait_idle();
+    hold_line(line);
+    waiting = request(READ_SHARED, 1, line);
+    wait_snooped(line);
+    bitag = model.lines[longint'(line)].waiters[0].bitag;
+    clocks(10);
+    check_free_entries("one read waiting for BIRsp");
+    begin
+      pending_response p = new();
+      p.host = 2;
+      p.bitag = bitag;
+      p.due = cycle;
+      p.unmatched = 1'b1;
+      responses.push_back(p);
+    end
+    clocks(60);
+    if (waiting.mc_seen || waiting.cmp_seen)
+      bench_fail("a BIRsp from a host that was not snooped ended the snoop");
+    expect_register(8'h07, {22'b0, 6'(bitag), 2'd2, 1'b0, 1'b1}, "PROTO_LOG after a BIRsp from the wrong host");
+    hold_lines.delete();
+    wait_idle();
+    // the same answer again, after the entry is gone
+    send_unmatched_birsp(0, bitag);
+    check_all_registers();
+    ring_write(8'h04, 32'h1f);
+    check_register(8'h04);
+  endtask
+
+  // memory credits, completion back-pressure and the snoop fence (R2), full buffer (R7)
+  task automatic test_backpressure();
+    int held_lines;
+    longint snoops_before;
+    sf_request r;
+    logic [37:0] held [31];
+    power_on();
+    credit_delay_min = 2;
+    credit_delay_max = 4;
+    birsp_delay_min = 2;
+    birsp_delay_max = 10;
+
+    // no credits come back: exactly 16 requests reach the memory controller
+    credit_hold = 1'b1;
+    for (int i = 0; i < 30; i++)
+      void'(request(READ_SHARED, i % 4, line_address(1, 11'h400 + i)));
+    for (int i = 0; i < 10; i++) begin
+      void'(request(HOST_WRITE, i % 4, line_address(2, 11'h480 + i)));
+      void'(request(DMA_WRITE, 0, line_address(3, 11'h4c0 + i)));
+    end
+    clocks(300);
+    if (mc_seen - credits_returned != CREDITS)
+      bench_fail($sformatf("%0d memory requests outstanding with credits withheld, expected %0d", mc_seen - credits_returned, CREDITS));
+    credit_hold = 1'b0;
+    wait_idle();
+
+    // credits come back slowly
+    credit_delay_min = 20;
+    credit_delay_max = 60;
+    for (int i = 0; i < 40; i++)
+      void'(request((i % 3 == 0) ? DMA_WRITE : READ_SHARED, i % 4, line_address(4, 11'h400 + i)));
+    wait_idle();
+    credit_delay_min = 2;
+    credit_delay_max = 4;
+
+    // R2: snoops to lines whose grant is still held in the completion queue
+    cmp_ready_force_low = 1'b1;
+    r = request(READ_SHARED, 0, line_address(1, 11'h500));
+    while (!r.mc_seen)
+      clocks(1);
+    void'(request(DMA_WRITE, 0, line_address(1, 11'h500)));
+    r = request(READ_OWN, 1, line_address(1, 11'h501));
+    while (!r.mc_seen)
+      clocks(1);
+    void'(request(READ_SHARED, 2, line_address(1, 11'h501)));
+    r = request(READ_SHARED, 3, line_address(1, 11'h502));
+    while (!r.mc_seen)
+      clocks(1);
+    void'(request(DMA_WRITE, 0, line_address(4, 11'h400)));
+    snoops_before = bisnp_seen;
+    clocks(200);
+    if (bisnp_seen != snoops_before)
+      bench_fail("BISnp issued while completions queued ahead of its snoop were held");
+    cmp_ready_force_low = 1'b0;
+    wait_idle();
+
+    // DMA completions held
+    dma_cmp_ready_force_low = 1'b1;
+    for (int i = 0; i < 10; i++)
+      void'(request(DMA_WRITE, 0, line_address(5, 11'h510 + i)));
+    clocks(150);
+    dma_cmp_ready_force_low = 1'b0;
+    wait_idle();
+
+    // random readiness on every output
+    hot_sets = '{11'h520, 11'h521, 11'h522};
+    hot_tags = 10;
+    cold_set_base = 1200;
+    cold_sets = 200;
+    cmp_ready_percent = 30;
+    dma_cmp_ready_percent = 30;
+    bisnp_ready_percent = 40;
+    credit_delay_min = 4;
+    credit_delay_max = 30;
+    traffic_req_percent = 50;
+    traffic_rwd_percent = 25;
+    traffic_dma_percent = 25;
+    next_step_percent = 30;
+    traffic_on = 1'b1;
+    clocks(1200);
+    traffic_on = 1'b0;
+    wait_idle();
+    cmp_ready_percent = 100;
+    dma_cmp_ready_percent = 100;
+    bisnp_ready_percent = 100;
+    credit_delay_min = 2;
+    credit_delay_max = 4;
+
+    // R7: credits withheld, 31 DMA writes held by snoops, the last entry cycling writes into the memory queue,
+    // both data ports offering until no line is left for them
+    for (int i = 0; i < 31; i++) begin
+      held[i] = line_address(6, 11'h600 + i);
+      void'(request(READ_SHARED, 1, held[i]));
+    end
+    wait_idle();
+    credit_hold = 1'b1;
+    for (int i = 0; i < 31; i++) begin
+      hold_line(held[i]);
+      void'(request(DMA_WRITE, 0, held[i]));
+    end
+    while (model.live_waiters.size() < 31)
+      clocks(1);
+    for (int i = 0; i < 40; i++) begin
+      void'(request(HOST_WRITE, i % 4, line_address(7, 11'h680 + i)));
+      void'(request(DMA_WRITE, 0, line_address(7, 11'h6c0 + i)));
+    end
+    clocks(400);
+    held_lines = 0;
+    foreach (model.requests[id])
+      if (model.requests[id].handshaken && model.requests[id].mc_write && !model.requests[id].mc_seen)
+        held_lines++;
+    $display("with credits withheld: %0d buffer lines hold data, both data ports %s", held_lines,
+             (m2s_rwd_ready || dma_wr_ready) ? "still ready" : "stopped");
+    credit_hold = 1'b0;
+    clocks(100);
+    hold_lines.delete();
+    wait_idle();
+    check_all_registers();
+  endtask
+
+  // core reset alone in mid-traffic with snoops outstanding (R8)
+  task automatic test_core_reset();
+    logic [37:0] line = line_address(1, 11'h080);
+    logic [37:0] other = line_address(2, 11'h081);
+    sf_request first_req;
+    sf_request first_rwd;
+    sf_request first_dma;
+    int bitag;
+    logic [31:0] value;
+    bit error;
+    power_on();
+    hot_sets = '{11'h080, 11'h081, 11'h082};
+    hot_tags = 10;
+    cold_set_base = 256;
+    cold_sets = 256;
+    birsp_delay_min = 10;
+    birsp_delay_max = 80;
+    next_step_percent = 30;
+    traffic_req_percent = 35;
+    traffic_rwd_percent = 15;
+    traffic_dma_percent = 15;
+    traffic_on = 1'b1;
+    clocks(600);
+    traffic_on = 1'b0;
+    wait_idle();
+
+    // one entry waits for a BIRsp that comes only after the reset
+    void'(request(READ_OWN, 0, line));
+    void'(request(READ_OWN, 3, other));
+    wait_idle();
+    hold_line(line);
+    hold_line(other);
+    void'(request(DMA_WRITE, 0, line));
+    void'(request(READ_SHARED, 2, other));
+    wait_snooped(line);
+    wait_snooped(other);
+    bitag = model.lines[longint'(line)].waiters[0].bitag;
+    clocks(10);
+    check_free_entries("two entries waiting for BIRsp");
+    traffic_on = 1'b1;
+    clocks(120);
+
+    @(posedge clk);
+    rst_n <= 1'b0;
+    traffic_on = 1'b0;
+    clocks(2);
+    req_queue.delete();
+    rwd_queue.delete();
+    dma_queue.delete();
+    hold_lines.delete();
+    clocks(8);
+    repeat (5) @(posedge ring_clk);
+    ring_expect_slot_error(1'b0, 8'h02, "a read during the core reset");
+    // offered before the reset ends, so they are taken in the first ready cycle
+    first_req = request(READ_OWN, 1, line);
+    first_rwd = request(HOST_WRITE, 3, other);
+    first_dma = request(DMA_WRITE, 0, line_address(3, 11'h083));
+    clocks(10);
+    rst_n <= 1'b1;
+    clocks(200);
+    ring_expect_slot_error(1'b0, 8'h00, "a read during the initialization");
+    ring_expect_slot_error(1'b1, 8'h05, "a write during the initialization");
+    wait_until_handshaken(first_req);
+    wait_until_handshaken(first_rwd);
+    wait_until_handshaken(first_dma);
+    $display("after the core reset: readies rose %0d %0d %0d %0d cycles after rst_n, first transfers at %0d %0d %0d",
+             port_ready_cycle[0] - release_cycle, port_ready_cycle[1] - release_cycle, port_ready_cycle[2] - release_cycle,
+             port_ready_cycle[3] - release_cycle, first_req.handshake_cycle - release_cycle, first_rwd.handshake_cycle - release_cycle,
+             first_dma.handshake_cycle - release_cycle);
+    if (first_req.handshake_cycle != port_ready_cycle[0] || first_rwd.handshake_cycle != port_ready_cycle[1] ||
+        first_dma.handshake_cycle != port_ready_cycle[2])
+      bench_fail("a transfer offered through the initialization was not taken in the first cycle its ready was high");
+    wait_idle();
+    if (first_req.mc_cycle - first_req.handshake_cycle > 12)
+      bench_fail($sformatf("read of a line that had a waiting entry before the reset took %0d cycles", first_req.mc_cycle - first_req.handshake_cycle));
+
+    // the late answer to a snoop from before the reset matches nothing
+    send_unmatched_birsp(0, bitag);
+    clocks(40);
+    expect_register(8'h07, {22'b0, 6'(bitag), 2'd0, 1'b0, 1'b1}, "PROTO_LOG after a BIRsp from before the reset");
+    check_all_registers();
+
+    // traffic again
+    traffic_on = 1'b1;
+    clocks(800);
+    traffic_on = 1'b0;
+    wait_idle();
+    check_all_registers();
+
+    // a core reset while a ring access is in flight: error, or the value when the core finished it first
+    for (int delay = 1; delay <= 5; delay += 2) begin
+      ring_response resp;
+      ring_responses.delete();
+      ring_send_queue.push_back(ring_request(1'b0, 8'h00, 32'h0));
+      repeat (delay) @(posedge ring_clk);
+      @(posedge clk);
+      rst_n <= 1'b0;
+      ring_wait_response(resp, 40);
+      if (resp == null)
+        bench_fail("ring: no response to an access cut by a core reset");
+      else if (resp.flit[40] ? resp.flit[31:0] != 0 : resp.flit[31:0] != {16'h5346, 8'(TRACKER_DEPTH), 8'h01})
+        bench_fail($sformatf("ring: access cut by a core reset answered with %h", resp.flit));
+      clocks(6);
+      rst_n <= 1'b1;
+      wait_init();
+    end
+    repeat (6) @(posedge ring_clk);
+    check_all_registers();
+
+    // a short reset with everything quiet, and an access in the first ready cycle
+    @(posedge clk);
+    rst_n <= 1'b0;
+    clocks(5);
+    first_req = request(READ_SHARED, 2, line);
+    rst_n <= 1'b1;
+    wait_until_handshaken(first_req);
+    if (first_req.handshake_cycle != port_ready_cycle[0])
+      bench_fail("request not taken in the first ready cycle after a short reset");
+    wait_idle();
+    check_all_registers();
+  endtask
+
+  // ring: every register, forwarding, response slots, busy and reset answers, ring reset alone (R8 for the ring)
+  task automatic ring_expect_slot_error(bit write, logic [7:0] addr, string what);
+    ring_response resp;
+    logic [46:0] flit = ring_request(write, addr, 32'h1234_5678);
+    ring_responses.delete();
+    ring_send_queue.push_back(flit);
+    ring_wait_response(resp, 20);
+    if (resp == null)
+      bench_fail($sformatf("ring: no answer to %s", what));
+    else if (!resp.own_slot || resp.request !== flit || !resp.flit[40] || resp.flit[31:0] != 0 || resp.flit[41] != write || resp.flit[39:32] != addr)
+      bench_fail($sformatf("ring: %s answered with %h (own slot %0d), expected an error in its own slot", what, resp.flit, resp.own_slot));
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    bit error;
+    ring_response resp;
+    logic [7:0] unmapped [] = '{8'h08, 8'h0b, 8'h0f, 8'h1a, 8'h1f, 8'h20, 8'h3f, 8'h80, 8'hff};
+    logic [7:0] read_only [] = '{8'h00, 8'h02, 8'h03, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18, 8'h19};
+    power_on();
+    check_all_registers();
+
+    // some traffic with snoops and a recall, then every counter
+    for (int t = 1; t <= 9; t++)
+      void'(request(READ_OWN, t % 4, line_address(t, 11'h030)));
+    void'(request(READ_SHARED, 1, line_address(1, 11'h030)));
+    void'(request(HOST_WRITE, 0, line_address(3, 11'h030)));
+    void'(request(DMA_WRITE, 0, line_address(4, 11'h030)));
+    void'(request(RESERVED_OP, 3, line_address(20, 11'h031)));
+    wait_idle();
+    check_all_registers();
+
+    // writes to read-only registers are ignored without an error
+    foreach (read_only[i]) begin
+      ring_write(read_only[i], 32'hffff_ffff);
+      if (read_only[i] != 8'h11)
+        check_register(read_only[i]);
+    end
+
+    // CONTROL clears only on bit 0 and reads 0
+    ring_write(8'h01, 32'hffff_fffe);
+    check_all_registers();
+    ring_write(8'h01, 32'hffff_ffff);
+    check_all_registers();
+    ring_read(8'h11, value);
+    if (value != 0)
+      bench_fail($sformatf("REFUSE_COUNT %0d after a clear with the slice idle", value));
+
+    // ERR_INJECT holds what was written while not armed
+    ring_write(8'h05, 32'h0000_0055);
+    check_register(8'h05);
+    ring_write(8'h05, 32'hffff_ff7f);
+    check_register(8'h05);
+    ring_write(8'h05, 32'h0);
+    check_register(8'h05);
+
+    // STICKY and the logs
+    ring_write(8'h04, 32'h0);
+    check_register(8'h04);
+    ring_write(8'h04, 32'h8);
+    check_register(8'h04);
+    ring_write(8'h04, 32'hffff_ffff);
+    check_register(8'h04);
+    ring_write(8'h07, 32'hffff_ffff);
+    check_register(8'h07);
+    ring_write(8'h06, 32'hffff_ffff);
+    check_register(8'h06);
+
+    // unmapped addresses answer with an error and no data
+    foreach (unmapped[i]) begin
+      ring_access(1'b0, unmapped[i], 32'h0, value, error);
+      if (!error || value != 0)
+        bench_fail($sformatf("ring: read of unmapped %h gave error %0d data %h", unmapped[i], error, value));
+      ring_access(1'b1, unmapped[i], 32'hdead_beef, value, error);
+      if (!error)
+        bench_fail($sformatf("ring: write of unmapped %h gave no error", unmapped[i]));
+    end
+
+    // traffic of other nodes passes, and responses wait for an empty slot
+    ring_background_percent = 70;
+    ring_background = 1'b1;
+    for (int i = 0; i < 6; i++)
+      check_register(8'h00);
+    ring_background_percent = 100;
+    ring_send_queue.push_back(ring_request(1'b0, 8'h00, 32'h0));
+    repeat (60) @(posedge ring_clk);
+    if (ring_responses.size() != 0)
+      bench_fail("ring: a response went out with no empty slot");
+    ring_background_percent = 0;
+    ring_wait_response(resp, 10);
+    if (resp == null || resp.flit[40] || resp.flit[31:0] != {16'h5346, 8'(TRACKER_DEPTH), 8'h01})
+      bench_fail("ring: response held by a full ring did not arrive in the first empty slot");
+    ring_background = 1'b0;
+
+    // a second request while one is in flight is refused in its own slot
+    ring_responses.delete();
+    ring_send_queue.push_back(ring_request(1'b0, 8'h00, 32'h0));
+    ring_send_queue.push_back(ring_request(1'b0, 8'h02, 32'h0));
+    ring_wait_response(resp, 10);
+    if (resp == null || !resp.own_slot || !resp.flit[40] || resp.flit[39:32] != 8'h02)
+      bench_fail("ring: request during an access was not refused in its own slot");
+    ring_wait_response(resp, 400);
+    if (resp == null || resp.flit[40] || resp.flit[39:32] != 8'h00 || resp.flit[31:0] != {16'h5346, 8'(TRACKER_DEPTH), 8'h01})
+      bench_fail("ring: the access in flight was not answered after the refused one");
+
+    // requests for other node ids pass, whatever the strap says
+    for (int n = 0; n < 16; n++)
+      if (n != ring_node_id)
+        ring_send_queue.push_back({1'b0, 4'(n), 1'b0, 1'b0, 8'h00, 32'h0});
+    ring_send_queue.push_back({1'b1, ring_node_id, 1'b1, 1'b1, 8'h12, 32'h1});
+    repeat (24) @(posedge ring_clk);
+    if (ring_responses.size() != 0)
+      bench_fail("ring: the node answered flits that were not requests to it");
+
+    // ring reset alone in the middle of an access, with core traffic running
+    hot_sets = '{11'h032};
+    hot_tags = 10;
+    cold_set_base = 300;
+    cold_sets = 64;
+    traffic_on = 1'b1;
+    ring_write(8'h05, 32'h0000_0012);
+    for (int delay = 1; delay <= 12; delay++) begin
+      ring_responses.delete();
+      ring_send_queue.push_back(ring_request(1'b0, 8'h00, 32'h0));
+      repeat (delay) @(posedge ring_clk);
+      ring_rst_n <= 1'b0;
+      repeat (6) @(posedge ring_clk);
+      ring_responses.delete();
+      ring_rst_n <= 1'b1;
+      // queued after the second edge, so the node sees it at the fourth, the first edge out of reset at the latest
+      repeat (2) @(posedge ring_clk);
+      #0.1;
+      if (ring_responses.size() != 0)
+        bench_fail("ring: response of an access from before the ring reset");
+      ring_responses.delete();
+      ring_access(1'b0, 8'h05, 32'h0, value, error);
+      if (error || value != 32'h0000_0012)
+        bench_fail($sformatf("ring: access after a ring reset gave error %0d data %h", error, value));
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+
+    // the strap may change while the ring reset is asserted
+    ring_rst_n <= 1'b0;
+    repeat (6) @(posedge ring_clk);
+    ring_node_id <= 4'h9;
+    repeat (2) @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    repeat (6) @(posedge ring_clk);
+    ring_send_queue.push_back({1'b0, 4'h6, 1'b0, 1'b0, 8'h00, 32'h0});
+    repeat (20) @(posedge ring_clk);
+    if (ring_responses.size() != 0)
+      bench_fail("ring: the node answered a request to its old node number");
+    ring_write(8'h05, 32'h0);
+    check_all_registers();
+  endtask
+
+  // random mixed traffic
+  task automatic test_random();
+    power_on();
+    for (int i = 0; i < 2 + random_range(0, 3); i++)
+      hot_sets.push_back(random_range(0, 2047));
+    hot_tags = random_range(9, 14);
+    cold_set_base = random_range(0, 1024);
+    cold_sets = random_range(16, 512);
+    hot_percent = random_range(40, 80);
+    traffic_req_percent = random_range(20, 60);
+    traffic_rwd_percent = random_range(10, 30);
+    traffic_dma_percent = random_range(5, 30);
+    traffic_reserved_percent = 2;
+    traffic_bad_birsp_percent = 1;
+    next_step_percent = random_range(0, 60);
+    birsp_delay_min = 1;
+    birsp_delay_max = random_range(5, 60);
+    credit_delay_min = 1;
+    credit_delay_max = random_range(2, 20);
+    cmp_ready_percent = random_range(50, 100);
+    dma_cmp_ready_percent = random_range(50, 100);
+    bisnp_ready_percent = random_range(50, 100);
+    traffic_on = 1'b1;
+    clocks(1500);
+    credit_hold = 1'b1;
+    clocks(150);
+    credit_hold = 1'b0;
+    cmp_ready_force_low = 1'b1;
+    clocks(120);
+    cmp_ready_force_low = 1'b0;
+    clocks(1500);
+    traffic_on = 1'b0;
+    wait_idle();
+    check_all_registers();
+  endtask
+
+  initial begin
+    automatic int seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0405 + 7);
+    model.tracker_depth = TRACKER_DEPTH;
+    $display("run %s, clock period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "snoop": test_snoop();
+      "next_step": test_next_step();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "ring": test_ring();
+      "random": test_random();
+      default: bench_fail($sformatf("unknown run %s", test_name));
+    endcase
+    end_checks();
+    finish_run();
+  end
+
+  task automatic end_checks();
+    traffic_on = 1'b0;
+    hold_all_birsp = 1'b0;
+    hold_lines.delete();
+    credit_hold = 1'b0;
+    cmp_ready_force_low = 1'b0;
+    dma_cmp_ready_force_low = 1'b0;
+    wait_idle();
+    foreach (model.pending_victim[s])
+      if (model.pending_victim[s] != 0)
+        bench_fail($sformatf("read %0d in set %h never showed its recall or no-copy outcome", model.pending_victim[s], s));
+    if (ring_responses.size() != 0)
+      bench_fail("ring responses that no access asked for");
+  endtask
+
+endmodule
