@@ -81,3 +81,5 @@ endif
 
 .PHONY: eqcheck
 eqcheck: equiv
+
+include tools/sim.mk

@@ -1,0 +1,112 @@
+SIM_DIR = $(BUILD)/sim
+SIM_RUN = $(SIM) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: scan-shift scan-shift-case four-state four-state-case trace-compare trace-compare-case
+
+# a copy of the RTL in folder $(1), with patch $(2) applied when one is given
+define rtl_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp --parents design.json $(RTL_FILES) $(1)/
+	$(if $(2),patch -p1 --batch --no-backup-if-mismatch -d $(1) < $(2))
+endef
+
+# scan shift through every chain of a stitched netlist
+# The kit has cell models for RVT names alone, so copies under the netlist's LVT
+# and SLVT names are made here. Chain lengths come from the stitching report.
+SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
+SCAN_REPORT ?= $(BUILD)/place/place.log
+SCAN_DIR ?= $(SIM_DIR)/scan_shift
+KIT_CELL_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+PROJECT_MODELS = $(sort $(wildcard tb/models/*.v))
+CELL_MODELS = $(SIM_DIR)/cells/asap7_cells.v
+
+$(CELL_MODELS): scripts/cell_models.py $(PROJECT_MODELS)
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --kit $(KIT_CELL_VERILOG) --flavour L --flavour SL --flavour R \
+	  $(addprefix --own ,$(PROJECT_MODELS)) --output $@
+
+scan-shift: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_REPORT)
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py --report $(SCAN_REPORT) --netlist $(SCAN_NETLIST) --output $(SCAN_DIR)/chains.f
+	cd $(SCAN_DIR) && $(SIM_RUN) -nospecify --top scan_shift_tb -f chains.f \
+	  $(abspath $(CELL_MODELS) $(PROJECT_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv) > scan_shift.log 2>&1; \
+	  status=$$?; grep -E '^(chain|SCAN SHIFT|ERROR)' scan_shift.log; \
+	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' scan_shift.log
+
+# the same run must fail on a netlist copy with one scan input moved
+SCAN_CASE_DIR = $(SIM_DIR)/scan_shift_case
+
+scan-shift-case: $(SCAN_NETLIST) $(SCAN_REPORT)
+	rm -rf $(SCAN_CASE_DIR)
+	mkdir -p $(SCAN_CASE_DIR)
+	python3 tests/cases/broken_scan_chain.py $(SCAN_NETLIST) $(SCAN_CASE_DIR)/broken.v
+	! $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_CASE_DIR)/broken.v \
+	  SCAN_REPORT=$(SCAN_REPORT) SCAN_DIR=$(SCAN_CASE_DIR)/run > $(SCAN_CASE_DIR)/make.log 2>&1
+	grep -E '^(chain [0-9]+: scan_out|SCAN SHIFT)' $(SCAN_CASE_DIR)/run/scan_shift.log
+	test "$$(grep -cE '^chain [0-9]+: scan_out' $(SCAN_CASE_DIR)/run/scan_shift.log)" -eq 1
+
+# four-state runs of the bench from an unknown start, with every control output
+# watched for an unknown value from the time each reset has acted
+FOUR_STATE_RUNS ?= test=core_reset test=ring
+FOUR_STATE_PATCH ?=
+FOUR_STATE_DIR ?= $(SIM_DIR)/four_state
+
+four-state:
+	$(call rtl_copy,$(FOUR_STATE_DIR)/source,$(FOUR_STATE_PATCH))
+	{ python3 scripts/port_trace.py sources $(FOUR_STATE_DIR)/source; \
+	  printf '%s\n' $(abspath $(BENCH_FILES) tb/known_controls.sv); } > $(FOUR_STATE_DIR)/files.f
+	python3 scripts/bench_runs.py --command "$(SIM_RUN) --top $(BENCH_TOP) -f $(abspath $(FOUR_STATE_DIR))/files.f" \
+	  --workdir $(FOUR_STATE_DIR) --logs $(FOUR_STATE_DIR)/logs --jobs $(THREADS) --require-pass \
+	  $(addprefix --select ,$(FOUR_STATE_RUNS)) \
+	  --expect '^known controls: [1-9][0-9]* core edges and [1-9][0-9]* ring edges checked, 0 unknown$$'
+
+# the same runs must fail on an RTL copy with the reset of one valid taken out
+FOUR_STATE_CASE_DIR = $(SIM_DIR)/four_state_case
+
+four-state-case:
+	mkdir -p $(SIM_DIR)
+	! $(MAKE) --no-print-directory four-state FOUR_STATE_PATCH=tests/cases/unreset_completion_valid.patch \
+	  FOUR_STATE_DIR=$(FOUR_STATE_CASE_DIR) > $(SIM_DIR)/four_state_case.log 2>&1
+	grep -E '^test=' $(SIM_DIR)/four_state_case.log
+	grep -m 1 'unknown control output' $(FOUR_STATE_CASE_DIR)/logs/test=core_reset.log
+
+# port traces of every bench run, from the RTL of FROZEN_COMMIT and from the
+# working tree (with TRACE_PATCH applied to its copy), compared edge by edge
+FROZEN_COMMIT ?= HEAD
+TRACE_PATCH ?=
+TRACE_DIR ?= $(SIM_DIR)/trace
+
+define trace_side
+	python3 scripts/port_trace.py recorder --top $(TOP) --output $(1)/port_trace.sv \
+	  $$(python3 scripts/port_trace.py sources $(1)/source)
+	{ python3 scripts/port_trace.py sources $(1)/source; \
+	  printf '%s\n' $(abspath $(BENCH_FILES) $(1)/port_trace.sv); } > $(1)/files.f
+	python3 scripts/bench_runs.py --command "$(SIM_RUN) --top $(BENCH_TOP) -f $(abspath $(1))/files.f" \
+	  --workdir $(1) --logs $(1)/logs --trace $(1)/traces --jobs $(THREADS)
+endef
+
+trace-compare:
+	rm -rf $(TRACE_DIR)
+	mkdir -p $(TRACE_DIR)/frozen/source
+	git rev-parse --verify '$(FROZEN_COMMIT)^{commit}' > $(TRACE_DIR)/frozen/commit
+	git archive $$(cat $(TRACE_DIR)/frozen/commit) | tar -x -C $(TRACE_DIR)/frozen/source
+	$(call rtl_copy,$(TRACE_DIR)/current/source,$(TRACE_PATCH))
+	$(call trace_side,$(TRACE_DIR)/frozen)
+	$(call trace_side,$(TRACE_DIR)/current)
+	@echo "frozen RTL $$(cat $(TRACE_DIR)/frozen/commit), against the working tree$(if $(TRACE_PATCH), with $(TRACE_PATCH))"
+	python3 scripts/port_trace.py compare --design design.json $(TRACE_DIR)/frozen/traces $(TRACE_DIR)/current/traces
+
+# the comparison must fail on a copy with BIRsp ready one cycle late
+TRACE_CASE_DIR = $(SIM_DIR)/trace_case
+
+trace-compare-case:
+	mkdir -p $(SIM_DIR)
+	! $(MAKE) --no-print-directory trace-compare TRACE_PATCH=tests/cases/late_birsp_ready.patch \
+	  TRACE_DIR=$(TRACE_CASE_DIR) > $(SIM_DIR)/trace_case.log 2>&1
+	grep -E '^(test=.*first difference|frozen RTL|[0-9]+ of)' $(SIM_DIR)/trace_case.log
+	test "$$(grep -cE '^test=.*first difference at clk edge [0-9]+: m2s_birsp_ready ' $(SIM_DIR)/trace_case.log)" \
+	  -eq "$$(python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')"
