@@ -1,6 +1,4 @@
-module ingress #(
-  parameter COMPARE_COPIES = 4
-) (
+module ingress (
   input  wire        clk,
   input  wire        reset,
   input  wire        scan_en,
@@ -37,9 +35,7 @@ module ingress #(
   output reg  [1:0]  candidate_host,
   output reg  [15:0] candidate_tag,
   output reg  [37:0] candidate_address,
-  output reg  [5:0]  candidate_line,
-  output reg  [38*COMPARE_COPIES-1:0] compare_address,
-  output reg  [COMPARE_COPIES-1:0]    compare_host_write
+  output reg  [5:0]  candidate_line
 );
 
   localparam KIND_HOST_WRITE = 3'd4;
@@ -165,12 +161,6 @@ module ingress #(
       candidate_valid <= next_valid;
       current_port <= next_port;
     end
-  end
-
-  // copies of the candidate address for the tracker compare, one for each group of eight entries, to keep the fan-out off the loop
-  always @(posedge clk) begin
-    compare_address <= {COMPARE_COPIES{next_record[43:6]}};
-    compare_host_write <= {COMPARE_COPIES{next_record[64:62] == KIND_HOST_WRITE}};
   end
 
   always @(posedge clk) begin

@@ -89,7 +89,6 @@ module snoop_filter_slice #(
   assign scan_out = 16'd0;
 
   // internal nets
-  localparam COMPARE_COPIES = (TRACKER_DEPTH + 7) / 8;
   localparam INDEX_WIDTH = (TRACKER_DEPTH > 32) ? 6 : 5;
 
   wire                        core_ready;
@@ -100,8 +99,6 @@ module snoop_filter_slice #(
   wire [15:0]                 candidate_tag;
   wire [37:0]                 candidate_address;
   wire [5:0]                  candidate_line;
-  wire [38*COMPARE_COPIES-1:0] compare_address;
-  wire [COMPARE_COPIES-1:0]   compare_host_write;
   wire                        rwd_handshake;
   wire                        dma_handshake;
   wire                        rwd_data_ready_next;
@@ -192,7 +189,7 @@ module snoop_filter_slice #(
   wire                        err_inject_armed;
   wire                        err_inject_taken;
 
-  ingress #(.COMPARE_COPIES(COMPARE_COPIES)) u_ingress (
+  ingress u_ingress (
     .clk                 (clk),
     .reset               (core_reset),
     .scan_en             (scan_en),
@@ -224,12 +221,10 @@ module snoop_filter_slice #(
     .candidate_host      (candidate_host),
     .candidate_tag       (candidate_tag),
     .candidate_address   (candidate_address),
-    .candidate_line      (candidate_line),
-    .compare_address     (compare_address),
-    .compare_host_write  (compare_host_write)
+    .candidate_line      (candidate_line)
   );
 
-  tracker #(.TRACKER_DEPTH(TRACKER_DEPTH), .INDEX_WIDTH(INDEX_WIDTH), .COMPARE_COPIES(COMPARE_COPIES)) u_tracker (
+  tracker #(.TRACKER_DEPTH(TRACKER_DEPTH), .INDEX_WIDTH(INDEX_WIDTH)) u_tracker (
     .clk                       (clk),
     .reset                     (core_reset),
     .scan_en                   (scan_en),
@@ -239,8 +234,6 @@ module snoop_filter_slice #(
     .candidate_tag             (candidate_tag),
     .candidate_address         (candidate_address),
     .candidate_line            (candidate_line),
-    .compare_address           (compare_address),
-    .compare_host_write        (compare_host_write),
     .accept                    (accept),
     .directory_write_pending   (directory_write_pending),
     .memory_release            (memory_release),

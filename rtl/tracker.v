@@ -1,7 +1,6 @@
 module tracker #(
   parameter TRACKER_DEPTH = 32,
-  parameter INDEX_WIDTH = 5,
-  parameter COMPARE_COPIES = 4
+  parameter INDEX_WIDTH = 5
 ) (
   input  wire                        clk,
   input  wire                        reset,
@@ -13,8 +12,6 @@ module tracker #(
   input  wire [15:0]                 candidate_tag,
   input  wire [37:0]                 candidate_address,
   input  wire [5:0]                  candidate_line,
-  input  wire [38*COMPARE_COPIES-1:0] compare_address,
-  input  wire [COMPARE_COPIES-1:0]   compare_host_write,
   output wire                        accept,
 
   input  wire                        directory_write_pending,
@@ -160,8 +157,7 @@ module tracker #(
         .candidate_tag           (candidate_tag),
         .candidate_address       (candidate_address),
         .candidate_line          (candidate_line),
-        .compare_address         (compare_address[38*(index/8) +: 38]),
-        .compare_host_write      (compare_host_write[index/8]),
+        .candidate_is_host_write (candidate_is_host_write),
         .decide                  (decide_select[index]),
         .decide_wait             (decide_wait),
         .decide_recall           (decide_recall),

@@ -9,8 +9,7 @@ module tracker_entry (
   input  wire [15:0] candidate_tag,
   input  wire [37:0] candidate_address,
   input  wire [5:0]  candidate_line,
-  input  wire [37:0] compare_address,
-  input  wire        compare_host_write,
+  input  wire        candidate_is_host_write,
 
   input  wire        decide,
   input  wire        decide_wait,
@@ -46,12 +45,12 @@ module tracker_entry (
   wire       line_equal;
 
   // candidate compare
-  assign set_equal = address[10:0] == compare_address[10:0];
-  assign tag_equal = address[37:11] == compare_address[37:11];
+  assign set_equal = address[10:0] == candidate_address[10:0];
+  assign tag_equal = address[37:11] == candidate_address[37:11];
   assign line_equal = set_equal & tag_equal;
 
   // a host write passes the line compare of an entry waiting for BIRsp
-  assign block = valid & ((line_equal & !(compare_host_write & waiting)) | (set_equal & busy));
+  assign block = valid & ((line_equal & !(candidate_is_host_write & waiting)) | (set_equal & busy));
   assign waiting_match = valid & line_equal & waiting;
   assign held_ways = {8{valid & way_held & set_equal}} & (8'd1 << way);
 
