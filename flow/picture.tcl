@@ -14,6 +14,6 @@ proc draw {} {
   }
   gui::set_display_controls "Misc/Scale bar" visible true
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 1000.0}] $::env(IMAGE)
+  save_image -resolution [expr {$height / 1120.0}] $::env(IMAGE)
 }
 gui::show draw false

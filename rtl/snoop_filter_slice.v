@@ -1,5 +1,5 @@
 module snoop_filter_slice #(
-  parameter TRACKER_DEPTH = 32
+  parameter TRACKER_DEPTH = 48
 ) (
   input  wire         clk,
   input  wire         rst_n,
