@@ -2,13 +2,14 @@ Snoop-filter slice design review
 ================================
 
 The architecture of the slice was reviewed against the requirements before design work began, by readings that worked
-concrete cases through it. Every finding was shown with a failing case, and the architecture was changed as the fix column
-says. The Snoop-filter slice specification describes the design after these fixes. R10 was found later, while the
-specification was written, and was handled in the same way.
+concrete cases through it. Every finding was shown with a failing case, and the architecture was changed as the fix
+column says. The Snoop-filter slice specification describes the design after these fixes. R10 was found later, while
+the specification was written, and was handled in the same way. R11 to R13 were found by the protocol models after the
+RTL was written, and their runs are listed in the specification, section Protocol model results.
 
 Two corrections were made before the review. Requests that wait for BIRsp return their memory and completion queue
 places and take them again when their last BIRsp arrives, and host writes are exempt from the line compare with an
-entry that waits for BIRsp. Both are covered by ``test=writeback`` and by the message model.
+entry that waits for BIRsp. Both are covered by ``test=next_step`` and by the message model run ``messages_today``.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,9 @@ entry that waits for BIRsp. Both are covered by ``test=writeback`` and by the me
        (455 per 1,000) against one in two.
      - serious
      - A decision that writes the directory withholds exactly the next accept, and its write takes the tag port in the
-       cycle after, from one register.
-     - ``test=workload`` (phase of reads that write the directory), pipeline model
+       cycle after that (see R12).
+     - ``test=workload`` (phase of reads that write the directory), pipeline model runs ``pipeline`` and
+       ``pipeline_no_withhold``
    * - R2
      - A BISnp could reach a host ahead of the Cmp that granted it the line. Host h reads L and its Cmp-S waits behind
        a low ``s2m_cmp_ready``, a DMA write to L snoops h, h answers having no copy yet, and then caches stale data that
@@ -34,36 +36,40 @@ entry that waits for BIRsp. Both are covered by ``test=writeback`` and by the me
      - serious
      - A BISnp leaves only after every completion queued before its snoop was decided has left. The integration notes
        require the transaction layer to keep that order to each host.
-     - ``test=backpressure`` (completion back-pressure with snoops to lines just granted), message model
+     - ``test=backpressure`` (completion back-pressure with snoops to lines just granted), message model runs
+       ``messages_today`` and ``messages_no_fence``
    * - R3
      - The victim could be a line whose read still waited for BIRsp. In a full set, h's read of V waits for g, k's miss
        in the same set picks V's way and recalls V from h, and h later receives V with no directory entry.
      - serious
      - Entries record their way, and ways held by live entries of the set are masked from the victim choice. A read
        that finds every way held is served without a copy.
-     - ``test=recall`` (recall against a waiting read in a full set), message model, pipeline model
+     - ``test=snoop`` (recall against a waiting read in a full set), message model run ``messages_no_mask``, pipeline
+       model run ``pipeline_no_mask``
    * - R4
      - A refused candidate stayed in the single candidate register. DMA write D1 to L snoops g, D2 to L is refused and
        holds the register, g's writeback of L never reaches the compare, and g never answers.
      - serious
      - A header leaves its queue only on accept. A refused candidate stays at its queue head and the arbiter moves to
        the next port, with both next candidates prepared a cycle ahead. Data is written to its line once.
-     - ``test=writeback`` (next-stepping host with line conflicts), message model deadlock check
+     - ``test=next_step`` (next-stepping host with line conflicts), pipeline model runs ``pipeline_drain`` and
+       ``pipeline_hold_refused``
    * - R5
-     - Read misses that recall a victim hold an entry for a host round trip, so with full sets they fall below one in
-       two cycles once the round trip exceeds about 58 cycles.
+     - Read misses that recall a victim hold an entry for a host round trip, so with 48 entries and full sets they fall
+       below one in two cycles once the round trip exceeds about 90 cycles.
      - minor
      - None in the design, because the requirements bound such requests by entries and round trips. The bound is
        stated beside the write bound, and the throughput figures are measured on requests that need no
        back-invalidate.
      - Specification, section Sign-off names, and ``test=workload``
    * - R6
-     - The ECO reserve could be filled by host writes that need snoops. With 28 DMA writes waiting on g and four
+     - The ECO reserve could be filled by host writes that need snoops. With 44 DMA writes waiting on g and four
        entries free, four host writes to lines that g holds take the last entries, and g's writebacks find none.
      - serious
      - Within the reserve only a host write whose line matches an entry waiting for BIRsp is accepted. The base already
        has that match and counts it in a ring-readable counter.
-     - ``test=writeback`` on the ECO revision with snooping host writes, message model of the ECO revision
+     - ``test=next_step`` of the ECO revision with snooping host writes, message model run
+       ``messages_eco_any_write``
    * - R7
      - Both data ports could be given the last free buffer line. With 63 of 64 lines held, both readies were high, a
        writeback and a DMA write were taken in the same cycle, and one line received both.
@@ -75,7 +81,8 @@ entry that waits for BIRsp. Both are covered by ``test=writeback`` and by the me
        entry 3 valid, so requests to L blocked after the reset and a late BIRsp released pre-reset data to memory.
      - serious
      - The ``clock_gate`` wrapper ORs the synchronized reset of its domain into the enable.
-     - ``test=core_reset`` (reset in mid-traffic with snoops outstanding, then an access in the first cycle after it)
+     - ``test=core_reset`` (reset in mid-traffic with snoops outstanding, then an access in the first cycle after it),
+       ``test=ring`` (ring reset alone)
    * - R9
      - One data port alone reached only 4 writes in 9 cycles (444 per 1,000). Write and drain of a line are six cycles
        apart, so every fourth write met a drain, slipped a cycle, and the registered ready lost another.
@@ -89,4 +96,42 @@ entry that waits for BIRsp. Both are covered by ``test=writeback`` and by the me
        (667 per 1,000) against one in each cycle.
      - serious
      - The header queue of each port has three entries.
-     - ``test=workload`` (no-write figure from one port), ``test=latency``, pipeline model
+     - ``test=workload`` (no-write figure from one port), ``test=latency``, pipeline model run ``pipeline``
+   * - R11
+     - The ECO reserve as specified deadlocks through the host write queue. With every entry but the reserve waiting
+       on host g, a host write to a line that no entry waits on heads the host write queue and is refused by the
+       reserve. It stays at the head, so g's writeback behind it never reaches the compare and g never answers.
+     - serious
+     - Deferred to the ECO revision, and the base is unchanged. The ECO needs a rule under which the head of the host
+       write queue never waits for an entry that only a writeback behind it can free, for example that within the
+       reserve the arbiter may take a writeback from behind a refused host write, or that hosts of the next stepping
+       send host writes only as writebacks.
+     - message model runs ``messages_eco`` (counterexample) and ``messages_eco_writeback_only`` (pass),
+       ``test=next_step`` of the ECO revision, placement run (slack of the accept loop)
+   * - R12
+     - A single directory write register was overrun. A DMA write and a read to different sets, accepted in
+       consecutive cycles, both write the directory, and the second decision finds the register still holding the
+       first write, which takes the tag port only two cycles after its decision.
+     - serious
+     - The write passes through two registers, the decision register and the write register, so consecutive writing
+       decisions never overrun each other and every write takes the tag port two cycles after its decision.
+     - ``test=workload`` (consecutive reads that each write the directory), pipeline model runs ``pipeline`` and
+       ``pipeline_single_register``
+   * - R13
+     - A host write accepted past a waiting entry receives its Cmp while another host may still hold the line,
+       because the BISnp of the waiting entry has not yet left. Order per line holds, since the waiting request takes
+       effect last.
+     - minor
+     - None. The specification states it as the behaviour of the design. It is harmless for writebacks, because the
+       writer was the only other holder.
+     - message model run ``messages_exempt_visible``, ``test=next_step``, ``test=random``
+   * - R14
+     - A woken request could be ordered before a host write that had passed it. Host g holds L exclusive, h reads L
+       and waits for g, k writes L and is accepted past h's entry, g's BIRsp arrives one to three cycles later, h's
+       read is ordered and granted Cmp-S, and k's write then reaches memory with no snoop to h, whose copy is stale.
+       With a waiting DMA write in place of the read, the two writes reach memory in the wrong order.
+     - serious
+     - A woken request is held while a host write accepted past a waiting entry is between its accept and its
+       decision, at most four cycles.
+     - No bench run yet (listed as open). A directed test outside the bench reproduced it before the fix and not
+       after.

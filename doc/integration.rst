@@ -32,8 +32,9 @@ line always reaches the host before a later snoop of that line. It must also tak
 snoop to be taken, because the snoops wait for the completions.
 
 A host answers every BISnp with one BIRsp that carries the ``bitag`` of the snoop and its own host number. A host that
-writes the line back first sends the BIRsp only after the Cmp of that write. A BIRsp that matches no snoop in flight
-is logged, counted and dropped.
+writes the line back first sends the BIRsp only after the Cmp of that write. A host write that passes an entry waiting
+for BIRsp can complete before the snoops of that entry have left, so its Cmp does not show that no other host holds
+the line. A BIRsp that matches no snoop in flight is logged, counted and dropped.
 
 Memory-controller link
 ----------------------

@@ -48,10 +48,10 @@ port                  dir width clock reg meaning
 ``s2m_bisnp_valid``   out 1     clk   yes snoop offered, always BISnpInv
 ``s2m_bisnp_ready``   in  1     clk   yes snoop taken
 ``s2m_bisnp_host``    out 2     clk   yes host being snooped
-``s2m_bisnp_bitag``   out 6     clk   yes tracker index of the snooping entry
+``s2m_bisnp_bitag``   out 6     clk   yes tracker index of the snooping entry, 0 to 47
 ``s2m_bisnp_addr``    out 38    clk   yes line address to invalidate
 ``m2s_birsp_valid``   in  1     clk   yes response offered
-``m2s_birsp_ready``   out 1     clk   yes 1 whenever the core is out of reset and initialized
+``m2s_birsp_ready``   out 1     clk   yes core ready, registered
 ``m2s_birsp_host``    in  2     clk   yes responding host
 ``m2s_birsp_bitag``   in  6     clk   yes ``bitag`` of the snoop being answered
 ===================== === ===== ===== === ===========================================================
@@ -133,13 +133,14 @@ Request channels
 
 Each of ``m2s_req``, ``m2s_rwd`` and ``dma_wr`` has a header queue of three entries. A header leaves its queue only
 when it is accepted, so a port never holds more than three headers that have not been accepted. Headers of one port
-are accepted in the order of their handshakes. Headers of different ports are offered to the tracker in round-robin
-order, and a header that is refused stays at the head of its queue while the next port in rotation is offered. The
-order of acceptance between ports is chosen by this arbiter and is free for verification.
+are accepted in the order of their handshakes. Headers of different ports are offered to the tracker in the rotation
+``m2s_req``, ``m2s_rwd``, ``dma_wr``, which advances at every reload of the candidate register, and a header that is
+refused stays at the head of its queue while the next port in rotation is offered. The Snoop-filter slice
+specification, section Accept rules and the one-cycle loop, gives the rule.
 
 The ready of a request port is high in cycle t+1 when the core is ready and the port's queue holds at most two headers
-at the end of cycle t, counting the handshake and the accept of cycle t. For ``m2s_req`` this is the whole rule. A port whose headers are accepted as they arrive therefore
-keeps its ready high and takes one header in every cycle.
+at the end of cycle t, counting the handshake and the accept of cycle t. For ``m2s_req`` this is the whole rule. A
+port whose headers are accepted as they arrive therefore keeps its ready high and takes one header in every cycle.
 
 ``m2s_rwd`` and ``dma_wr`` also carry data. The data goes into the port's input register at the handshake and from
 there into a line of the write buffer, in the first cycle in which the buffer port is free. Drain reads for the memory
@@ -152,11 +153,11 @@ ports never hold the same line. A data port is ready in cycle t+1 when all of th
 - its input register is empty in cycle t+1 or is written into the buffer in cycle t+1.
 
 A line is held from the handshake until the data is read for the memory controller. While neither a drain read nor the
-other input register takes the buffer port, a data port is ready in every cycle. A drain read that meets a full input register delays that write by
-one cycle and drops the port's ready for one cycle.
+other input register takes the buffer port, a data port is ready in every cycle. A drain read that meets a full input
+register delays that write by one cycle and drops the port's ready for one cycle.
 
-``m2s_birsp_ready`` is 1 in every cycle in which the core is out of reset and initialized. Every BIRsp is taken at
-once.
+``m2s_birsp_ready`` is a registered copy of the core-ready state that ``STATUS[0]`` reads, so it rises in the same
+cycle as the other readies and falls at the reset edge E (section Resets). Every BIRsp is taken at once.
 
 Latency and throughput
 ----------------------
@@ -216,8 +217,8 @@ The following rules complete it at the ports.
   ``PROTO_LOG`` with kind 1.
 - A recall snoops every host of the victim with BISnpInv and sends nothing to the memory controller. The entry that
   recalls holds the victim's line address until the last BIRsp, so requests to the victim line wait for it.
-- When the lookup finds no empty way, the victim is one of the ways that no read waiting for BIRsp holds. Which of
-  them is chosen is free for verification, and the victim can be identified from the address of its recall snoops.
+- When the lookup finds no empty way, the victim is chosen among the ways that no waiting read or recall entry holds,
+  by the rotating pointer of the specification. The victim can be identified from the address of its recall snoops.
 - A double-bit error in a way makes that way count as empty for the lookup. The line it held is no longer tracked.
 
 Completions and snoops
@@ -227,23 +228,25 @@ Host completions leave on ``s2m_cmp`` in the order in which their requests are o
 ``dma_cmp`` in the same way. A request that waits for BIRsp is ordered later than requests accepted after it, so
 completions of requests to different lines can leave in an order other than the order of acceptance. Requests to one
 line complete in the order of acceptance, except for a host write accepted past a waiting entry, which completes
-first.
+first, possibly before the BISnp of the waiting entry has left.
 
-A BISnp is sent only after every host completion that was queued in or before the cycle in which its snoop was
-decided has left on ``s2m_cmp``. The rule covers the completions to all hosts. In particular, a host never receives a
-snoop of a line ahead of the completion that granted it that line. When the last such completion
-leaves in cycle c, the snoop has ``s2m_bisnp_valid`` high in cycle c+2 at the earliest. Snoops that wait for no
-completion are sent in the order in which the slice chooses among them, one in each cycle, and that order is free for
-verification.
+A BISnp is sent only after every host completion that was queued in or before the cycle in which its snoop was decided
+has left on ``s2m_cmp``. The rule covers the completions to all hosts. In particular, a host never receives a snoop of
+a line ahead of the completion that granted it that line. When the last such completion leaves in cycle c, the snoop
+has ``s2m_bisnp_valid`` high in cycle c+2 at the earliest. Snoops that may leave are sent one in each cycle. The slice
+takes the tracker entries in rotation, starting above the entry that sent the last BISnp, and sends the snoops of one
+entry to its lowest host first.
 
 A BIRsp is matched by ``m2s_birsp_bitag`` and ``m2s_birsp_host`` against the snoops in flight. A snoop is in flight
-from its BISnp handshake until a BIRsp with its entry's index and its host arrives, at a later edge. A BIRsp that
-matches no snoop in flight, a second BIRsp to one snoop, or a BIRsp to a snoop that was not yet sent is unmatched. It
-is counted in ``BIRSP_COUNT``, sets ``STICKY[2]``, is logged in ``PROTO_LOG`` with kind 0, and is dropped. A BIRsp
-that answers a snoop sent before a core reset is unmatched in the same way.
+from the edge at which its ``s2m_bisnp_valid`` rises until a BIRsp with its entry's index and its host arrives. A
+BIRsp that matches no snoop in flight, a second BIRsp to one snoop, or a BIRsp to a snoop whose valid has not yet
+risen is unmatched. It is counted in ``BIRSP_COUNT``, sets ``STICKY[2]``, is logged in ``PROTO_LOG`` with kind 0, and
+is dropped. A BIRsp that answers a snoop sent before a core reset is unmatched in the same way.
 
-When the last BIRsp that a request waits for arrives in cycle r, the request is ordered in cycle r+2. It then takes
-places in the memory and completion queues ahead of requests that were accepted later.
+When the last BIRsp that a request waits for arrives in cycle r, the request is ordered in cycle r+2, or in the first
+later cycle that has no decision, room in its queues and no host write in flight that was accepted past a waiting
+entry (such a write is ordered first, at most four cycles later). It then takes places in the memory and completion queues
+ahead of requests that were accepted later.
 
 The transaction layer must keep, to each host, the order in which completions and snoops leave the slice, and it must
 take completions without waiting for a snoop to be taken. The Snoop-filter slice integration notes repeat this
@@ -254,8 +257,10 @@ Memory-controller link
 
 The slice starts with 16 credits when the core leaves reset, the depth of the request queue of the memory controller.
 Each cycle with ``mc_req_valid`` high uses one credit, and each cycle with ``mc_credit`` high returns one. The slice
-never has more requests outstanding than credits. A credit returned in cycle t is counted from cycle t+2, so a
-request that waits only for credits has ``mc_req_valid`` high in cycle t+3.
+never has more requests outstanding than credits. A credit returned in cycle t can be used by the request issued in
+cycle t+1, so a read that waits only for credits has ``mc_req_valid`` high in cycle t+3 and a write in cycle t+4. A
+write takes one cycle more than a read to reach the port, so a read is never issued in the cycle after a write, and
+it leaves in the cycle after the write at the earliest.
 
 Requests leave in the order in which they are ordered, at most one in each cycle. Requests to one line therefore
 leave in the order of acceptance, except for a host write accepted past an entry that waits for BIRsp, which leaves
@@ -273,24 +278,28 @@ case                                  outcome
 two requests to one line              The second is not accepted while the entry of the first is live. An entry is
                                       live from its accept until it is ordered, and a recall entry until its last
                                       BIRsp. The second request sees the directory as the first left it. Between
-                                      ports, which comes first is free.
+                                      ports, the rotation of the arbiter decides which comes first.
 two requests to one set               The second is not accepted until the first has decided, and, when the first
                                       writes the directory, until that write is done. Each lookup sees the
                                       directory as left by every request accepted before it.
 host write past a waiting entry       A host write to a line whose entry waits for BIRsp is accepted at once. It
                                       changes no directory entry and sends no snoop. Its memory write and its Cmp
                                       are queued at its decision, ahead of the waiting request, which takes effect
-                                      last. ``WRITEBACK_PAST_WAIT_COUNT`` counts it.
+                                      last. Its Cmp can leave while another host still holds the line, before the
+                                      BISnp of the waiting entry. ``WRITEBACK_PAST_WAIT_COUNT`` counts it at
+                                      accept.
 two host writes past one waiting      The second waits for the first to be ordered, then passes the waiting entry
 entry                                 in the same way.
 both data ports and the last line     Only one port holds the last free line. The other port's ready stays low
-                                      until a drain read frees a line. Which port gets the line is free. No line
+                                      until a drain read frees a line. When both ports want the last line in one
+                                      cycle, they get it in turn, ``m2s_rwd`` first after a core reset. No line
                                       ever receives data from two handshakes.
 snoop and completion to one host      The snoop leaves after every host completion queued in or before the cycle
                                       of its decision, so a grant always precedes a later snoop of that line to
                                       that host.
-recall against a waiting read         A way held by a read that waits for BIRsp is never chosen as a victim. The
-                                      waiting read receives its line with its directory entry intact.
+recall against a waiting read         A way held by a read that waits for BIRsp, or by a recall entry, is never
+                                      chosen as a victim. The waiting read receives its line with its directory
+                                      entry intact.
 full set with every way held          A read that misses finds no free way and is served without a copy. It
                                       completes with Cmp, changes nothing and reads memory at once.
 credits exhausted                     Requests wait in the memory queue in order, and ``mc_req_valid`` stays low.
@@ -308,7 +317,9 @@ waiting requests and queue places     A request that waits for BIRsp returns its
                                       its decision. It takes them again when its last BIRsp arrives, ahead of
                                       new requests, so waiting requests never hold the places that a host write
                                       past them needs.
-BIRsp and BISnp in one cycle          A BIRsp can only match a snoop whose BISnp handshake was at an earlier edge.
+BIRsp and BISnp in one cycle          A BIRsp whose handshake is at or after the edge at which the snoop's
+                                      ``s2m_bisnp_valid`` rises matches it, also before the BISnp handshake. A
+                                      host that keeps the protocol never answers that early.
 ===================================== ============================================================================
 
 Register ring
@@ -350,7 +361,7 @@ register                      address access           fields
 ``NODE_INFO``                 0x00    read-only        [31:16] 0x5346, [15:8] ``TRACKER_DEPTH``, [7:0] 0x01
 ``CONTROL``                   0x01    write pulse      [0] write 1 to clear every event counter, reads 0
 ``STATUS``                    0x02    read-only        [0] core ready, [13:8] free tracker entries
-``FREE_COUNT``                0x03    read-only        [5:0] free tracker entries
+``FREE_COUNT``                0x03    read-only        [5:0] free tracker entries, 0 to 48
 ``STICKY``                    0x04    write 1 to clear [0] single-bit error corrected, [1] double-bit error detected,
                                                        [2] unmatched BIRsp, [3] reserved opcode, [4] reserved
 ``ERR_INJECT``                0x05    read-write       [6:0] check-bit flip mask, [7] armed
@@ -371,29 +382,31 @@ register                      address access           fields
 ============================= ======= ================ ==============================================================
 
 Every register resets with the core reset and keeps its value through a ring reset. After the core reset every
-register reads 0, except that ``NODE_INFO`` reads 0x5346_2001 with the default depth of 32, and ``STATUS`` and
-``FREE_COUNT`` read 0x0000_2001 and 0x20 while the tracker is empty. Bits not listed read 0.
+register reads 0, except that ``NODE_INFO`` reads 0x5346_3001 with the default depth of 48, and ``STATUS`` and
+``FREE_COUNT`` read 0x0000_3001 and 0x30 while the tracker is empty. Bits not listed read 0. The free count shows an
+entry from the second cycle after its release, and an allocation from the cycle after the accept.
 
 The counters are 32 bits wide and wrap. ``ACCEPT_COUNT`` counts every accepted header of the three request ports.
 ``REFUSE_COUNT`` counts every cycle in which the candidate register holds a header that is not accepted, including
-cycles in which a directory write withholds the accept. ``SEC_COUNT`` and ``DED_COUNT`` count a lookup once however
-many of its ways show the error.
+cycles in which a directory write or a woken request withholds the accept. ``SEC_COUNT`` and ``DED_COUNT`` count a
+lookup once however many of its ways show the error.
 
 ``STICKY`` bits are set by their events and cleared by writing 1. Bit 4 is kept for the next revision and reads 0 in
 this one. ``ECC_LOG`` and ``PROTO_LOG`` hold the first error seen while their valid bit is 0, and a write of any value
-clears them. When one lookup shows errors in several ways, ``ECC_LOG`` records a double-bit error before a
-single-bit one and the lowest way among them. An event in the same ``clk`` cycle as a clearing write is recorded after
-the clear, so no event is lost.
+clears them. When one lookup shows errors in several ways, ``ECC_LOG`` names the lowest way with a double-bit error,
+or the lowest corrected way if no way has one. When an unmatched BIRsp and a reserved opcode are reported in the same
+cycle, ``PROTO_LOG`` records the BIRsp. An event in the same ``clk`` cycle as a clearing write is recorded after the
+clear, so no event is lost.
 
 ``ERR_INJECT`` is written by software. While bit 7 is set, the next directory write (a decision's write or a
-single-bit write-back) stores its check bits XORed with the mask, and the slice clears bit 7 in the same cycle. A mask
-with one bit set gives a single-bit error at the next lookup of that entry, and a mask with two bits set gives a
-double-bit error. The directory initialization after a core reset never uses it.
+single-bit write-back) stores its check bits XORed with the mask. Bit 7 clears at the edge at which that write is
+loaded into the directory write register. A mask with one bit set gives a single-bit error at the next lookup of that
+entry, and a mask with two bits set gives a double-bit error. The directory initialization after a core reset never
+uses it.
 
-A decision writes at most one way. When a lookup corrects a single-bit error in a way that its decision does not
-write, and the decision writes no other way, the corrected entry is written back and counted in
-``DIR_WRITE_COUNT``. When the decision writes another way, the error is corrected again at the next lookup of the
-set and counted again.
+Which corrected way is written back is given in the Snoop-filter slice specification, section Requests and directory
+actions. A write-back counts in ``DIR_WRITE_COUNT``. An error that is not written back is counted in ``SEC_COUNT``
+and reaches ``ECC_LOG`` again at every lookup that finds it.
 
 Resets
 ------
@@ -401,9 +414,9 @@ Resets
 The core reset and the ring reset are independent. Each is asserted by its pin going low, which may happen at any
 time, and is synchronized into its own domain by two flops. The pin must stay low for at least four cycles of its
 clock while the clock runs. The logic of the domain is reset at the edge E at which it first sees its synchronized
-reset, the third or fourth rising edge of its clock after the pin falls. A transfer whose handshake is at E or earlier is discarded with
-the rest of the state of the domain. From E on, every ready and valid of the domain is 0, so no port accepts a
-transfer while the logic behind it is in reset.
+reset, the third or fourth rising edge of its clock after the pin falls. A transfer whose handshake is at E or earlier
+is discarded with the rest of the state of the domain. From E on, every ready and valid of the domain is 0, so no port
+accepts a transfer while the logic behind it is in reset.
 
 After ``rst_n`` rises, the core writes the empty codeword to all 2048 sets of the directory. The core readies rise,
 and ``STATUS[0]`` reads 1, between 2,050 and 2,060 ``clk`` cycles after ``rst_n`` rises. A transfer offered in the

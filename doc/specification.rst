@@ -6,8 +6,7 @@ may cache, and it orders every request to that channel. The memory expander has 
 channel. Host requests, host writes with data, back-invalidate responses (BIRsp) and peer DMA writes enter on
 valid/ready ports. Back-invalidate snoops (BISnp), completions and an ordered stream of requests with write data to
 the memory controller leave it. A register-ring node on its own clock gives software access to configuration,
-status and error registers. The slice is one flat level of about 50,000 cells with ten SRAM macros, in ASAP7 at
-850 MHz.
+status and error registers. The slice is one flat level with ten SRAM macros, in ASAP7 at 850 MHz.
 
 The ports and everything seen at them, cycle by cycle, are specified in the Snoop-filter slice interface.
 
@@ -34,9 +33,21 @@ unit                function                                                    
                     status, counter and error registers
 =================== =========================================================================== ===================
 
-``TRACKER_DEPTH`` is 32 and may be set from 24 to 48. It moves the size more than any other parameter, because every
-entry holds a 38-bit line address that is compared in every cycle. It is fixed after the first synthesis, within that
-range, at the value that brings the cell count nearest to 50,000. Every other size is fixed.
+``TRACKER_DEPTH`` moves the size more than any other parameter, because every entry holds a 38-bit line address that
+is compared in every cycle. It may be set from 24 to 48 and is 48, the value in that range that comes nearest to the
+planned 50,000 cells. Every other size is fixed. The cell counts below are standard cells before scan insertion,
+from the synthesis flow at 1,176 ps and SS on the RTL of commit c003f56.
+
+=============== ===========
+depth           cells
+=============== ===========
+24              23,703
+32              27,074
+48              33,211
+=============== ===========
+
+The placement run at depth 48 has 35,535 cells with scan and repair. No depth in the range comes near 50,000, and no
+logic was added to reach a size.
 
 Requests and directory actions
 ------------------------------
@@ -54,8 +65,8 @@ bits       field
 ========== ======================================
 
 An entry with no presence bit set is empty, and the empty codeword is all zeros. After a core reset the slice writes
-it to all 2048 sets before any port is ready. Every accepted request reads the eight ways of its set once, and the
-decision then acts as follows. h is the requesting host.
+it to all 2048 sets before any port is ready, and a decision that empties an entry writes it too. Every accepted
+request reads the eight ways of its set once, and the decision then acts as follows. h is the requesting host.
 
 ====================== ================================= ========================== ================= =================
 request                found in the directory            directory change           back-invalidate   memory controller
@@ -83,32 +94,52 @@ DMA write              hit                               entry emptied          
 reserved opcode 3      anything                          none                       none              none
 ====================== ================================= ========================== ================= =================
 
+A decision writes the directory only when the entry of its line changes. A read own by the sole exclusive holder
+writes nothing, and neither does a read shared by a listed host while the exclusive bit is clear. A read shared by the
+exclusive holder keeps it listed and clears the exclusive bit.
+
 Read shared completes with Cmp-S and read own with Cmp-E. A read served without a copy, a clean evict, a host write
 and the reserved opcode complete with Cmp, and a DMA write completes on ``dma_cmp``. Each completion is queued when
 its request is ordered. The reserved opcode is also logged as a protocol error.
 
-A victim is the first empty way, or else the way named by a rotating pointer among the ways that no live entry holds.
-A read that waits for BIRsp holds the way in which it installed its host, and the set compare at accept gives the
-mask of such ways. When every way of a full set is held, the read is served without a copy. A recall snoops the
-victim's hosts with BISnpInv and needs no memory access. The read that recalls is ordered at its decision, and its
-tracker entry then becomes the recall entry, with the victim's line address, until the last BIRsp.
+A victim is the lowest empty way. When no way is empty, it is the first way at or above a rotating pointer, wrapping
+past way 7, that no live entry holds. The slice has one pointer for all sets, which moves to the way above each
+recalled victim. A read that waits for BIRsp holds the way in which it installed its host until it is ordered, and a
+recall entry holds the victim's way until its last BIRsp. The set compare at accept gives the mask of held ways. When
+every way of a full set is held, the read is served without a copy. A recall snoops the victim's hosts with BISnpInv
+and needs no memory access. The read that recalls is ordered at its decision, and its tracker entry then becomes the
+recall entry, with the victim's line address, until the last BIRsp.
 
-A single-bit error is corrected, and the corrected entry is written back unless the decision writes another way of
-the set. A double-bit error is logged with set and way and counted, and the way is treated as empty, so coherence is
-lost for the line it held and the log reports it. A BIRsp that matches no snoop in flight is a protocol error, logged
-and dropped.
+A decision makes at most one directory write. A single-bit error is corrected in the lookup, and an error in the check
+bits alone counts as one. When the decision writes the directory, a corrected error in another way stays in the macro
+and is corrected, counted and logged again at the next lookup of the set. When the decision writes nothing, the lowest
+corrected way is written back. A double-bit error is logged with set and way and counted, and the way counts as empty,
+so a miss may install into it. Coherence is lost for the line it held, and the log reports it. A BIRsp that matches no
+snoop in flight is a protocol error, logged and dropped.
 
 Ordering and back-invalidate
 ----------------------------
 
 A BISnp is issued only after every host completion that was queued in or before the cycle of its snoop's decision has
-left the slice. A host therefore never sees a snoop of a line ahead of the completion that granted it the line. The
-transaction layer must keep that order to each host, which the Snoop-filter slice integration notes state.
+left the slice. The count includes the completions queued in the decision's own cycle, so the snoops of a recall wait
+for the Cmp of the read that recalls. A host therefore never sees a snoop of a line ahead of the completion that
+granted it the line. The transaction layer must keep that order to each host, which the Snoop-filter slice integration
+notes state.
 
 A host answers a BISnp with BIRsp. A host of the next stepping may first write the line back on ``m2s_rwd``, and it
 sends the BIRsp only after the Cmp of that write. A host write is therefore never held by an entry that waits for
 BIRsp. It is accepted past that entry and ordered ahead of the waiting read or write, which then takes effect last.
 The BIRsp port is always ready outside reset.
+
+Whether a host write passes a waiting entry is fixed at its accept. Such a write changes no directory entry and sends
+no snoop, and its Cmp is queued at its decision, while a host that the waiting entry snoops may still hold the line
+because that host's BISnp has not yet left. Order per line is kept, because the waiting request takes effect last. For
+a writeback this is harmless, since the writer was the only other holder. If the waiting entry is woken and ordered
+before the write decides, the write is ordered after it, still without a directory change or snoop, so a host that a
+waiting read made a holder keeps a copy older than the write. To avoid this, a woken request is not ordered while a
+host write that was accepted past a waiting entry is between its accept and its decision, so every such write is
+ordered while the entry it passed still waits. The hold lasts at most four cycles, because accepts are withheld while a
+wake is pending.
 
 A request that waits for BIRsp gives back its places in the memory and completion queues at its decision, and takes
 them again, ahead of new requests, when its last BIRsp arrives. Otherwise waiting requests could hold every place in
@@ -129,31 +160,39 @@ cycle stage       work
 3     tag read    set presented to the eight tag macros
 4     correct     read data corrected beside each pair of macros and registered
 5     match       tag compare, hit way, presence, exclusive, victim
-6     decide      action, new entry with check bits, enqueue to memory, completion or snoop
-7     issue       memory queue head to the output register, buffer read for a write
-8     port        ``mc_req_valid`` for a read, completion and snoop valid
+6     decide      action, new entry into the decision register, enqueue to memory, completion or snoop
+7     issue       memory queue head to the output register, buffer read for a write, check bits added
+                  into the directory write register
+8     port        ``mc_req_valid`` for a read, completion and snoop valid, directory write
 9     port        ``mc_req_valid`` for a write
 ===== =========== ==================================================================================
 
 The drain read of a write is announced to the buffer in the cycle before it takes place, so the buffer port is
-scheduled a cycle ahead. Every accepted request reads the tag macros once. A decision that writes the directory
-withholds the accept of the next cycle, and its write takes the tag port in the cycle after that, from a single write
-register. Each directory write therefore costs exactly one accept. A read that converts its entry into a recall entry
-does so in the cycle in which it is ordered and its directory write is registered.
+scheduled a cycle ahead. Every accepted request reads the tag macros once. A directory write passes through two
+registers, the decision register and then the write register, which adds the check bits and the injected error. The
+decision register withholds the accept of the cycle after the decision, and the write register takes the tag port in
+the cycle after that, two cycles after the decision. Each directory write therefore costs exactly one accept, and
+directory writes of consecutive decisions follow each other through the two registers without overrun. A single
+register is overrun in that case, as the pipeline model showed (section Protocol model results). A read that converts
+its entry into a recall entry does so in the cycle in which it is ordered and its directory write is registered.
 
-The buffer port serves drain reads first and then the waiting input registers. Each data port takes a free line into
-a register of its own ahead of time and is ready only while it holds one, so two ports never receive the same line.
-Data is written into its line once, from the input register, whatever happens to the header in arbitration.
+The buffer port serves drain reads first and then the waiting input registers, which take the write slot in turn when
+both wait. Each data port takes a free line into a register of its own ahead of time and is ready only while it holds
+one, so two ports never receive the same line. The host write port takes the lowest free line and the DMA port the
+highest, and when both want the last free line they take it in turn. Data is written into its line once, from the
+input register, whatever happens to the header in arbitration. The data of a handshake in cycle t is written in cycle
+t+1 at the earliest, and its line counts as written, ready for the drain, from cycle t+2. A core reset frees every
+line.
 
 A request that writes neither the directory nor the buffer is accepted in every cycle, and one that writes either is
 accepted every second cycle. A write that needs a back-invalidate, and a read miss that recalls a victim, hold a
-tracker entry for one host round trip, so they are limited to one per entry per round trip. With 32 entries and full
-sets, recalling reads fall below one in two cycles once the round trip exceeds about 58 cycles. The throughput
+tracker entry for one host round trip, so they are limited to one per entry per round trip. With 48 entries and full
+sets, recalling reads fall below one in two cycles once the round trip exceeds about 90 cycles. The throughput
 figures are therefore measured on requests that need no back-invalidate.
 
 Buffer lines are held from the handshake until the drain read. Lines that wait for anything other than memory credits
 are held by tracker entries and by the DMA ingress (three headers and its reserved line), at most
-``TRACKER_DEPTH`` + 4 and so 52 at the largest depth. A host write can therefore always obtain one of the 64 lines
+``TRACKER_DEPTH`` + 4, which is 52 at the depth of 48. A host write can therefore always obtain one of the 64 lines
 once the memory queue drains.
 
 Accept rules and the one-cycle loop
@@ -163,15 +202,25 @@ A candidate is accepted when all of these hold:
 
 - no live entry blocks it,
 - a tracker entry is free,
-- the memory and completion queues have a place reserved for it,
-- the decision of the previous cycle wrote no directory entry.
+- a place is free for it in the memory queue (reads and writes) and in the host or DMA completion queue,
+- the decision of the previous cycle wrote no directory entry,
+- no woken request waits to be ordered.
 
 An entry blocks a candidate when their line addresses are equal, or when their sets are equal and the entry has not
-yet finished its directory write or decided that it needs none. A host write is not blocked by the line compare with
-an entry that waits for BIRsp, so host writes are held only by entries that finish without any host action. A header
-leaves its port queue only when it is accepted. When the candidate is refused, the next candidate comes from the next
-port in rotation, so a blocked port never holds back the others. The next candidate for accept and the next for
-refusal are both prepared a cycle ahead, so the reload adds only a 2:1 select.
+yet decided. The accept withheld after a writing decision keeps the next lookup behind the directory write. A host
+write is not blocked by the line compare with an entry that waits for BIRsp, so host writes are held only by entries
+that finish without any host action. A header leaves its port queue only when it is accepted.
+
+The candidate register is reloaded in every cycle from the next port, in the rotation ``m2s_req``, ``m2s_rwd``,
+``dma_wr``, that holds a header, the current port coming last. After an accept the current port offers the header
+behind the accepted one. A refused header therefore never holds back the other ports. The next candidate for accept
+and the next for refusal are both prepared a cycle ahead, so the reload adds only a 2:1 select.
+
+The lowest free entry is allocated. Entries and queue places released in cycle t can be claimed again from cycle t+2,
+because the free count and the place counts take their releases through a register. A request whose last BIRsp has
+arrived is woken, the lowest such entry first, and is ordered in the first cycle that has no decision and room in the
+memory queue and in its completion queue. While a woken request waits to be ordered, every accept is withheld, also
+while it waits for room.
 
 These terms, the allocation and the reload of the candidate register form one loop that must close in one cycle,
 because two requests to one line must never both be accepted. An entry allocated in one cycle is compared in the
@@ -241,11 +290,13 @@ clock        port         period                         domain
 The two clocks are asynchronous and are declared so in the constraints. A ring access reaches the core registers
 through a request and acknowledge handshake with two-flop synchronizers, and its address and data are held stable
 until the acknowledge. The core-ready state crosses to the ring side through a two-flop synchronizer. These and the
-two reset synchronizers are the only crossings. Every flop is clocked on the rising edge. Clock gates are ICG cells
-behind the ``clock_gate`` wrapper, with the test enable from ``scan_en``. They gate the wide registers, which are the
-tracker entries, header queue entries, data registers and queue storage. The clock tree must keep insertion delay
-within 350 ps and skew within 80 ps, so that the slice balances with the transaction layer and the memory controller
-on the same clock.
+two reset synchronizers are the only crossings. The three crossing synchronizers and the three handshake flops on the
+core side have no reset, so that a core reset cannot cut off an acknowledge while the ring side captures the held
+response. They settle within two cycles of their clock. Every flop is clocked on the rising edge. Clock gates are ICG
+cells behind the ``clock_gate`` wrapper, with the test enable from ``scan_en``. They gate the wide registers, which
+are the tracker entries, header queue entries, data registers and queue storage. The clock tree must keep insertion
+delay within 350 ps and skew within 80 ps, so that the slice balances with the transaction layer and the memory
+controller on the same clock.
 
 Resets
 ------
@@ -277,15 +328,15 @@ are 1 and both clocks run at 100 MHz. The design uses full scan with 16 chains (
 flops, so no chain crosses a domain. ``scan_mode`` makes the reset synchronizers follow their pins, so that the scan
 controls the resets. The chains are stitched by the flow after placement, and ``scan_out`` is tied to 0 in the RTL.
 
-From the unit sizes the slice has about 7,700 flops. About 150 of them, the ring side of ``ring_node``, go to chain
-15, and the other 7,550 give about 500 flops to each of chains 0 to 14, well under 800. These counts are estimates
-until scan insertion reports them.
+The placement run at depth 48 stitched 9,637 flops. Chain 15 holds the 107 ``ring_clk`` flops, and chains 0 to 14
+hold the 9,530 ``clk`` flops with at most 636 in a chain, well under 800.
 
 Targets
 -------
 
 The targets are the specification's limits. The sign-off command checks those marked "sign-off", which the locked
-limits file holds, and the project's own scripts measure the rest.
+limits file holds, and the project's own scripts measure the rest. There is one hardened level, so no script for
+flat timing across a hierarchy is needed.
 
 ============================== ================================================================== ===============
 target                         limit                                                              checked by
@@ -358,16 +409,19 @@ aspect                                  288 / 252                               
 utilization                             37,708 / (288 x 252)                                  52.0%
 ======================================= ===================================================== ==============
 
+The floorplan script applies the same rule to the synthesized netlist. In the placement run at depth 48 it found
+5,951 um2 of cells and set a core of 282.5 x 246.2 um (aspect 1.15) at 52.0%, a little smaller than the plan.
+
 The tag band is the height of a tag macro. The south band holds the buffer pair, 46.8 um tall, with a 2 um halo above
 and below and rows for the output flops of the 571 south pins, which gives 55 um. The north band holds about
 1,600 um2 of cells (the header queues, the RwD input register, the BISnp and completion outputs and the ring node).
 At no more than 40% local density over the 200 um of width that the host logic uses, this needs 20 um, and the macro
 halo and the pin buffers of 712 pins bring it to 30 um.
 
-Across the tag band the width is divided as follows. A tag channel is 14 um wide. Its two 2 um macro halos, about
-6 um of M3 and M5 tracks for the 140 wires that run along it (address, write data and the read data into the
-registers) at half track use, 1 um for a power strap pair and under 1 um for the pair's 300 cells give 12 um. The
-remaining 2 um hold the buffers that the 50 ps hold of the macro pins needs. A group is four macros, two channels and a 4 um gap
+Across the tag band the width is divided as follows. A tag channel is 14 um wide. Its two 2 um macro halos, about 6 um
+of M3 and M5 tracks for the 140 wires that run along it (address, write data and the read data into the registers) at
+half track use, 1 um for a power strap pair and under 1 um for the pair's 300 cells give 12 um. The remaining 2 um
+hold the buffers that the 50 ps hold of the macro pins needs. A group is four macros, two channels and a 4 um gap
 between the back edges of its inner macros.
 
 ==================== ============== ================================================================
@@ -472,7 +526,18 @@ The next revision accepts DMA writes and host reads only while more than four tr
 ``STICKY[4]`` when that reserve holds back a DMA write. The last four entries are kept for host writebacks that answer
 a snoop, so within the reserve a host write is accepted only when its line matches an entry that waits for BIRsp.
 Other host writes can themselves need snoops and would otherwise fill the reserve. Clean evicts and the reserved
-opcode are held by the reserve as well. The change is made as an ECO of at most 300 cells on the signed-off database.
+opcode need no snoop and are not held by the reserve. The change is made as an ECO of at most 300 cells on the signed-off database.
+
+The reserve rule as written deadlocks through the host write queue, as the message model shows (section Protocol
+model results). A host write that matches no waiting entry is refused inside the reserve and stays at the head of its
+queue, so a writeback behind it never reaches the compare and the snooped host never answers. The base is not changed
+for this, and the ECO revision must not be built on the rule as written. It needs a rule under which the head of the
+host write queue never waits for an entry that only a writeback behind it can free, for example one of these:
+
+- within the reserve the arbiter may take a writeback from behind a refused host write,
+- hosts of the next stepping send host writes only as writebacks of snooped lines.
+
+Only the second has been checked, and it passes in the message model.
 
 The base provides for it in these ways:
 
@@ -511,4 +576,98 @@ figure is the longest time from handshake to ``mc_req_valid`` of uncontended req
 Protocol model results
 ----------------------
 
-The results of the message model and the pipeline model are recorded in the model documentation.
+The protocol is checked with two Murphi models and the explicit-state checker rumur 2025.02.02. ``make model`` runs
+each configuration on two threads with a limit of 300 s, and the whole set took 8 minutes, mostly compilation. The
+message model follows every message between the hosts, the DMA engine, the slice and the memory controller. It checks
+single writer, inclusion, the data value of every host copy, per-line order, unexpected messages and deadlock,
+including that the slice can always return to quiescence. The pipeline model follows the tracker and the tag
+pipeline cycle by cycle. It checks that two requests to one line are never both live outside the host-write
+exemption, that no decision uses a directory read older than the last write to its set, the victim mask, the tag
+port, the directory write registers, queue overflow and deadlock.
+
+=========== ============================================================== ==========================================
+model       size                                                           left out
+=========== ============================================================== ==========================================
+message     two hosts, two lines sharing the single way of one set, two    clean-evict reservations, the reserved
+            tracker entries, two data values, one header per port queue,   opcode, SEC-DED, the DMA completion
+            one place in the memory queue and in the host completion       queue, set blocking and all pipeline
+            queue, one outstanding DMA write, a reserve of one entry for   timing, a line in a second set (10.8
+            the ECO runs                                                   million states in 300 s, unfinished),
+                                                                           three hosts and three entries
+pipeline    two hosts, three lines (two in set 0, one in set 1, one way a  clean evicts, the single-bit write-back,
+            set), two tracker entries, one header per port queue, two      the write buffer and data, host caches,
+            places in the memory and host completion queues, one in the    more than one outstanding writeback, the
+            DMA completion queue, two directory write registers, at most   fence's effect on hosts, back-to-back
+            four headers (three for the liveness run)                      accepts from one port, more than four
+                                                                           headers (unbounded did not finish)
+=========== ============================================================== ==========================================
+
+The message model applies the ECO reserve to DMA writes and host reads only, not to clean evicts. The pipeline model
+takes the host-write exemption from the entries that wait at the decision, not at accept as the design does, so the
+case of a waiting entry ordered between a host write's accept and its decision is not covered by either model.
+
+=============================== ====================================== ====================== ========= ========
+run                             configuration                          result                 states    time (s)
+=============================== ====================================== ====================== ========= ========
+``messages_today``              message model, today's host            pass                   1,249,106 69
+``messages_next``               next-stepping host, base design        deadlock, expected     128,908   2
+``messages_eco``                next-stepping host, reserve with line  deadlock, R11          8,568     0
+                                match
+``messages_eco_any_write``      next-stepping host, reserve without    deadlock, R6           88,130    2
+                                line match
+``messages_eco_writeback_only`` next-stepping host, reserve, host      pass                   28,814    1
+                                writes only as writebacks
+``messages_no_fence``           snoop fence removed                    inclusion fails, R2    1,757     0
+``messages_no_mask``            victim mask removed                    two live entries on a  4,046     0
+                                                                       line, R3
+``messages_exempt_visible``     host writes past a waiting entry       assertion, R13         505       0
+                                checked for visibility
+``pipeline``                    pipeline model, four headers, safety   pass                   4,548,827 59
+``pipeline_drain``              pipeline model, three headers,         pass                   237,489   10
+                                liveness
+``pipeline_single_register``    one directory write register           overrun, R12           4,226     0
+``pipeline_hold_refused``       refused candidate kept in the register liveness fails, R4     237,489   10
+``pipeline_no_withhold``        accept not withheld after a directory  tag port conflict, R1  23,825    0
+                                write
+``pipeline_no_mask``            victim mask removed                    victim held, R3        192,109   2
+=============================== ====================================== ====================== ========= ========
+
+A run that stops at a counterexample explores a number of states that varies with the scheduling of the two threads.
+Each failing run reproduces its finding, and the testbench has a run for each:
+
+========================================== ======= ===================================================================
+runs                                       finding testbench run
+========================================== ======= ===================================================================
+``pipeline_no_withhold``                   R1      ``test=workload``, phase in which every directory write withholds
+                                                   the next accept
+``messages_no_fence``                      R2      ``test=backpressure``, snoops to lines whose grant waits in the
+                                                   completion queue
+``messages_no_mask``, ``pipeline_no_mask`` R3      ``test=snoop``, a read waiting in a full set
+``pipeline_hold_refused``                  R4      ``test=next_step``, a writeback passing a refused DMA write
+``messages_eco_any_write``                 R6      ``test=next_step`` of the ECO revision, written with it
+``messages_eco``                           R11     ``test=next_step`` of the ECO revision, written with it
+``pipeline_single_register``               R12     ``test=workload``, consecutive reads that each write the directory
+``messages_exempt_visible``                R13     ``test=next_step`` and ``test=random``, host writes past waiting
+                                                   entries
+========================================== ======= ===================================================================
+
+The findings are listed in the Snoop-filter slice design review. ``messages_next`` shows the deadlock of the base
+design with next-stepping hosts, which the ECO reserve is meant to remove. Three findings were open when the models
+were run. The ECO reserve deadlocks through the host write queue (R11), which is left to the ECO revision (section ECO
+provisions). A single directory write register is overrun by writing decisions in consecutive cycles (R12), which the
+two registers of section Pipeline fix. A host write accepted past a waiting entry completes while another host may
+still hold the line (R13), which section Ordering and back-invalidate states as the behaviour of the design. The
+models fix the exemption at the decision, and the RTL at accept. The difference let a waiting read be woken and
+ordered before a write that had passed it, which left the reader a stale copy (R14). Woken requests are now held until
+such writes have decided.
+
+The models made these choices, which the design follows:
+
+- the snoop fence counts the completions queued in the decision's own cycle, so a recall waits for its read's Cmp,
+- a woken request takes its places again in a cycle after its last BIRsp, ahead of new requests, because retaking
+  them in the cycle of the BIRsp overflowed the memory queue in an earlier version of the pipeline model,
+- the victim mask is taken at accept, which can only be stale in the safe direction, because entries of the same set
+  that have not decided block the candidate,
+- clean evicts and the reserved opcode reserve no place in the memory queue,
+- a clean evict from a host that is not listed changes nothing and completes with Cmp,
+- a read shared by the exclusive holder keeps it listed and clears the exclusive bit.

@@ -118,6 +118,7 @@ module snoop_filter_slice #(
   wire [37:0]                 lookup_address;
   wire [5:0]                  lookup_line;
   wire                        lookup_past_wait;
+  wire                        past_wait_in_flight;
   wire [7:0]                  lookup_held_ways;
   wire [38*TRACKER_DEPTH-1:0] entry_addresses;
   wire                        wake_enqueue;
@@ -251,6 +252,7 @@ module snoop_filter_slice #(
     .give_back_host_completion (give_back_host_completion),
     .give_back_dma_completion  (give_back_dma_completion),
     .snoop_done                (snoop_done),
+    .past_wait_in_flight       (past_wait_in_flight),
     .lookup_valid              (lookup_valid),
     .lookup_entry              (lookup_entry),
     .lookup_kind               (lookup_kind),
@@ -294,6 +296,7 @@ module snoop_filter_slice #(
     .err_inject_taken          (err_inject_taken),
     .core_ready                (core_ready),
     .directory_write_pending   (directory_write_pending),
+    .past_wait_in_flight       (past_wait_in_flight),
     .decide_valid              (decide_valid),
     .decide_entry              (decide_entry),
     .decide_free               (decide_free),

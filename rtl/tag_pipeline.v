@@ -20,6 +20,7 @@ module tag_pipeline #(
   output wire        err_inject_taken,
   output reg         core_ready,
   output wire        directory_write_pending,
+  output wire        past_wait_in_flight,
 
   output wire        decide_valid,
   output wire [INDEX_WIDTH-1:0] decide_entry,
@@ -337,6 +338,9 @@ module tag_pipeline #(
     stage_double <= |way_double;
     stage_error_way <= |way_double ? encode_way(double_first) : encode_way(single_first);
   end
+
+  // host writes past a waiting entry, from the read stage to the decision
+  assign past_wait_in_flight = (read_valid & read_past_wait) | (match_valid & match_past_wait) | (stage_valid & stage_past_wait);
 
   // decision
   wire        is_read_shared;

@@ -32,6 +32,7 @@ module tracker #(
   input  wire                        give_back_dma_completion,
 
   input  wire [TRACKER_DEPTH-1:0]    snoop_done,
+  input  wire                        past_wait_in_flight,
 
   output reg                         lookup_valid,
   output reg  [INDEX_WIDTH-1:0]      lookup_entry,
@@ -266,6 +267,7 @@ module tracker #(
   // the entry and its fields are chosen a cycle ahead, and it is ordered straight into the queues in a cycle without a decision
   // accepts wait while a wake is pending, so the woken request goes ahead of new ones
   wire                     wake_dma;
+  wire                     wake_hold;
   wire [TRACKER_DEPTH-1:0] wake_candidates;
   wire [TRACKER_DEPTH-1:0] wake_next;
   reg  [2:0]               next_kind;
@@ -275,7 +277,10 @@ module tracker #(
   reg  [5:0]               next_line;
 
   assign wake_dma = wake_kind == KIND_DMA_WRITE;
-  assign wake_go = wake_pending & !decide_valid & memory_room & (wake_dma ? dma_completion_room : host_completion_room);
+
+  // hold the wake until every host write accepted past a waiting entry has decided, so that none is ordered after the entry it passed and skips its snoops
+  assign wake_hold = (lookup_valid & lookup_past_wait) | past_wait_in_flight;
+  assign wake_go = wake_pending & !wake_hold & !decide_valid & memory_room & (wake_dma ? dma_completion_room : host_completion_room);
   assign wake_candidates = (entry_wake_ready | (snoop_done & ~entry_recall)) & ~({TRACKER_DEPTH{wake_go}} & wake_pointer);
   assign wake_next = lowest_one(wake_candidates);
 
