@@ -18,6 +18,7 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 -include flow/pnr.mk
 -include model/model.mk
+include ci.mk
 
 .PHONY: synth equiv early
 
