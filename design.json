@@ -68,6 +68,7 @@
       "+test=next_step",
       "+test=errors",
       "+test=backpressure",
+      "+test=fill",
       "+test=core_reset",
       "+test=ring",
       "+test=random +seed=1",

@@ -32,6 +32,7 @@ package reference_model_pkg;
     int owner;
     bit is_recall;
     bit holds_way;
+    int way = -1;
     logic [37:0] line;
     bit [3:0] hosts;
     bit [3:0] snooped;
@@ -62,7 +63,8 @@ package reference_model_pkg;
     int cmp_opcode;
     bit full_set;
     bit no_copy_allowed;
-    logic [37:0] held_lines[$];
+    sf_waiter held_waiters[$];
+    int full_set_seq;
     int recall_fence[$];
     sf_waiter waiter;
     sf_waiter recall;
@@ -115,6 +117,9 @@ package reference_model_pkg;
     int next_waiter;
     int decision_way;
     int open_requests;
+    int last_victim_way = -1;
+    int full_set_count;
+    int full_set_outcome [int];
 
     // registers
     bit [4:0] sticky;
@@ -174,6 +179,8 @@ package reference_model_pkg;
       fence_candidates.delete();
       outstanding_host_line.delete();
       open_requests = 0;
+      full_set_count = 0;
+      full_set_outcome.delete();
       sticky = '0;
       ecc_valid = 1'b0;
       ecc_double = 1'b0;
@@ -393,6 +400,8 @@ package reference_model_pkg;
       w.line = r.addr;
       w.hosts = hosts;
       w.holds_way = holds_way;
+      if (holds_way)
+        w.way = find_way(int'(r.addr[10:0]), r.addr);
       add_fence(w, l, r.id);
       l.waiters.push_back(w);
       r.waiter = w;
@@ -515,12 +524,16 @@ package reference_model_pkg;
             end
             else begin
               // full set: a recall of a way no waiting read holds, or no copy when every way is held
+              bit [WAYS-1:0] held = '0;
               r.full_set = 1'b1;
+              r.full_set_seq = ++full_set_count;
               pending_victim[set] = r.id;
               foreach (live_waiters[id])
-                if (live_waiters[id].holds_way && live_waiters[id].line[10:0] == r.addr[10:0])
-                  r.held_lines.push_back(live_waiters[id].line);
-              r.no_copy_allowed = (r.held_lines.size() >= WAYS);
+                if (live_waiters[id].holds_way && live_waiters[id].line[10:0] == r.addr[10:0] && live_waiters[id].way >= 0) begin
+                  r.held_waiters.push_back(live_waiters[id]);
+                  held[live_waiters[id].way] = 1'b1;
+                end
+              r.no_copy_allowed = (held == '1);
               foreach (fence_candidates[id])
                 r.recall_fence.push_back(id);
             end
@@ -623,7 +636,8 @@ package reference_model_pkg;
         fail($sformatf("completion for %s before its last BIRsp", r.describe()));
       if (r.full_set && pending_victim[int'(r.addr[10:0])] == r.id && opcode == CMP) begin
         if (!r.no_copy_allowed)
-          fail($sformatf("%s served without a copy although %0d of %0d ways were held by waiting reads", r.describe(), r.held_lines.size(), WAYS));
+          fail($sformatf("%s served without a copy although only %0d of %0d ways were held by live entries", r.describe(), r.held_waiters.size(), WAYS));
+        full_set_outcome[r.full_set_seq] = -2;
         pending_victim[int'(r.addr[10:0])] = 0;
         r.full_set = 1'b0;
         r.cmp_opcode = CMP;
@@ -744,6 +758,75 @@ package reference_model_pkg;
       return null;
     endfunction
 
+    // whether a way held at the commit of full-set read r was still held at its accept, 2 certainly, 1 perhaps and
+    // 0 certainly not. The accept lies between the handshake + 2 and the first recall snoop - 6
+    function int held_at_accept(sf_waiter x, sf_request r);
+      longint free_from;
+      if (!x.retired || x.retire_cycle >= now - 6)
+        return 2;
+      if (x.is_recall)
+        free_from = x.retire_cycle + 3;
+      else if (!requests.exists(x.owner) || !requests[x.owner].cmp_seen)
+        return 1;
+      else
+        free_from = requests[x.owner].cmp_cycle - 1;
+      return (free_from < r.handshake_cycle + 2) ? 0 : 1;
+    endfunction
+
+    // the one victim pointer moves to the way above each recalled victim in the order of the decisions, which for
+    // full-set reads is the order of their handshakes, because only m2s_req carries them. skip = 1 gives the pointer
+    // from before the latest recall
+    function int victim_pointer_for(int seq, int skip);
+      for (int k = seq - 1; k >= 1; k--) begin
+        if (!full_set_outcome.exists(k))
+          return -1;
+        if (full_set_outcome[k] >= 0) begin
+          if (skip == 0)
+            return (full_set_outcome[k] + 1) % WAYS;
+          skip--;
+        end
+      end
+      return -1;
+    endfunction
+
+    function bit [WAYS-1:0] ways_from_pointer(int pointer, int state [WAYS]);
+      bit [WAYS-1:0] allowed = '0;
+      for (int k = 0; k < WAYS; k++) begin
+        int w = (pointer + k) % WAYS;
+        if (state[w] == 2)
+          continue;
+        allowed[w] = 1'b1;
+        if (state[w] == 0)
+          break;
+      end
+      return allowed;
+    endfunction
+
+    // a held way is never the victim (R3). With the pointer known, the victim is the first way at or above it that
+    // no live entry holds. A read accepted in the cycle after the previous recall's accept still sees the pointer
+    // from before that recall, so either pointer is taken
+    function void check_victim(sf_request r, int way);
+      int state [WAYS];
+      bit [WAYS-1:0] allowed;
+      int pointer = victim_pointer_for(r.full_set_seq, 0);
+      int earlier = victim_pointer_for(r.full_set_seq, 1);
+      for (int w = 0; w < WAYS; w++)
+        state[w] = 0;
+      foreach (r.held_waiters[i]) begin
+        int h = held_at_accept(r.held_waiters[i], r);
+        if (h > state[r.held_waiters[i].way])
+          state[r.held_waiters[i].way] = h;
+      end
+      if (state[way] == 2)
+        fail($sformatf("recall of way %0d of set %h, which a live entry holds (R3)", way, r.addr[10:0]));
+      if (pointer < 0 || earlier < 0)
+        return;
+      allowed = ways_from_pointer(pointer, state) | ways_from_pointer(earlier, state);
+      if (!allowed[way])
+        fail($sformatf("recall of way %0d of set %h for %s, expected one of ways %b from pointer %0d or %0d", way,
+                       r.addr[10:0], r.describe(), allowed, pointer, earlier));
+    endfunction
+
     // victim of a full-set read, learnt from its first recall snoop
     function sf_waiter resolve_victim(int set, logic [37:0] addr);
       sf_request r = requests[pending_victim[set]];
@@ -754,11 +837,7 @@ package reference_model_pkg;
         fail($sformatf("recall snoop for line %h, which the directory does not hold in set %h", addr, set));
         return null;
       end
-      foreach (r.held_lines[i]) begin
-        sf_line hl = get_line(r.held_lines[i]);
-        if (r.held_lines[i] == addr && hl.waiters.size() > 0 && !hl.waiters[0].retired && hl.waiters[0].holds_way)
-          fail($sformatf("recall of line %h, whose read still waits for BIRsp (R3)", addr));
-      end
+      check_victim(r, way);
       victim_line = get_line(addr);
       if (victim_line.waiters.size() > 0)
         fail($sformatf("recall of line %h, which has a live entry", addr));
@@ -770,6 +849,10 @@ package reference_model_pkg;
       w.is_recall = 1'b1;
       w.line = addr;
       w.hosts = way_hosts[set][way];
+      w.holds_way = 1'b1;
+      w.way = way;
+      // the snoops of a recall also wait for the Cmp of the read that recalls
+      w.fence.push_back(r.id);
       foreach (r.recall_fence[i])
         w.fence.push_back(r.recall_fence[i]);
       foreach (victim_line.open_host_requests[i])
@@ -778,6 +861,8 @@ package reference_model_pkg;
       victim_line.order.push_back(-w.id);
       live_waiters[w.id] = w;
       r.recall = w;
+      last_victim_way = way;
+      full_set_outcome[r.full_set_seq] = way;
       way_line[set][way] = r.addr;
       way_hosts[set][way] = 4'b1 << r.host;
       way_excl[set][way] = (r.kind == READ_OWN);
@@ -808,6 +893,8 @@ package reference_model_pkg;
         fail($sformatf("BISnp to host %0d for line %h, which that host does not hold (hosts %b)", host, addr, w.hosts));
       else if (w.snooped[host])
         fail($sformatf("second BISnp to host %0d for line %h", host, addr));
+      else if ((w.snooped >> (host + 1)) != 0)
+        fail($sformatf("BISnp to host %0d for line %h after a higher host of the same entry (snooped %b)", host, addr, w.snooped));
       foreach (w.fence[i]) begin
         sf_request f = requests[w.fence[i]];
         if (!f.cmp_seen || f.cmp_cycle >= cycle)

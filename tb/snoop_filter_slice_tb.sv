@@ -25,7 +25,7 @@ module snoop_filter_slice_tb;
   import reference_model_pkg::*;
   import snoop_filter_slice_tb_pkg::*;
 
-  localparam int TRACKER_DEPTH = 32;
+  localparam int TRACKER_DEPTH = 48;
   localparam int CREDITS = 16;
   localparam int INIT_CYCLES = 2048;
   // a reset takes effect at the third or fourth edge after its pin falls, and outputs are 0 after that edge
@@ -449,7 +449,23 @@ module snoop_filter_slice_tb;
     model.commit(r, cycle);
   endfunction
 
+  // with the slice idle, a port whose header queue and input register empty at once is ready again in the next cycle
+  bit ready_after_idle_handshake = 1'b0;
+  longint ready_due [3] = '{-1, -1, -1};
+
+  function automatic void check_ready_due();
+    logic ready [3] = '{m2s_req_ready, m2s_rwd_ready, dma_wr_ready};
+    for (int port = 0; port < 3; port++)
+      if (ready_due[port] == cycle) begin
+        ready_due[port] = -1;
+        if (ready[port] !== 1'b1)
+          bench_fail($sformatf("port %0d not ready in the cycle after a handshake into an idle slice", port));
+      end
+  endfunction
+
   function automatic void count_handshake(int port);
+    if (ready_after_idle_handshake)
+      ready_due[port] = cycle + 1;
     handshakes[port]++;
     last_handshake_cycle[port] = cycle;
     if (cycle >= window_begin && cycle < window_end)
@@ -486,10 +502,32 @@ module snoop_filter_slice_tb;
     end
   endfunction
 
+  // payloads have no meaning while valid is low, so they carry noise there
+  function automatic logic [37:0] random_address();
+    return {6'(random32()), random32()};
+  endfunction
+
   function automatic void drive_input_valids();
     m2s_req_valid <= (req_current != null);
     m2s_rwd_valid <= (rwd_current != null);
     dma_wr_valid <= (dma_current != null);
+    if (req_current == null) begin
+      m2s_req_opcode <= 2'(random32());
+      m2s_req_host <= 2'(random32());
+      m2s_req_tag <= 16'(random32());
+      m2s_req_addr <= random_address();
+    end
+    if (rwd_current == null) begin
+      m2s_rwd_host <= 2'(random32());
+      m2s_rwd_tag <= 16'(random32());
+      m2s_rwd_addr <= random_address();
+      m2s_rwd_data <= random_line_data();
+    end
+    if (dma_current == null) begin
+      dma_wr_tag <= 8'(random32());
+      dma_wr_addr <= random_address();
+      dma_wr_data <= random_line_data();
+    end
   endfunction
 
   // BIRsp agent
@@ -536,6 +574,18 @@ module snoop_filter_slice_tb;
         break;
       end
     m2s_birsp_valid <= (response_current != null);
+    // an idle BIRsp port shows the host and bitag of a snoop in flight, which must not end it
+    if (response_current == null) begin
+      if (responses.size() > 0 && chance(70)) begin
+        pending_response decoy = responses[random_range(0, responses.size() - 1)];
+        m2s_birsp_host <= 2'(decoy.host);
+        m2s_birsp_bitag <= 6'(decoy.bitag);
+      end
+      else begin
+        m2s_birsp_host <= 2'(random32());
+        m2s_birsp_bitag <= 6'(random32());
+      end
+    end
   endfunction
 
   function automatic void schedule_response(int host, int bitag, logic [37:0] addr, sf_waiter w, bit had_exclusive);
@@ -557,6 +607,18 @@ module snoop_filter_slice_tb;
     responses.push_back(p);
   endfunction
 
+  localparam int LINK_IDLE_LIMIT = 48;
+  int link_idle_cycles = 0;
+
+  function automatic void check_ordered_requests_left();
+    foreach (model.requests[id]) begin
+      sf_request r = model.requests[id];
+      if (r.cmp_seen && r.has_mc && !r.mc_seen && r.cmp_cycle < cycle - LINK_IDLE_LIMIT)
+        bench_fail($sformatf("%s completed at cycle %0d, and its memory request has not left in %0d cycles with credits in hand",
+                             r.describe(), r.cmp_cycle, LINK_IDLE_LIMIT));
+    end
+  endfunction
+
   // outputs of the slice
   function automatic void observe_outputs();
     // memory controller and credits
@@ -572,6 +634,14 @@ module snoop_filter_slice_tb;
     end
     if (mc_credit)
       credits_returned++;
+
+    // a request that has completed is ordered, so it leaves while credits are in hand
+    if (mc_req_valid || mc_seen - credits_returned >= CREDITS)
+      link_idle_cycles = 0;
+    else
+      link_idle_cycles++;
+    if (link_idle_cycles == LINK_IDLE_LIMIT)
+      check_ordered_requests_left();
 
     // host completions
     if (s2m_cmp_valid && s2m_cmp_ready) begin
@@ -653,6 +723,7 @@ module snoop_filter_slice_tb;
     credit_due.delete();
     mc_seen = 0;
     credits_returned = 0;
+    link_idle_cycles = 0;
     cmp_stalled = 1'b0;
     dma_cmp_stalled = 1'b0;
     bisnp_stalled = 1'b0;
@@ -706,6 +777,7 @@ module snoop_filter_slice_tb;
       end
       take_birsp_handshake();
       observe_outputs();
+      check_ready_due();
       take_input_handshakes();
       generate_traffic();
       offer(PORT_REQ);
@@ -1175,8 +1247,10 @@ module snoop_filter_slice_tb;
     int completion;
     int snoop = -1;
     wait_idle();
+    ready_after_idle_handshake = 1'b1;
     r = request(kind, host, addr);
     wait_completed(r);
+    ready_after_idle_handshake = 1'b0;
     wait_idle();
     completion = int'(r.cmp_cycle - r.handshake_cycle);
     latency = r.has_mc ? int'(r.mc_cycle - r.handshake_cycle) : -1;
@@ -1197,8 +1271,10 @@ module snoop_filter_slice_tb;
     int completion;
     int latency;
     wait_idle();
+    ready_after_idle_handshake = 1'b1;
     r = request(kind, host, addr);
     wait_completed(r);
+    ready_after_idle_handshake = 1'b0;
     wait_idle();
     if (r.waiter == null) begin
       bench_fail($sformatf("%s: the model expected no snoop", label));
@@ -1370,7 +1446,7 @@ module snoop_filter_slice_tb;
       requester = 0;
       while (model.way_hosts[11'h300][w][requester])
         requester++;
-      hold_line(line);
+      hold_lines[longint'(line)] = 1'b1;
       void'(request(READ_OWN, requester, line));
       wait_snooped(line);
     end
@@ -1382,6 +1458,33 @@ module snoop_filter_slice_tb;
     check_free_entries("eight reads waiting for BIRsp");
     hold_lines.delete();
     wait_idle();
+    check_all_registers();
+
+    // the victim pointer at every way, with runs of held ways from where it points (R3)
+    for (int t = 1; t <= 8; t++)
+      void'(request(READ_OWN, t % 4, line_address(40 + t, 11'h3a0)));
+    wait_idle();
+    for (int round = 0; round < 21; round++) begin
+      int count = 1 + round % 7;
+      int start = (model.last_victim_way + 1 + round / 7) % WAYS;
+      logic [37:0] held [$];
+      for (int i = 0; i < count; i++) begin
+        logic [37:0] held_line = model.way_line[11'h3a0][(start + i) % WAYS];
+        int h = other_host(held_line);
+        if (h < 0)
+          continue;
+        hold_line(held_line);
+        held.push_back(held_line);
+        void'(request(READ_OWN, h, held_line));
+        wait_snooped(held_line);
+      end
+      r = request((round % 2) ? READ_OWN : READ_SHARED, round % 4, line_address(60 + round, 11'h3a0));
+      wait_completed(r);
+      clocks(30);
+      foreach (held[i])
+        hold_lines.delete(longint'(held[i]));
+      wait_idle();
+    end
     check_all_registers();
 
     // random snoop traffic in a few sets
@@ -1582,6 +1685,20 @@ module snoop_filter_slice_tb;
     check_all_registers();
     ring_write(8'h05, 32'h0);
 
+    // an armed injection lands on exactly one of several directory writes in consecutive cycles
+    ring_write(8'h06, 32'h0);
+    ring_write(8'h04, 32'h3);
+    ring_write(8'h05, 32'h0000_0084);
+    for (int i = 0; i < 6; i++)
+      void'(request(READ_SHARED, i % 4, line_address(9, 11'h0c0 + i)));
+    wait_idle();
+    expect_register(8'h05, 32'h0000_0004, "ERR_INJECT after a run of directory writes");
+    for (int i = 0; i < 6; i++)
+      void'(request(READ_SHARED, (i + 1) % 4, line_address(9, 11'h0c0 + i)));
+    wait_idle();
+    check_all_registers();
+    ring_write(8'h05, 32'h0);
+
     // reserved opcode
     ring_write(8'h07, 32'h0);
     void'(request(RESERVED_OP, 2, line_address(5, 11'h099)));
@@ -1635,7 +1752,7 @@ module snoop_filter_slice_tb;
     int held_lines;
     longint snoops_before;
     sf_request r;
-    logic [37:0] held [31];
+    logic [37:0] held [TRACKER_DEPTH];
     power_on();
     credit_delay_min = 2;
     credit_delay_max = 4;
@@ -1718,19 +1835,19 @@ module snoop_filter_slice_tb;
     credit_delay_min = 2;
     credit_delay_max = 4;
 
-    // R7: credits withheld, 31 DMA writes held by snoops, the last entry cycling writes into the memory queue,
-    // both data ports offering until no line is left for them
-    for (int i = 0; i < 31; i++) begin
+    // R7: credits withheld, every entry but one holds a DMA write waiting for its snoops, the last entry cycles
+    // writes into the memory queue, and both data ports offer until no line is left for them
+    for (int i = 0; i < TRACKER_DEPTH - 1; i++) begin
       held[i] = line_address(6, 11'h600 + i);
       void'(request(READ_SHARED, 1, held[i]));
     end
     wait_idle();
     credit_hold = 1'b1;
-    for (int i = 0; i < 31; i++) begin
+    for (int i = 0; i < TRACKER_DEPTH - 1; i++) begin
       hold_line(held[i]);
       void'(request(DMA_WRITE, 0, held[i]));
     end
-    while (model.live_waiters.size() < 31)
+    while (model.live_waiters.size() < TRACKER_DEPTH - 1)
       clocks(1);
     for (int i = 0; i < 40; i++) begin
       void'(request(HOST_WRITE, i % 4, line_address(7, 11'h680 + i)));
@@ -1743,6 +1860,10 @@ module snoop_filter_slice_tb;
         held_lines++;
     $display("with credits withheld: %0d buffer lines hold data, both data ports %s", held_lines,
              (m2s_rwd_ready || dma_wr_ready) ? "still ready" : "stopped");
+    // the waiting writes, the full memory queue and the header queues could hold more than the 64 lines
+    if (held_lines != 64 || m2s_rwd_ready || dma_wr_ready)
+      bench_fail($sformatf("with credits withheld the data ports stopped at %0d lines holding data (ready %0d %0d), expected 64",
+                           held_lines, m2s_rwd_ready, dma_wr_ready));
     credit_hold = 1'b0;
     clocks(100);
     hold_lines.delete();
@@ -2029,8 +2150,390 @@ module snoop_filter_slice_tb;
     check_all_registers();
   endtask
 
+  // sets that hold no line and no request, for directed work beside other traffic
+  function automatic void free_sets(int count, int skip, ref int sets [$]);
+    sets.delete();
+    for (int set = SETS - 1 - skip; set >= 0 && sets.size() < count; set--) begin
+      bit hot = 1'b0;
+      foreach (hot_sets[i])
+        if (hot_sets[i] == set)
+          hot = 1'b1;
+      if (!hot && model.lines_in_set(set) == 0 && !model.set_busy(set))
+        sets.push_back(set);
+    end
+    if (sets.size() < count)
+      bench_fail($sformatf("only %0d of %0d free sets", sets.size(), count));
+  endfunction
+
+  // the tracker entry that waits for BIRsp on behalf of a request: its own snoops or its recall
+  function automatic sf_waiter entry_waiter(sf_request r);
+    return (r.waiter != null) ? r.waiter : r.recall;
+  endfunction
+
+  function automatic bit all_snooped(ref sf_request list [$]);
+    foreach (list[i])
+      if (entry_waiter(list[i]) == null || entry_waiter(list[i]).snooped != entry_waiter(list[i]).hosts)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_all_snooped(ref sf_request list [$], input string what, input int limit = 6000);
+    int waited = 0;
+    while (!all_snooped(list) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!all_snooped(list)) begin
+      int missing = 0;
+      foreach (list[i])
+        if (entry_waiter(list[i]) == null || entry_waiter(list[i]).snooped != entry_waiter(list[i]).hosts)
+          missing++;
+      bench_fail($sformatf("%s: %0d of %0d requests never sent all their snoops", what, missing, list.size()));
+    end
+  endtask
+
+  // the snoops of the listed requests carry one bitag each, and together they name every tracker entry
+  function automatic void check_every_bitag(ref sf_request list [$], input string what);
+    bit [63:0] seen = '0;
+    foreach (list[i])
+      if (entry_waiter(list[i]) != null && entry_waiter(list[i]).bitag >= 0)
+        seen[entry_waiter(list[i]).bitag] = 1'b1;
+    if ($countones(seen) != TRACKER_DEPTH || seen[63:TRACKER_DEPTH] != 0)
+      bench_fail($sformatf("%s: snoops of %0d waiting requests name entries %h, expected all %0d", what, list.size(), seen, TRACKER_DEPTH));
+  endfunction
+
+  task automatic release_in_random_order(logic [37:0] lines [$], int gap_min, int gap_max);
+    while (lines.size() > 0) begin
+      int pick = random_range(0, lines.size() - 1);
+      hold_lines.delete(longint'(lines[pick]));
+      lines.delete(pick);
+      clocks(random_range(gap_min, gap_max));
+    end
+  endtask
+
+  // every tracker entry takes a DMA write that snoops all four hosts, and one more request finds none free
+  task automatic check_tracker_capacity(string what);
+    int sets [$];
+    logic [37:0] lines [$];
+    sf_request writes [$];
+    sf_request extra;
+    int first;
+    wait_idle();
+    free_sets(TRACKER_DEPTH + 1, 0, sets);
+    if (sets.size() < TRACKER_DEPTH + 1)
+      return;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      lines.push_back(line_address(4000 + i, sets[i]));
+      for (int h = 0; h < 4; h++)
+        void'(request(READ_SHARED, h, lines[i]));
+    end
+    wait_idle();
+    foreach (lines[i])
+      hold_line(lines[i]);
+    foreach (lines[i])
+      writes.push_back(request(DMA_WRITE, 0, lines[i]));
+    wait_all_snooped(writes, what);
+    check_every_bitag(writes, what);
+    clocks(10);
+    check_free_entries({what, ", every entry waiting"});
+    extra = request(READ_SHARED, 1, line_address(4100, sets[TRACKER_DEPTH]));
+    clocks(150);
+    if (extra.cmp_seen || extra.mc_seen)
+      bench_fail($sformatf("%s: a request was served while every tracker entry waited for BIRsp", what));
+
+    // with one entry free, every waiting entry lets a host write to its line pass and holds a read of it
+    first = random_range(0, lines.size() - 1);
+    hold_lines.delete(longint'(lines[first]));
+    lines.delete(first);
+    wait_completed(extra);
+    while (lines.size() > 0) begin
+      int pick = random_range(0, lines.size() - 1);
+      sf_request write = request(HOST_WRITE, random_range(0, 3), lines[pick]);
+      sf_request read;
+      wait_completed(write, 200);
+      read = request(READ_SHARED, random_range(0, 3), lines[pick]);
+      clocks(30);
+      if (read.cmp_seen || read.mc_seen)
+        bench_fail($sformatf("%s: read of line %h served while its DMA write waited for BIRsp", what, lines[pick]));
+      hold_lines.delete(longint'(lines[pick]));
+      lines.delete(pick);
+      wait_completed(read, 400);
+    end
+    wait_idle();
+    check_free_entries({what, ", after the releases"});
+  endtask
+
+  // a host whose read own of the line snoops some other host
+  function automatic int other_host(logic [37:0] addr);
+    bit [3:0] hosts = model.hosts_of(addr);
+    int start = random_range(0, 3);
+    for (int i = 0; i < 4; i++) begin
+      int h = (start + i) % 4;
+      if ((hosts & ~(4'b1 << h)) != 0 && !model.host_line_busy(h, addr))
+        return h;
+    end
+    return -1;
+  endfunction
+
+  // data of both ports held deep into the buffer: credits used up, writes waiting for BIRsp, a full memory queue
+  task automatic fill_buffer(int host_waiting, int dma_waiting, int host_queued, int dma_queued, int tag_base);
+    int sets [$];
+    logic [37:0] held [$];
+    int set_index = 0;
+    int credit_reads;
+    free_sets(host_waiting + dma_waiting + CREDITS + 16, 0, sets);
+    for (int i = 0; i < host_waiting + dma_waiting; i++) begin
+      held.push_back(line_address(tag_base + i, sets[set_index++]));
+      void'(request(READ_SHARED, 1 + i % 3, held[i]));
+      void'(request(READ_SHARED, 1 + (i + 1) % 3, held[i]));
+    end
+    wait_idle();
+    credit_hold = 1'b1;
+    clocks(4);
+    credit_reads = CREDITS - int'(mc_seen - credits_returned);
+    for (int i = 0; i < credit_reads; i++)
+      void'(request(READ_SHARED, i % 4, line_address(tag_base + 100, sets[host_waiting + dma_waiting + i])));
+    set_index = host_waiting + dma_waiting + CREDITS;
+    for (int i = 0; i < 400 && mc_seen - credits_returned < CREDITS; i++)
+      clocks(1);
+    if (mc_seen - credits_returned != CREDITS)
+      bench_fail($sformatf("%0d memory requests outstanding after the reads that use up the credits", mc_seen - credits_returned));
+    foreach (held[i])
+      hold_line(held[i]);
+    for (int i = 0; i < host_waiting; i++)
+      void'(request(HOST_WRITE, 0, held[i]));
+    for (int i = 0; i < dma_waiting; i++)
+      void'(request(DMA_WRITE, 0, held[host_waiting + i]));
+    clocks(60);
+    for (int i = 0; i < host_queued; i++)
+      void'(request(HOST_WRITE, i % 4, line_address(tag_base + 200 + i, sets[set_index + i % 8])));
+    for (int i = 0; i < dma_queued; i++)
+      void'(request(DMA_WRITE, 0, line_address(tag_base + 300 + i, sets[set_index + 8 + i % 8])));
+    clocks(300);
+    if (mc_seen - credits_returned != CREDITS)
+      bench_fail($sformatf("%0d memory requests outstanding with the credits used up", mc_seen - credits_returned));
+    credit_hold = 1'b0;
+    clocks(random_range(20, 80));
+    release_in_random_order(held, 0, 3);
+    wait_idle();
+  endtask
+
+  // tracker slots, requests that keep an entry waiting for BIRsp on a held line
+  sf_request slots [$];
+  sf_request slot_new [$];
+  logic [37:0] slot_line [int];
+  logic [37:0] slot_pool [$];
+  int slot_recall_sets [$];
+  int slot_freed [$];
+  int slot_recalls = 0;
+
+  function automatic bit slot_uses_set(int set);
+    foreach (slots[i])
+      if (slots[i].addr[10:0] == set)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit slot_uses_line(logic [37:0] addr);
+    foreach (slots[i])
+      if (slots[i].addr == addr)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // a read own of a pool line that another host holds, or a miss in a full set that recalls a victim; every line
+  // of that set is held until the victim is known
+  function automatic sf_request add_slot(bit recall);
+    sf_request r;
+    if (recall) begin
+      int start = random_range(0, slot_recall_sets.size() - 1);
+      for (int i = 0; i < slot_recall_sets.size(); i++) begin
+        int set = slot_recall_sets[(start + i) % slot_recall_sets.size()];
+        if (slot_uses_set(set) || model.lines_in_set(set) != WAYS || model.set_busy(set))
+          continue;
+        for (int w = 0; w < WAYS; w++)
+          hold_lines[longint'(model.way_line[set][w])] = 1'b1;
+        r = request(READ_SHARED, random_range(0, 3), line_address(900 + slot_recalls++, set));
+        slots.push_back(r);
+        slot_new.push_back(r);
+        return r;
+      end
+    end
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      logic [37:0] line = slot_pool[random_range(0, slot_pool.size() - 1)];
+      int h;
+      if (slot_uses_line(line))
+        continue;
+      h = other_host(line);
+      if (h < 0)
+        continue;
+      hold_lines[longint'(line)] = 1'b1;
+      r = request(READ_OWN, h, line);
+      slot_line[r.id] = line;
+      slots.push_back(r);
+      slot_new.push_back(r);
+      return r;
+    end
+    bench_fail("no pool line free for a new slot");
+    return null;
+  endfunction
+
+  // the new slots send their snoops, recalls keep only their victim held, and with every other entry in use the
+  // new requests took the freed entries, lowest first
+  task automatic settle_slots(int expected, string what);
+    wait_all_snooped(slot_new, what);
+    foreach (slot_new[i])
+      if (!slot_line.exists(slot_new[i].id) && slot_new[i].recall != null) begin
+        slot_line[slot_new[i].id] = slot_new[i].recall.line;
+        for (int w = 0; w < WAYS; w++)
+          if (model.way_line[slot_new[i].addr[10:0]][w] != slot_new[i].recall.line)
+            hold_lines.delete(longint'(model.way_line[slot_new[i].addr[10:0]][w]));
+      end
+    if (expected == 0)
+      check_every_bitag(slot_new, what);
+    else
+      foreach (slot_new[i])
+        if (i < slot_freed.size() && entry_waiter(slot_new[i]).bitag != slot_freed[i])
+          bench_fail($sformatf("%s: request %0d into a tracker with entries %p free snoops as entry %0d, expected %0d",
+                               what, i, slot_freed, entry_waiter(slot_new[i]).bitag, slot_freed[i]));
+    for (int i = 0; i < slot_new.size() && slot_freed.size() > 0; i++)
+      void'(slot_freed.pop_front());
+    slot_new.delete();
+  endtask
+
+  // the listed entries get their BIRsp and finish, and their indices become the free entries to expect
+  task automatic release_slots(int entries [$]);
+    sf_request leaving [$];
+    int waited = 0;
+    foreach (entries[e])
+      foreach (slots[i])
+        if (entry_waiter(slots[i]).bitag == entries[e]) begin
+          leaving.push_back(slots[i]);
+          hold_lines.delete(longint'(slot_line[slots[i].id]));
+          slots.delete(i);
+          break;
+        end
+    if (leaving.size() != entries.size())
+      bench_fail($sformatf("entries %p not all held by slots", entries));
+    foreach (leaving[i])
+      while (!(leaving[i].cmp_seen && leaving[i].mc_seen && entry_waiter(leaving[i]).retired) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    if (waited >= 2000)
+      bench_fail("a waiting read or recall did not finish after its BIRsp");
+    clocks(8);
+    slot_freed = entries;
+    slot_freed.sort();
+  endtask
+
+  task automatic test_fill();
+    int sets [$];
+    logic [37:0] lines [$];
+    sf_request writes [$];
+    power_on();
+    birsp_delay_min = 1;
+    birsp_delay_max = 12;
+    credit_delay_min = 2;
+    credit_delay_max = 6;
+    bisnp_ready_percent = 70;
+
+    // every entry snoops every host, with grants held in the completion channel ahead of its snoops (R2)
+    free_sets(2 * TRACKER_DEPTH + 8, 0, sets);
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      lines.push_back(line_address(500 + i, sets[i]));
+      for (int h = 0; h < 4; h++)
+        void'(request(READ_SHARED, (h + i) % 4, lines[i]));
+    end
+    wait_idle();
+    foreach (lines[i])
+      hold_line(lines[i]);
+    cmp_ready_percent = 20;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      void'(request((i % 2) ? READ_OWN : READ_SHARED, i % 4, line_address(600 + i, sets[TRACKER_DEPTH + i])));
+      writes.push_back(request(DMA_WRITE, 0, lines[i]));
+    end
+    wait_all_snooped(writes, "DMA writes behind held grants");
+    cmp_ready_percent = 100;
+    check_every_bitag(writes, "DMA writes behind held grants");
+    clocks(10);
+    check_free_entries("every entry waiting for BIRsp");
+    release_in_random_order(lines, 0, 5);
+    wait_idle();
+    check_free_entries("after the DMA writes");
+
+    // the tracker stays full while a few random entries leave and new reads take their places; some of the
+    // new reads miss in a full set and leave a recall entry behind
+    for (int i = 0; i < TRACKER_DEPTH + 8; i++) begin
+      slot_pool.push_back(line_address(700 + i, sets[i]));
+      void'(request(READ_OWN, i % 4, slot_pool[i]));
+    end
+    for (int i = 0; i < 8; i++) begin
+      slot_recall_sets.push_back(sets[2 * TRACKER_DEPTH + i]);
+      for (int t = 0; t < WAYS; t++)
+        void'(request(READ_SHARED, (t + i) % 4, line_address(800 + t, slot_recall_sets[i])));
+    end
+    wait_idle();
+    cmp_ready_percent = 60;
+    bisnp_ready_percent = 60;
+    for (int i = 0; i < TRACKER_DEPTH; i++)
+      void'(add_slot(chance(15)));
+    settle_slots(0, "reads that fill the tracker");
+    for (int round = 0; round < 60; round++) begin
+      int leave [$];
+      for (int i = 0; i < random_range(1, (round % 3 == 0) ? 6 : 3); i++)
+        leave.push_back(entry_waiter(slots[random_range(0, slots.size() - 1)]).bitag);
+      leave = leave.unique();
+      release_slots(leave);
+      foreach (leave[i])
+        void'(add_slot(chance(15)));
+      settle_slots(leave.size(), "reads that refill the tracker");
+      if (round % 20 == 0) begin
+        clocks(10);
+        check_free_entries("tracker refilled");
+      end
+    end
+
+    // free entries a and a+2^k+1 with every other entry in use, alone and above a lower free entry, so that both
+    // free-entry searches see each pair; the new requests at a and its partner recall where a full set is free
+    for (int k = 0; k < 6; k++)
+      for (int a = 0; a + (1 << k) + 1 < TRACKER_DEPTH; a++) begin
+        int b = a + (1 << k) + 1;
+        int leave [$];
+        if (a > 0)
+          leave.push_back(random_range(0, a - 1));
+        leave.push_back(a);
+        leave.push_back(b);
+        release_slots(leave);
+        if (a > 0) begin
+          void'(add_slot(1'b0));
+          settle_slots(1, "read into the lowest free entry");
+          clocks(6);
+        end
+        void'(add_slot(1'b1));
+        void'(add_slot(1'b1));
+        settle_slots(2, "reads into a pair of free entries");
+      end
+    foreach (slots[i])
+      hold_lines.delete(longint'(slot_line[slots[i].id]));
+    slots.delete();
+    $display("churn: %0d misses in full sets recalled a victim", slot_recalls);
+    cmp_ready_percent = 100;
+    bisnp_ready_percent = 100;
+    wait_idle();
+    check_all_registers();
+    check_tracker_capacity("after the churn");
+
+    // buffer lines deep from both ends, then the queued writes drain with nothing else to write
+    fill_buffer(30, 10, 16, 0, 1000);
+    fill_buffer(4, 40, 0, 16, 2000);
+    fill_buffer(20, 20, 8, 8, 3000);
+    check_all_registers();
+  endtask
+
   // random mixed traffic
   task automatic test_random();
+    int saved_next_step;
     power_on();
     for (int i = 0; i < 2 + random_range(0, 3); i++)
       hot_sets.push_back(random_range(0, 2047));
@@ -2060,8 +2563,20 @@ module snoop_filter_slice_tb;
     clocks(120);
     cmp_ready_force_low = 1'b0;
     clocks(1500);
+
+    // BIRsp held while traffic goes on, so waiting entries pile up in the tracker. Hosts of the next stepping stay
+    // out of it, because their writebacks need entries of their own
+    saved_next_step = next_step_percent;
+    next_step_percent = 0;
+    hold_all_birsp = 1'b1;
+    clocks(random_range(200, 600));
+    hold_all_birsp = 1'b0;
+    next_step_percent = saved_next_step;
+    clocks(2000);
     traffic_on = 1'b0;
     wait_idle();
+    check_all_registers();
+    check_tracker_capacity("end of the random run");
     check_all_registers();
   endtask
 
@@ -2083,6 +2598,7 @@ module snoop_filter_slice_tb;
       "core_reset": test_core_reset();
       "ring": test_ring();
       "random": test_random();
+      "fill": test_fill();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
     end_checks();
