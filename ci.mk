@@ -20,9 +20,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# lock, design description, bench runs and mutants on the RTL
+# lock, design description, bench runs, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(THREADS) \
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS) \
 	  > $(CI_DIR)/function.log 2>&1; status=$$?; tail -n 25 $(CI_DIR)/function.log; test $$status -eq 0
 
 ci-place: place

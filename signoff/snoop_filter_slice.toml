@@ -45,3 +45,33 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# clock-domain crossings of the ring node and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_request", "u_ring_node.core_acknowledge", "u_tag_pipeline.core_ready"]
+reason = "the four-phase request and acknowledge of a ring access and the core-ready status, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage_n"]
+reason = "the core reset pin is released through the two-flop reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage_n"]
+reason = "the ring reset pin is released through the two-flop reset synchronizer of ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_write", "u_ring_node.request_write_data"]
+reason = "held in ring-side flops from the request until the acknowledge; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_response_data", "u_ring_node.core_response_error"]
+reason = "held in core-side flops until the request falls; the ring side takes them on the synchronized acknowledge"

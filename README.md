@@ -66,6 +66,6 @@ A stage is redone when the content of its inputs changes.
 | `make ci` | the test command that continuous integration runs |
 
 The test command is `make ci`. It runs `signoff run signoff/snoop_filter_slice.toml
---only lock,design,bench,mutants`, the flow through placement, the equivalence
+--only lock,design,bench,coverage,mutants`, the flow through placement, the equivalence
 check, `signoff run --early` on the placed DEF and the floorplan check with its
 bad input, and prints one line of passed and failed steps.
