@@ -1,10 +1,14 @@
 include = "signoff/snoop_filter_slice.limits.toml"
 design = "design.json"
 
+# the build folder, so that a run can judge another one (-D build=DIR)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/snoop_filter_slice.synth.v"
-def = "build/final/snoop_filter_slice.def"
-gds = "build/final/snoop_filter_slice.gds"
+synth = "$build/synth/snoop_filter_slice.synth.v"
+def = "$build/final/snoop_filter_slice.def"
+gds = "$build/final/snoop_filter_slice.gds"
 
 [[mode]]
 name = "func"
