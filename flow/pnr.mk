@@ -72,3 +72,143 @@ check-floorplan-case: $(PLACE_DIR)/$(TOP).odb
 	  status=$$?; grep -E '^fail ' $(CHECK_FLOORPLAN_DIR)/wrong_pin_edge.log; \
 	  test $$status -ne 0 && grep -q '^fail pin_edges: .*m2s_req_valid on south' $(CHECK_FLOORPLAN_DIR)/wrong_pin_edge.log \
 	  && test "$$(grep -c '^fail ' $(CHECK_FLOORPLAN_DIR)/wrong_pin_edge.log)" -eq 1
+
+# clock tree, routing, fill and the hand-off
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+FINAL_DIR = $(BUILD)/final
+VIEWS_DIR = $(BUILD)/views
+SIGNOFF_DIR = $(BUILD)/signoff
+CHECK_CLOCK_TREE_DIR = $(BUILD)/check_clock_tree
+CHECK_VT_SHARE_DIR = $(BUILD)/check_vt_share
+MODE_SDC = FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SIGNOFF_JOBS ?= 4
+
+.PHONY: cts route final gds views check-clock-tree check-clock-tree-case check-vt-share check-vt-share-case \
+  project-checks signoff
+
+cts: $(CTS_DIR)/$(TOP).odb
+
+route: $(ROUTE_DIR)/$(TOP).odb
+
+final: $(FINAL_DIR)/$(TOP).def
+
+gds: $(FINAL_DIR)/$(TOP).gds
+
+views: $(STAMPS)/views.done
+
+check-clock-tree: $(STAMPS)/check_clock_tree.passed
+
+check-vt-share: $(STAMPS)/check_vt_share.passed
+
+# clock tree, SRAM clocks on the register tree, repair in both modes at both corners
+$(STAMPS)/cts.sha: $(PLACE_DIR)/$(TOP).odb FORCE
+	$(call content_stamp,$(PLACE_DIR)/$(TOP).odb flow/cts.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+
+$(CTS_DIR)/$(TOP).odb: $(STAMPS)/cts.sha
+	@mkdir -p $(CTS_DIR)
+	$(PNR_ENV) $(MODE_SDC) PLACED_DB=$(PLACE_DIR)/$(TOP).odb RESULTS=$(CTS_DIR) $(PNR) flow/cts.tcl \
+	  > $(CTS_DIR)/cts.log 2>&1 || { tail -n 30 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -h '^cts: final' $(CTS_DIR)/cts.log
+
+# global route with repair, decap fill, detailed route
+$(STAMPS)/route.sha: $(CTS_DIR)/$(TOP).odb FORCE
+	$(call content_stamp,$(CTS_DIR)/$(TOP).odb flow/route.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+
+$(ROUTE_DIR)/$(TOP).odb: $(STAMPS)/route.sha
+	@mkdir -p $(ROUTE_DIR)
+	$(PNR_ENV) $(MODE_SDC) CTS_DB=$(CTS_DIR)/$(TOP).odb RESULTS=$(ROUTE_DIR) $(PNR) flow/route.tcl \
+	  > $(ROUTE_DIR)/route.log 2>&1 || { tail -n 30 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -h '^route: \(repaired\|[0-9]\)' $(ROUTE_DIR)/route.log
+
+# fill, final database, DEF, netlist and extracted timing
+$(STAMPS)/final.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
+	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb flow/finish.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+
+$(FINAL_DIR)/$(TOP).def: $(STAMPS)/final.sha
+	@mkdir -p $(FINAL_DIR)
+	$(PNR_ENV) $(MODE_SDC) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb RESULTS=$(FINAL_DIR) $(PNR) flow/finish.tcl \
+	  > $(FINAL_DIR)/finish.log 2>&1 || { tail -n 30 $(FINAL_DIR)/finish.log; exit 1; }
+	@grep -h '^final: ' $(FINAL_DIR)/finish.log
+
+# GDS from the final DEF and the library layouts
+$(STAMPS)/gds.sha: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call content_stamp,$(FINAL_DIR)/$(TOP).def flow/gds.py,$(shell klayout -v 2>/dev/null) $(PLATFORM_DIR))
+
+$(FINAL_DIR)/$(TOP).gds: $(STAMPS)/gds.sha
+	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) DEF=$(FINAL_DIR)/$(TOP).def GDS=$@.next \
+	  $(GDS_PYTHON) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 30 $(FINAL_DIR)/gds.log; exit 1; }
+	mv -f $@.next $@
+	@grep -h '^gds: ' $(FINAL_DIR)/gds.log
+
+# hand-off views: each corner's Liberty and SPEF in a session of its own
+$(STAMPS)/views.sha: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call content_stamp,$(FINAL_DIR)/$(TOP).odb flow/views.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+
+$(STAMPS)/views.done: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS_DIR)
+	rm -f $@
+	for view in common slow fast; do \
+	  $(PNR_ENV) $(MODE_SDC) VIEW=$$view FINAL_DB=$(FINAL_DIR)/$(TOP).odb RESULTS=$(VIEWS_DIR) $(PNR) flow/views.tcl \
+	    > $(VIEWS_DIR)/$$view.log 2>&1 || { tail -n 30 $(VIEWS_DIR)/$$view.log; exit 1; }; \
+	done
+	@ls $(VIEWS_DIR) | grep -v '\.log$$'
+	touch $@
+
+# insertion delay and skew of both clock trees on extracted parasitics
+CHECK_CLOCK_TREE = $(PNR_ENV) FINAL_DEF=$(FINAL_DIR)/$(TOP).def SPEF=$(FINAL_DIR)/$(TOP).spef \
+  FUNC_SDC=constraints/func.sdc $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl
+
+$(STAMPS)/check_clock_tree.sha: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call content_stamp,$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef scripts/check_clock_tree.tcl $(CONSTRAINTS),)
+
+$(STAMPS)/check_clock_tree.passed: $(STAMPS)/check_clock_tree.sha
+	@mkdir -p $(CHECK_CLOCK_TREE_DIR)
+	rm -f $@
+	$(CHECK_CLOCK_TREE) > $(CHECK_CLOCK_TREE_DIR)/check.log 2>&1; status=$$?; \
+	  grep -E '^(pass|fail|info) ' $(CHECK_CLOCK_TREE_DIR)/check.log; test $$status -eq 0
+	touch $@
+
+# the clock tree check must fail on core clock limits tightened below the tree, on both figures at both corners
+check-clock-tree-case: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(CHECK_CLOCK_TREE_DIR)
+	tclsh tests/cases/tight_clock_tree.tcl | cmp - tests/cases/tight_clock_tree.limits
+	LIMITS=tests/cases/tight_clock_tree.limits $(CHECK_CLOCK_TREE) > $(CHECK_CLOCK_TREE_DIR)/tight.log 2>&1; \
+	  status=$$?; grep -E '^fail ' $(CHECK_CLOCK_TREE_DIR)/tight.log; \
+	  test $$status -ne 0 && test "$$(grep -c '^fail clk_' $(CHECK_CLOCK_TREE_DIR)/tight.log)" -eq 4 \
+	  && test "$$(grep -c '^fail ' $(CHECK_CLOCK_TREE_DIR)/tight.log)" -eq 4
+
+# share of SLVT cells in the final netlist
+CHECK_VT_SHARE = $(PNR_ENV) FINAL_DEF=$(FINAL_DIR)/$(TOP).def $(OPENROAD) -no_splash -exit scripts/check_vt_share.tcl
+
+$(STAMPS)/check_vt_share.sha: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call content_stamp,$(FINAL_DIR)/$(TOP).def scripts/check_vt_share.tcl,)
+
+$(STAMPS)/check_vt_share.passed: $(STAMPS)/check_vt_share.sha
+	@mkdir -p $(CHECK_VT_SHARE_DIR)
+	rm -f $@
+	$(CHECK_VT_SHARE) > $(CHECK_VT_SHARE_DIR)/check.log 2>&1; status=$$?; \
+	  grep -E '^(pass|fail|info) ' $(CHECK_VT_SHARE_DIR)/check.log; test $$status -eq 0
+	touch $@
+
+# the share check must fail on a limit tightened below the netlist's share, and on that alone
+check-vt-share-case: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(CHECK_VT_SHARE_DIR)
+	tclsh tests/cases/tight_vt_share.tcl | cmp - tests/cases/tight_vt_share.limits
+	LIMITS=tests/cases/tight_vt_share.limits $(CHECK_VT_SHARE) > $(CHECK_VT_SHARE_DIR)/tight.log 2>&1; \
+	  status=$$?; grep -E '^fail ' $(CHECK_VT_SHARE_DIR)/tight.log; \
+	  test $$status -ne 0 && test "$$(grep -c '^fail ' $(CHECK_VT_SHARE_DIR)/tight.log)" -eq 1
+
+# The sign-off command reads its files from build/ unless the configuration's build
+# entry names another folder. The chains are shifted through the final netlist.
+SIGNOFF_VARS = $(if $(filter build,$(BUILD)),,-D build=$(abspath $(BUILD)))
+
+project-checks: check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case \
+  check-vt-share check-vt-share-case four-state $(FINAL_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
+
+signoff: $(FINAL_DIR)/$(TOP).gds views project-checks
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP) \
+	  > $(SIGNOFF_DIR)/$(TOP).log 2>&1; status=$$?; tail -n 60 $(SIGNOFF_DIR)/$(TOP).log; test $$status -eq 0
