@@ -11,10 +11,14 @@ run         commit  stage        WNS (ps)  TNS     hold  overflow DRC   cells / 
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 synth-depth c003f56 synthesis    met       0       n/a   n/a      n/a   23,703 / 27,074 / 33,211
 place-48    2fa1418 placement    +137.3    0       n/a   n/a      n/a   35,535 / 6,293
+route-1     2fa1418 routed, GDS  +92.5     0       +4.2  9        0 (1) 47,443 / 7,182
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
 -------
 
-* :doc:`synth-depth` chose the tracker depth.
-* :doc:`place-48` is the trial netlist placed at the specification's clock.
+* ``synth-depth.rst`` chose the tracker depth.
+* ``place-48.rst`` is the trial netlist placed at the specification's clock.
+* ``route-1.rst`` is the first routed layout and the first sign-off checks on it.
+
+(1) The router's own count; the sign-off DRC deck did not finish on this run.

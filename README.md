@@ -15,35 +15,37 @@ macros and two 64x256 write-buffer macros. The specification is
 ## Status
 
 The design is **not signed off**. The trial netlist is placed at the
-specification's clock: all figures below come from commit 2fa1418 unless a row
-names another run. Clock tree, routing, GDS and the full sign-off run are open.
+specification's clock (run place-48, commit 2fa1418), and a first routed layout
+with GDS exists (run route-1, the same RTL). The sign-off run on that layout was
+stopped before its DRC deck finished, so no full verdict exists yet. The RTL is
+not frozen. Open items are listed in [signoff/pending](signoff/pending).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, WNS >= 0 | +137.3 ps, ideal clocks | place-48 |
-| hold at FF, 8 ps uncertainty | >= 0 | not run (no clock tree yet) | |
-| ring clock | 5 ns | met at placement | place-48 |
-| clock insertion delay and skew | 350 ps and 80 ps | not run (no clock tree yet) | |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, WNS >= 0 | +92.5 ps routed, extracted | route-1 |
+| hold at FF, 8 ps uncertainty | >= 0 | +4.2 ps | route-1 |
+| ring clock | 5 ns | met (sign-off slack 36 of 36) | route-1 |
+| clock insertion delay and skew (clk, all sinks) | 350 ps and 80 ps | 300.3 ps and 74.5 ps at SS, 194.5 and 60.1 at FF | route-1 |
 | no-write throughput | >= 1000 per 1000 cycles | 1000 | bench, test=workload |
 | write throughput (lowest phase) | >= 500 per 1000 cycles | 500 | bench, test=workload |
 | latency, handshake to `mc_req_valid` | <= 9 cycles | 9 | bench, test=latency |
 | scan chains | 16, at most 800 flops | 16, longest 636 | place-48 |
-| SLVT share | <= 35% of cells | 4.3% | place-48 |
+| SLVT share | <= 35% of cells | 1.5% | route-1 |
 | outline | rectangle, aspect <= 1.3, 52% start | 281 x 248 um, 1.13, 52.0% | place-48 |
 | pin edges | host north, memory south, DMA west, ring east | all 1,989 pins on their edge | place-48 |
-| signal routing | M1 to M7 | not routed yet | |
-| static IR drop | <= 3% per rail | not run | |
-| size | about 50,000 cells | 35,535 at the largest tracker depth | place-48, synth-depth |
+| signal routing | M1 to M7 | met, 0 router violations | route-1 |
+| static IR drop | <= 3% per rail | 0.59% (macro power as specified) | route-1 |
+| size | about 50,000 cells | 35,535 placed at the largest tracker depth | place-48, synth-depth |
 | ten SRAM macros | macro area >= 29,800 um2 | 30,208 um2 | place-48 |
 
-Runs and their records are in [runs/](runs/runs.rst). Open items are listed in
-[signoff/pending](signoff/pending).
+Figures through the SRAMs rest on their typical-only timing views and are
+estimates. Runs and their records are in [runs/](runs/runs.rst).
 
 ## Tools
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS is a
 sign-off), the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD,
-Verilator, KLayout and Python 3. Synthesis, the router, the simulator and the
+Verilator, KLayout (with its Python module) and Python 3. Synthesis, the router, the simulator and the
 equivalence check are named, with their versions and the step each runs, in
 [tools/README.rst](tools/README.rst). The protocol models need the checker
 `rumur` (Debian package).
@@ -60,6 +62,8 @@ A stage is redone when the content of its inputs changes.
 | `make early` | the sign-off's constraint checks on the synthesized netlist |
 | `make place` | floorplan, power grid, scan swap, placement with stitched chains |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
+| `make cts route final gds views` | clock tree, routing, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | every stage to GDS, the project's own checks and the full sign-off run |
 | `make scan-shift`, `make four-state`, `make trace-compare` | the project's own simulations |
 | `make picture` | the layout picture (`runs/layout.png` is this picture, halved by `scripts/shrink_png.py`) |
 | `make model` | the two Murphi models, outside CI |
