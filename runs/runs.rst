@@ -11,6 +11,7 @@ run         commit  stage        WNS (ps)  TNS     hold  overflow DRC   cells / 
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 synth-depth c003f56 synthesis    met       0       n/a   n/a      n/a   23,703 / 27,074 / 33,211
 place-48    2fa1418 placement    +137.3    0       n/a   n/a      n/a   35,535 / 6,293
+place-head  61a6008 placement    +123.6    0       n/a   n/a      n/a   35,454 / 6,324
 route-1     2fa1418 routed, GDS  +92.5     0       +4.2  9        0 (1) 47,443 / 7,182
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
