@@ -13,6 +13,7 @@ synth-depth c003f56 synthesis    met       0       n/a   n/a      n/a   23,703 /
 place-48    2fa1418 placement    +137.3    0       n/a   n/a      n/a   35,535 / 6,293
 place-head  61a6008 placement    +123.6    0       n/a   n/a      n/a   35,454 / 6,324
 route-1     2fa1418 routed, GDS  +92.5     0       +4.2  9        0 (1) 47,443 / 7,182
+route-2     b9f78a2 full signoff +86.4     0       +7.1  8        0     47,973 / 7,242
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
@@ -21,5 +22,6 @@ Records
 * ``synth-depth.rst`` chose the tracker depth.
 * ``place-48.rst`` is the trial netlist placed at the specification's clock.
 * ``route-1.rst`` is the first routed layout and the first sign-off checks on it.
+* ``route-2.rst`` is the first full sign-off run (FAIL on crossings, electrical and record).
 
 (1) The router's own count; the sign-off DRC deck did not finish on this run.

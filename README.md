@@ -15,9 +15,11 @@ macros and two 64x256 write-buffer macros. The specification is
 ## Status
 
 The design is **not signed off**. The trial netlist is placed at the
-specification's clock (run place-48, commit 2fa1418), and a first routed layout
-with GDS exists (run route-1, the same RTL). The sign-off run on that layout was
-stopped before its DRC deck finished, so no full verdict exists yet. The RTL is
+specification's clock (run place-48, commit 2fa1418), and routed layouts with
+GDS exist (runs route-1 and route-2). The first full sign-off run (route-2) gave
+SIGNOFF FAIL on crossings, electrical and the run record, with 26 checks passed
+and DRC clean outside the stock rules; crossings and electrical have been mended
+since (checked with `--only`), and no full run has been recorded yet. The RTL is
 not frozen. Open items are listed in [signoff/pending](signoff/pending).
 
 | target (specification) | limit | measured | run |
