@@ -4,19 +4,7 @@ set reports $results/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
-# slow and fast corners
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
-  foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_2*.lib*] {
-        read_liberty -corner $corner $lib
-      }
-    }
-  }
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_2048x39.lib
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_64x256.lib
-}
+source [file dirname [info script]]/corners.tcl
 
 read_db $::env(ROUTED_DB)
 source $platform_dir/setRC.tcl

@@ -84,6 +84,8 @@ CHECK_VT_SHARE_DIR = $(BUILD)/check_vt_share
 MODE_SDC = FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_JOBS ?= 4
+# --record writes the run's figures to runs/signoff.csv, for a run that is to be committed
+SIGNOFF_FLAGS ?=
 
 .PHONY: cts route final gds views check-clock-tree check-clock-tree-case check-vt-share check-vt-share-case \
   project-checks signoff
@@ -104,7 +106,7 @@ check-vt-share: $(STAMPS)/check_vt_share.passed
 
 # clock tree, SRAM clocks on the register tree, repair in both modes at both corners
 $(STAMPS)/cts.sha: $(PLACE_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(PLACE_DIR)/$(TOP).odb flow/cts.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,$(PLACE_DIR)/$(TOP).odb flow/cts.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
 
 $(CTS_DIR)/$(TOP).odb: $(STAMPS)/cts.sha
 	@mkdir -p $(CTS_DIR)
@@ -114,7 +116,7 @@ $(CTS_DIR)/$(TOP).odb: $(STAMPS)/cts.sha
 
 # global route with repair, decap fill, detailed route
 $(STAMPS)/route.sha: $(CTS_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(CTS_DIR)/$(TOP).odb flow/route.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,$(CTS_DIR)/$(TOP).odb flow/route.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
 
 $(ROUTE_DIR)/$(TOP).odb: $(STAMPS)/route.sha
 	@mkdir -p $(ROUTE_DIR)
@@ -124,7 +126,7 @@ $(ROUTE_DIR)/$(TOP).odb: $(STAMPS)/route.sha
 
 # fill, final database, DEF, netlist and extracted timing
 $(STAMPS)/final.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb flow/finish.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb flow/finish.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
 
 $(FINAL_DIR)/$(TOP).def: $(STAMPS)/final.sha
 	@mkdir -p $(FINAL_DIR)
@@ -205,10 +207,19 @@ check-vt-share-case: $(FINAL_DIR)/$(TOP).def
 SIGNOFF_VARS = $(if $(filter build,$(BUILD)),,-D build=$(abspath $(BUILD)))
 
 project-checks: check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case \
-  check-vt-share check-vt-share-case four-state $(FINAL_DIR)/$(TOP).def
+  check-vt-share check-vt-share-case four-state four-state-case trace-compare trace-compare-case \
+  $(FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 
-signoff: $(FINAL_DIR)/$(TOP).gds views project-checks
+# the own checks and the sign-off run both run, whichever fails, and the target fails if either does
+signoff: $(FINAL_DIR)/$(TOP).gds views
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP) \
-	  > $(SIGNOFF_DIR)/$(TOP).log 2>&1; status=$$?; tail -n 60 $(SIGNOFF_DIR)/$(TOP).log; test $$status -eq 0
+	$(MAKE) --no-print-directory -k project-checks > $(SIGNOFF_DIR)/project-checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/project-checks.status
+	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP) \
+	  > $(SIGNOFF_DIR)/$(TOP).log 2>&1; status=$$?; tail -n 60 $(SIGNOFF_DIR)/$(TOP).log; \
+	  checks=$$(cat $(SIGNOFF_DIR)/project-checks.status); \
+	  grep -E '^(make.*Error|[a-z-]+: |SCAN SHIFT|known controls|frozen RTL|[0-9]+ of )' $(SIGNOFF_DIR)/project-checks.log; \
+	  if [ "$$checks" -eq 0 ]; then echo "project checks: pass"; else echo "project checks: fail"; fi; \
+	  test $$status -eq 0 && test "$$checks" -eq 0
