@@ -14,7 +14,12 @@ const
   -- configuration
   NEXT_STEPPING: false;
   RESERVE: 0;
-  RESERVE_MATCH: true;
+  -- host writes within the reserve: 0 not held, 1 held unless a waiting entry has their line,
+  -- 2 ordinary writes held and writebacks taken
+  RESERVE_WRITES: 2;
+  SHARED_WRITE_QUEUE: false;
+  EXEMPT_ANY_WRITE: false;
+  EVICTION_HOLDS_BIRSP: false;
   VOLUNTARY_WRITES: true;
   OWNED_WRITES: false;
   SNOOP_FENCE: true;
@@ -29,7 +34,7 @@ type
   SetIndex: 0..SET_COUNT-1;
   Way: 0..WAY_COUNT-1;
 
-  Port: enum { REQUEST_PORT, WRITE_PORT, DMA_PORT };
+  Port: enum { REQUEST_PORT, WRITE_PORT, WRITEBACK_PORT, DMA_PORT };
   Kind: enum { READ_SHARED, READ_OWN, CLEAN_EVICT, HOST_WRITE, DMA_WRITE };
   Grant: enum { CMP, CMP_S, CMP_E };
   CacheState: enum { INVALID, SHARED, EXCLUSIVE };
@@ -43,6 +48,7 @@ type
     line: Line;
     value: Value;
     writeback: boolean;
+    answer: boolean;
   end;
 
   PortQueue: record
@@ -59,6 +65,7 @@ type
     line: Line;
     value: Value;
     writeback: boolean;
+    answer: boolean;
     grant: Grant;
     holds: boolean;
     way: Way;
@@ -84,7 +91,7 @@ type
     host: Host;
     line: Line;
     grant: Grant;
-    writeback: boolean;
+    answer: boolean;
   end;
 
   HostLine: record
@@ -92,12 +99,14 @@ type
     value: Value;
     snoop: HostSnoop;
     entry: Entry;
+    data: Value;
   end;
 
   HostRequest: record
     active: boolean;
     kind: Kind;
     line: Line;
+    writeback: boolean;
     granted: boolean;
     grant: Grant;
     loaded: boolean;
@@ -247,12 +256,18 @@ begin
   return true;
 end;
 
+-- a host write that passes an entry waiting for BIRsp
+function Exempt(kind: Kind; writeback: boolean): boolean;
+begin
+  return kind = HOST_WRITE & (writeback | EXEMPT_ANY_WRITE);
+end;
+
 -- accept terms of the tracker
 function Blocked(r: Request): boolean;
 begin
   return exists e: Entry do
     tracker[e].phase != FREE & tracker[e].line = r.line &
-    !(r.kind = HOST_WRITE & tracker[e].phase = WAITING)
+    !(Exempt(r.kind, r.writeback) & tracker[e].phase = WAITING)
   endexists;
 end;
 
@@ -261,10 +276,10 @@ var free: 0..ENTRY_COUNT;
 begin
   free := FreeEntries();
   if free = 0 then return false; endif;
-  if RESERVE = 0 then return true; endif;
-  if IsRead(r.kind) | r.kind = DMA_WRITE then return free > RESERVE; endif;
-  if RESERVE_MATCH & r.kind = HOST_WRITE & free <= RESERVE then return Waiting(r.line); endif;
-  return true;
+  if free > RESERVE | r.kind = CLEAN_EVICT then return true; endif;
+  if r.kind = HOST_WRITE & RESERVE_WRITES = 1 then return Waiting(r.line); endif;
+  if r.kind = HOST_WRITE & RESERVE_WRITES = 2 then return r.writeback; endif;
+  return r.kind = HOST_WRITE;
 end;
 
 function Acceptable(r: Request): boolean;
@@ -285,6 +300,12 @@ begin
 end;
 
 -- queues
+
+function WritePort(writeback: boolean): Port;
+begin
+  if writeback & !SHARED_WRITE_QUEUE then return WRITEBACK_PORT; endif;
+  return WRITE_PORT;
+end;
 
 procedure PushPort(p: Port; r: Request);
 begin
@@ -311,23 +332,25 @@ begin
   memoryCount := memoryCount + 1;
 end;
 
-procedure PushWrite(line: Line; value: Value);
+-- the data of a next-stepping host's writeback was written while the host held the line, and is
+-- already the line's last write
+procedure PushWrite(line: Line; value: Value; written: boolean);
 begin
   assert memoryCount < MEMORY_DEPTH "memory queue overflow";
   memoryQueue[memoryCount].write := true;
   memoryQueue[memoryCount].line := line;
   memoryQueue[memoryCount].value := value;
   memoryCount := memoryCount + 1;
-  ordered[line] := value;
+  if !written then ordered[line] := value; endif;
 end;
 
-procedure PushCompletion(h: Host; line: Line; grant: Grant; writeback: boolean);
+procedure PushCompletion(h: Host; line: Line; grant: Grant; answer: boolean);
 begin
   assert completionCount < COMPLETION_DEPTH "completion queue overflow";
   completionQueue[completionCount].host := h;
   completionQueue[completionCount].line := line;
   completionQueue[completionCount].grant := grant;
-  completionQueue[completionCount].writeback := writeback;
+  completionQueue[completionCount].answer := answer;
   completionCount := completionCount + 1;
 end;
 
@@ -367,11 +390,11 @@ begin
       PushCompletion(t.host, t.line, CMP, false);
     case HOST_WRITE:
       CheckVisible(e, exempt);
-      PushWrite(t.line, t.value);
-      PushCompletion(t.host, t.line, CMP, t.writeback);
+      PushWrite(t.line, t.value, NEXT_STEPPING & t.writeback);
+      PushCompletion(t.host, t.line, CMP, t.answer);
     case DMA_WRITE:
       CheckVisible(e, false);
-      PushWrite(t.line, t.value);
+      PushWrite(t.line, t.value, false);
       dmaOutstanding := dmaOutstanding - 1;
     endswitch;
   endalias;
@@ -482,7 +505,7 @@ begin
       FreeEntry(e);
 
     case HOST_WRITE, DMA_WRITE:
-      if t.kind = HOST_WRITE & Waiting(t.line) then
+      if Exempt(t.kind, t.writeback) & Waiting(t.line) then
         Order(e, true);
         FreeEntry(e);
       else
@@ -527,17 +550,19 @@ begin
   r.host := h;
   r.line := line;
   r.writeback := false;
+  r.answer := false;
   PushPort(REQUEST_PORT, r);
   undefine pending[h];
   pending[h].active := true;
   pending[h].kind := kind;
   pending[h].line := line;
+  pending[h].writeback := false;
   pending[h].granted := false;
   pending[h].loaded := false;
   pending[h].invalidated := false;
 end;
 
-procedure IssueWrite(h: Host; line: Line; value: Value; writeback: boolean);
+procedure IssueWrite(h: Host; line: Line; value: Value; writeback: boolean; answer: boolean);
 var r: Request;
 begin
   r.kind := HOST_WRITE;
@@ -545,12 +570,14 @@ begin
   r.line := line;
   r.value := value;
   r.writeback := writeback;
-  PushPort(WRITE_PORT, r);
-  if !writeback then
+  r.answer := answer;
+  PushPort(WritePort(writeback), r);
+  if !answer then
     undefine pending[h];
     pending[h].active := true;
     pending[h].kind := HOST_WRITE;
     pending[h].line := line;
+    pending[h].writeback := writeback;
     pending[h].granted := false;
     pending[h].loaded := false;
     pending[h].invalidated := false;
@@ -604,15 +631,21 @@ begin
       assert NEXT_STEPPING & exclusive "writeback without an exclusive copy";
       c.snoop := PENDING;
       c.entry := e;
+    elsif (NEXT_STEPPING | EVICTION_HOLDS_BIRSP) & pending[h].active & pending[h].kind = HOST_WRITE &
+          pending[h].line = line & pending[h].writeback then
+      -- answered after the Cmp of the host's own writeback
+      c.snoop := WRITTEN;
+      c.entry := e;
     else
       Birsp(h, e);
     endif;
   endalias;
 end;
 
-procedure ReceiveCompletion(h: Host; line: Line; grant: Grant; writeback: boolean);
+procedure ReceiveCompletion(h: Host; line: Line; grant: Grant; answer: boolean);
+var eviction: boolean;
 begin
-  if writeback then
+  if answer then
     alias c: cache[h][line] do
       assert c.snoop = WRITTEN "writeback completion without a writeback";
       c.snoop := NONE;
@@ -627,7 +660,13 @@ begin
       pending[h].grant := grant;
       TryInstall(h);
     else
+      eviction := pending[h].kind = HOST_WRITE & pending[h].writeback;
       FinishRequest(h);
+      if eviction & cache[h][line].snoop = WRITTEN then
+        cache[h][line].snoop := NONE;
+        Birsp(h, cache[h][line].entry);
+        undefine cache[h][line].entry;
+      endif;
     endif;
   endif;
 end;
@@ -688,25 +727,31 @@ ruleset h: Host; l: Line do
     Issue(h, CLEAN_EVICT, l);
   end;
 
+  -- a write of a line held in E is a writeback (dirty eviction), any other an ordinary write
   ruleset v: Value do
     rule "host issues write"
-      VOLUNTARY_WRITES & !pending[h].active & port[WRITE_PORT].count < PORT_DEPTH &
+      VOLUNTARY_WRITES & !pending[h].active &
+      port[WritePort(cache[h][l].state = EXCLUSIVE)].count < PORT_DEPTH &
       (!OWNED_WRITES | cache[h][l].state = EXCLUSIVE)
     ==>
+    var writeback: boolean;
     begin
+      writeback := cache[h][l].state = EXCLUSIVE;
+      if writeback & NEXT_STEPPING then ordered[l] := v; endif;
       DropCopy(h, l);
-      IssueWrite(h, l, v, false);
-    end;
-
-    -- next stepping: write back first, BIRsp after the write's Cmp
-    rule "host writes back on snoop"
-      cache[h][l].snoop = PENDING & port[WRITE_PORT].count < PORT_DEPTH
-    ==>
-    begin
-      IssueWrite(h, l, v, true);
-      cache[h][l].snoop := WRITTEN;
+      IssueWrite(h, l, v, writeback, false);
     end;
   endruleset;
+
+  -- next stepping: write back first, BIRsp after the write's Cmp
+  rule "host writes back on snoop"
+    cache[h][l].snoop = PENDING & port[WritePort(true)].count < PORT_DEPTH
+  ==>
+  begin
+    IssueWrite(h, l, cache[h][l].data, true, true);
+    cache[h][l].snoop := WRITTEN;
+    undefine cache[h][l].data;
+  end;
 
 endruleset;
 
@@ -724,6 +769,7 @@ ruleset l: Line; v: Value do
     r.line := l;
     r.value := v;
     r.writeback := false;
+    r.answer := false;
     PushPort(DMA_PORT, r);
     dmaOutstanding := dmaOutstanding + 1;
   end;
@@ -748,23 +794,42 @@ ruleset p: Port; e: Entry; w: Way do
     tracker[e].line := r.line;
     if r.kind = HOST_WRITE | r.kind = DMA_WRITE then tracker[e].value := r.value; endif;
     tracker[e].writeback := r.writeback;
+    tracker[e].answer := r.answer;
     tracker[e].holds := false;
     for g: Host do tracker[e].snoop[g] := IDLE; endfor;
     Decide(e, w);
   end;
 endruleset;
 
--- a next-stepping host decides on receipt whether it writes the line back first
-ruleset e: Entry; h: Host; writeback: boolean do
+function SnoopReady(e: Entry; h: Host): boolean;
+begin
+  return tracker[e].phase = WAITING & tracker[e].snoop[h] = TO_SEND & (!SNOOP_FENCE | tracker[e].fence = 0);
+end;
+
+ruleset e: Entry; h: Host do
   rule "send BISnp"
-    tracker[e].phase = WAITING & tracker[e].snoop[h] = TO_SEND &
-    (!SNOOP_FENCE | tracker[e].fence = 0) &
-    (!writeback | (NEXT_STEPPING & cache[h][tracker[e].line].state = EXCLUSIVE))
+    SnoopReady(e, h)
   ==>
   begin
     tracker[e].snoop[h] := SENT;
-    ReceiveSnoop(h, tracker[e].line, e, writeback);
+    ReceiveSnoop(h, tracker[e].line, e, false);
   end;
+
+  -- a next-stepping host decides on receipt whether it writes the line back first, and the data may
+  -- hold a write it made while it held the line
+  ruleset v: Value do
+    rule "send BISnp, host writes back"
+      SnoopReady(e, h) & NEXT_STEPPING & cache[h][tracker[e].line].state = EXCLUSIVE
+    ==>
+    var line: Line;
+    begin
+      line := tracker[e].line;
+      tracker[e].snoop[h] := SENT;
+      ordered[line] := v;
+      ReceiveSnoop(h, line, e, true);
+      cache[h][line].data := v;
+    end;
+  endruleset;
 endruleset;
 
 ruleset e: Entry do
@@ -793,7 +858,7 @@ begin
       tracker[e].fence := tracker[e].fence - 1;
     endif;
   endfor;
-  ReceiveCompletion(c.host, c.line, c.grant, c.writeback);
+  ReceiveCompletion(c.host, c.line, c.grant, c.answer);
 end;
 
 -- memory controller
@@ -839,13 +904,16 @@ invariant "directory lists every copy"
     endforall
   endforall;
 
-invariant "copies hold the last ordered write"
+invariant "copies hold the last write"
   forall h: Host do
     forall l: Line do
       cache[h][l].state != INVALID ->
         (cache[h][l].value = ordered[l] | SnoopPending(h, l) | Upgrading(h, l))
     endforall
   endforall;
+
+invariant "idle memory holds the last write"
+  Quiescent() -> forall l: Line do memory[l] = ordered[l] endforall;
 
 invariant "one live entry per line"
   forall x: Entry do

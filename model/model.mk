@@ -15,12 +15,16 @@ MODEL_CFLAGS := -O2 -mcx16
 MODEL_RUNS := \
   messages_today \
   messages_next \
+  messages_exempt_any_host \
+  messages_eco_writeback_class \
+  messages_eco_shared_queue \
   messages_eco \
   messages_eco_any_write \
   messages_eco_writeback_only \
   messages_no_fence \
   messages_no_mask \
   messages_exempt_visible \
+  messages_exempt_visible_hold \
   pipeline \
   pipeline_drain \
   pipeline_single_register \
@@ -35,16 +39,29 @@ messages_next_SOURCE := messages
 messages_next_SET := NEXT_STEPPING=true
 messages_next_EXPECT := deadlock
 
+# three entries, so that the tracker-full deadlock of messages_next cannot end the run first
+messages_exempt_any_host_SOURCE := messages
+messages_exempt_any_host_SET := NEXT_STEPPING=true EXEMPT_ANY_WRITE=true ENTRY_COUNT=3
+messages_exempt_any_host_EXPECT := the last write" failed
+
+messages_eco_writeback_class_SOURCE := messages
+messages_eco_writeback_class_SET := NEXT_STEPPING=true RESERVE=1 RESERVE_WRITES=2
+messages_eco_writeback_class_EXPECT := pass
+
+messages_eco_shared_queue_SOURCE := messages
+messages_eco_shared_queue_SET := NEXT_STEPPING=true RESERVE=1 RESERVE_WRITES=2 SHARED_WRITE_QUEUE=true
+messages_eco_shared_queue_EXPECT := deadlock
+
 messages_eco_SOURCE := messages
-messages_eco_SET := NEXT_STEPPING=true RESERVE=1
+messages_eco_SET := NEXT_STEPPING=true RESERVE=1 RESERVE_WRITES=1 SHARED_WRITE_QUEUE=true EXEMPT_ANY_WRITE=true
 messages_eco_EXPECT := deadlock
 
 messages_eco_any_write_SOURCE := messages
-messages_eco_any_write_SET := NEXT_STEPPING=true RESERVE=1 RESERVE_MATCH=false
+messages_eco_any_write_SET := NEXT_STEPPING=true RESERVE=1 RESERVE_WRITES=0
 messages_eco_any_write_EXPECT := deadlock
 
 messages_eco_writeback_only_SOURCE := messages
-messages_eco_writeback_only_SET := NEXT_STEPPING=true RESERVE=1 VOLUNTARY_WRITES=false
+messages_eco_writeback_only_SET := NEXT_STEPPING=true RESERVE=1 RESERVE_WRITES=1 VOLUNTARY_WRITES=false
 messages_eco_writeback_only_EXPECT := pass
 
 messages_no_fence_SOURCE := messages
@@ -58,6 +75,10 @@ messages_no_mask_EXPECT := invariant "one live entry per line" failed
 messages_exempt_visible_SOURCE := messages
 messages_exempt_visible_SET := EXEMPT_WRITE_VISIBLE=true
 messages_exempt_visible_EXPECT := host write ordered while another host holds the line
+
+messages_exempt_visible_hold_SOURCE := messages
+messages_exempt_visible_hold_SET := EXEMPT_WRITE_VISIBLE=true EVICTION_HOLDS_BIRSP=true
+messages_exempt_visible_hold_EXPECT := pass
 
 # the liveness proof dominates the run time, so four requests are checked for safety and
 # three for liveness

@@ -11,6 +11,12 @@ const
   DMA_COMPLETION_DEPTH: 1;
   REQUEST_BUDGET: 5;
 
+  -- header queues in rotation order
+  REQUEST_QUEUE: 0;
+  WRITE_QUEUE: 1;
+  WRITEBACK_QUEUE: 2;
+  DMA_QUEUE: 3;
+
   -- configuration
   NEXT_STEPPING: true;
   ROTATE_REFUSED: true;
@@ -24,7 +30,7 @@ type
   Entry: 0..ENTRY_COUNT-1;
   Line: 0..LINE_COUNT-1;
   SetIndex: 0..SET_COUNT-1;
-  Port: 0..2;
+  Port: 0..3;
   Slot: 0..1;
 
   Kind: enum { READ_SHARED, READ_OWN, HOST_WRITE, DMA_WRITE };
@@ -179,7 +185,7 @@ end;
 function Blocks(e: Entry; r: Request): boolean;
 begin
   if !Live(e) then return false; endif;
-  if tracker[e].line = r.line & !(r.kind = HOST_WRITE & tracker[e].phase = WAITING) then return true; endif;
+  if tracker[e].line = r.line & !(r.writeback & tracker[e].phase = WAITING) then return true; endif;
   return SetOf(tracker[e].line) = SetOf(r.line) & !tracker[e].settled;
 end;
 
@@ -207,8 +213,8 @@ end;
 function NextPort(from: Port; taken: boolean): Port;
 var p: Port;
 begin
-  for k: 1..3 do
-    p := (from + k) % 3;
+  for k: 1..4 do
+    p := (from + k) % 4;
     if Holding(p, from, taken) then return p; endif;
   endfor;
   return from;
@@ -382,7 +388,7 @@ begin
       endif;
 
     case HOST_WRITE, DMA_WRITE:
-      if t.kind = HOST_WRITE & Waiting(t.line, e) then
+      if t.writeback & Waiting(t.line, e) then
         Order(e, true);
       else
         if hit then
@@ -459,18 +465,19 @@ begin
   if candidateValid then
     head := queue[candidatePort].slot[0];
     accept := Acceptable(head);
-    past := head.kind = HOST_WRITE &
+    past := head.writeback &
             exists e: Entry do tracker[e].phase = WAITING & tracker[e].line = head.line endexists;
     masked := Held(SetOf(head.line));
     next_valid := HasNext(candidatePort, accept);
     next_port := NextPort(candidatePort, accept);
-    if !accept & !ROTATE_REFUSED then
+    -- an accept withheld by the directory write keeps its candidate, and the rotation waits
+    if !accept & (!ROTATE_REFUSED | (WITHHOLD_ACCEPT & wroteLastCycle)) then
       next_valid := true;
       next_port := candidatePort;
     endif;
   else
-    next_valid := HasNext(2, false);
-    next_port := NextPort(2, false);
+    next_valid := HasNext(DMA_QUEUE, false);
+    next_port := NextPort(DMA_QUEUE, false);
   endif;
 
   -- BISnp issue, one a cycle
@@ -673,7 +680,7 @@ end;
 
 ruleset own: boolean; h: Host; l: Line do
   rule "read arrives"
-    queue[0].count < PORT_DEPTH & offered < REQUEST_BUDGET
+    queue[REQUEST_QUEUE].count < PORT_DEPTH & offered < REQUEST_BUDGET
   ==>
   var r: Request;
   begin
@@ -682,11 +689,11 @@ ruleset own: boolean; h: Host; l: Line do
     r.host := h;
     r.line := l;
     r.writeback := false;
-    Arrive(0, r);
+    Arrive(REQUEST_QUEUE, r);
   end;
 
   rule "host write arrives"
-    !own & queue[1].count < PORT_DEPTH & offered < REQUEST_BUDGET
+    !own & queue[WRITE_QUEUE].count < PORT_DEPTH & offered < REQUEST_BUDGET
   ==>
   var r: Request;
   begin
@@ -695,13 +702,13 @@ ruleset own: boolean; h: Host; l: Line do
     r.host := h;
     r.line := l;
     r.writeback := false;
-    Arrive(1, r);
+    Arrive(WRITE_QUEUE, r);
   end;
 endruleset;
 
 ruleset l: Line do
   rule "DMA write arrives"
-    queue[2].count < PORT_DEPTH & offered < REQUEST_BUDGET
+    queue[DMA_QUEUE].count < PORT_DEPTH & offered < REQUEST_BUDGET
   ==>
   var r: Request;
   begin
@@ -709,13 +716,13 @@ ruleset l: Line do
     r.kind := DMA_WRITE;
     r.line := l;
     r.writeback := false;
-    Arrive(2, r);
+    Arrive(DMA_QUEUE, r);
   end;
 endruleset;
 
 ruleset e: Entry; g: Host do
   rule "writeback arrives"
-    queue[1].count < PORT_DEPTH & tracker[e].phase = WAITING & tracker[e].snoop[g] = OWED
+    queue[WRITEBACK_QUEUE].count < PORT_DEPTH & tracker[e].phase = WAITING & tracker[e].snoop[g] = OWED
   ==>
   var r: Request;
   begin
@@ -725,7 +732,7 @@ ruleset e: Entry; g: Host do
     r.line := tracker[e].line;
     r.writeback := true;
     r.owner := e;
-    Arrive(1, r);
+    Arrive(WRITEBACK_QUEUE, r);
   end;
 
   rule "BIRsp arrives"
