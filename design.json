@@ -73,7 +73,11 @@
       "+test=ring",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=lost_write",
+      "+test=wake_hold",
+      "+test=rotation",
+      "+test=consecutive_writes"
     ]
   },
   "spec": "doc/specification.rst",

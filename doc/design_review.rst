@@ -5,11 +5,15 @@ The architecture of the slice was reviewed against the requirements before desig
 concrete cases through it. Every finding was shown with a failing case, and the architecture was changed as the fix
 column says. The Snoop-filter slice specification describes the design after these fixes. R10 was found later, while
 the specification was written, and was handled in the same way. R11 to R13 were found by the protocol models after the
-RTL was written, and their runs are listed in the specification, section Protocol model results.
+RTL was written, and their runs are listed in the specification, section Protocol model results. R14 was found while
+the RTL was compared with the models. R15 to R17 were found by a second reading of the plan, which worked cases
+through the accept rules, the exemption and the resets, and the same reading led to the directed tests now named in
+the rows of R11, R12 and R14.
 
 Two corrections were made before the review. Requests that wait for BIRsp return their memory and completion queue
 places and take them again when their last BIRsp arrives, and host writes are exempt from the line compare with an
-entry that waits for BIRsp. Both are covered by ``test=next_step`` and by the message model run ``messages_today``.
+entry that waits for BIRsp (narrowed to writebacks by R15). Both are covered by ``test=next_step`` and by the
+message model run ``messages_today``.
 
 .. list-table::
    :header-rows: 1
@@ -102,11 +106,11 @@ entry that waits for BIRsp. Both are covered by ``test=next_step`` and by the me
        on host g, a host write to a line that no entry waits on heads the host write queue and is refused by the
        reserve. It stays at the head, so g's writeback behind it never reaches the compare and g never answers.
      - serious
-     - Deferred to the ECO revision, and the base is unchanged. The ECO needs a rule under which the head of the host
-       write queue never waits for an entry that only a writeback behind it can free, for example that within the
-       reserve the arbiter may take a writeback from behind a refused host write, or that hosts of the next stepping
-       send host writes only as writebacks.
-     - message model runs ``messages_eco`` (counterexample) and ``messages_eco_writeback_only`` (pass),
+     - Writebacks, which are host writes that return a line the host holds, get a header queue and a ready of their
+       own on ``m2s_rwd`` in the base, so a refused ordinary write never stands ahead of one. Within the reserve of
+       the ECO revision ordinary host writes, host reads and DMA writes are refused, and writebacks, clean evicts and
+       the reserved opcode are accepted.
+     - message model runs ``messages_eco`` (counterexample, one queue) and ``messages_eco_writeback_class`` (pass),
        ``test=next_step`` of the ECO revision, placement run (slack of the accept loop)
    * - R12
      - A single directory write register was overrun. A DMA write and a read to different sets, accepted in
@@ -115,16 +119,19 @@ entry that waits for BIRsp. Both are covered by ``test=next_step`` and by the me
      - serious
      - The write passes through two registers, the decision register and the write register, so consecutive writing
        decisions never overrun each other and every write takes the tag port two cycles after its decision.
-     - ``test=workload`` (consecutive reads that each write the directory), pipeline model runs ``pipeline`` and
-       ``pipeline_single_register``
+     - ``test=workload`` (consecutive reads that each write the directory), ``test=consecutive_writes`` (two and
+       five installing reads accepted in consecutive cycles, each write seen by a later snoop), pipeline model runs
+       ``pipeline`` and ``pipeline_single_register``
    * - R13
      - A host write accepted past a waiting entry receives its Cmp while another host may still hold the line,
        because the BISnp of the waiting entry has not yet left. Order per line holds, since the waiting request takes
        effect last.
      - minor
-     - None. The specification states it as the behaviour of the design. It is harmless for writebacks, because the
-       writer was the only other holder.
-     - message model run ``messages_exempt_visible``, ``test=next_step``, ``test=random``
+     - Only writebacks pass a waiting entry (R15), and the integration notes require a host with a writeback of a
+       line in flight to answer a BISnp of that line after the writeback's Cmp. The writer then holds the line alone,
+       and the early Cmp hides no other copy. The specification states the early Cmp as the behaviour of the design.
+     - message model runs ``messages_exempt_visible`` (counterexample without the host rule) and
+       ``messages_exempt_visible_hold`` (pass), ``test=next_step``, ``test=random``
    * - R14
      - A woken request could be ordered before a host write that had passed it. Host g holds L exclusive, h reads L
        and waits for g, k writes L and is accepted past h's entry, g's BIRsp arrives one to three cycles later, h's
@@ -132,6 +139,35 @@ entry that waits for BIRsp. Both are covered by ``test=next_step`` and by the me
        With a waiting DMA write in place of the read, the two writes reach memory in the wrong order.
      - serious
      - A woken request is held while a host write accepted past a waiting entry is between its accept and its
-       decision, at most four cycles.
-     - No bench run yet (listed as open). A directed test outside the bench reproduced it before the fix and not
-       after.
+       decision, at most four cycles. Since R15 only writebacks pass a waiting entry.
+     - ``test=wake_hold``, a writeback past a waiting read with the BIRsp one to four cycles after the writeback's
+       handshake. A directed test outside the bench reproduced the finding before the fix and not after.
+   * - R15
+     - The exemption let any host write pass an entry that waits for BIRsp. Host 1 holds V exclusive and dirty, a
+       read miss by host 0 recalls V from host 1, and host 2, which holds no copy, writes V. The write is accepted
+       past the recall entry, reaches memory and completes, and host 1's writeback of its older data then lands
+       after it, so the completed write is lost. A read that waits for an exclusive holder fails in the same way.
+     - serious
+     - Only writebacks pass a waiting entry. An ordinary host write is blocked by the line compare until the waiting
+       entry is ordered, and is then looked up, so it snoops whatever host the waiting request left listed. It waits
+       in its own queue, so writebacks are never held behind it.
+     - ``test=lost_write``, message model run ``messages_exempt_any_host``
+   * - R16
+     - The rotation locked onto the directory-write slots. With ``m2s_req`` and ``dma_wr`` both offering and reads
+       and clean evicts that each write the directory on ``m2s_req``, the candidate alternated between the two
+       ports, and each accept withheld after a writing decision fell on a DMA cycle. No DMA write was accepted for as
+       long as the host stream lasted.
+     - serious
+     - When the accept is withheld by the directory-write flag or by a woken request, the candidate register keeps
+       its header and the rotation does not advance.
+     - ``test=rotation``
+   * - R17
+     - A core reset alone rewrote the directory as empty while hosts still held lines, so a later DMA write sent no
+       snoop to a host with a stale copy. A memory controller that kept its queue over the reset returned credits
+       for requests sent before it, which would take the slice past the 16 places of that queue.
+     - serious
+     - None in the slice, which already ignores ``mc_credit`` during initialization and then counts 16. The interface
+       and the integration notes now require that the memory controller's queue and the hosts' copies are reset
+       with the core.
+     - ``test=core_reset`` with the credit check of the testbench, and its failing case with the memory controller
+       kept over the reset

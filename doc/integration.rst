@@ -21,7 +21,10 @@ ring reset discards a ring response in progress.
 
 After a core reset the slice counts 16 credits and ignores ``mc_credit`` until its initialization ends. The request
 queue and credit return of the memory controller must therefore be reset by the same ``rst_n``, and no credit may be
-returned afterwards for a request sent before the reset.
+returned afterwards for a request sent before the reset. A core reset also forgets which hosts hold which lines. Every
+host must drop its copies of the lines of the slice, without writing them back, before it offers a request after the
+readies rise, so the transaction layer must reset or flush the host caching agents for this slice together with
+``rst_n``. Otherwise a DMA write that finds no entry sends no snoop, and a host keeps stale data.
 
 Order to each host
 ------------------
@@ -32,9 +35,14 @@ line always reaches the host before a later snoop of that line. It must also tak
 snoop to be taken, because the snoops wait for the completions.
 
 A host answers every BISnp with one BIRsp that carries the ``bitag`` of the snoop and its own host number. A host that
-writes the line back first sends the BIRsp only after the Cmp of that write. A host write that passes an entry waiting
-for BIRsp can complete before the snoops of that entry have left, so its Cmp does not show that no other host holds
-the line. A BIRsp that matches no snoop in flight is logged, counted and dropped.
+writes the line back first sends the BIRsp only after the Cmp of that write. A host that has a writeback of the line
+in flight when the BISnp arrives, such as a dirty eviction, also answers only after the Cmp of that writeback.
+Otherwise the snooping request can be ordered before the writeback and read or overwrite older data. The transaction layer marks a host write
+as a writeback (``m2s_rwd_writeback`` = 1) when the host returns a line that it holds, whether it evicts the line or
+answers a BISnp, and as an ordinary write otherwise. The two classes have their own readies, and the transaction layer
+must not hold a writeback behind an ordinary write that waits for ``m2s_rwd_ready``, because the ordinary write can
+wait for the BIRsp that follows the writeback. Only a writeback passes an entry that waits for BIRsp, and its Cmp can
+leave before the snoops of that entry. A BIRsp that matches no snoop in flight is logged, counted and dropped.
 
 Memory-controller link
 ----------------------
@@ -69,7 +77,7 @@ by BUFx2_ASAP7_75t_L, and outputs as loading 4 fF.
 =========================== ========== ====================== ======== ======
 interface                   edge       ports                  budget   pins
 =========================== ========== ====================== ======== ======
-host channels               north      ``m2s_req``,           0.47 ns  652
+host channels               north      ``m2s_req``,           0.47 ns  654
                                        ``m2s_rwd``,
                                        ``s2m_cmp``
 BISnp and BIRsp             north      ``s2m_bisnp``,         0.53 ns  58

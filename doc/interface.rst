@@ -18,27 +18,29 @@ is registered at the boundary in this sense.
 
 Host channels (north edge, budget 0.47 ns):
 
-=================== === ===== ===== === =============================================================
-port                dir width clock reg meaning
-=================== === ===== ===== === =============================================================
-``m2s_req_valid``   in  1     clk   yes request header offered
-``m2s_req_ready``   out 1     clk   yes header can be taken
-``m2s_req_opcode``  in  2     clk   yes 0 read shared, 1 read own, 2 clean evict, 3 reserved
-``m2s_req_host``    in  2     clk   yes requesting host
-``m2s_req_tag``     in  16    clk   yes host transaction tag, returned with the completion
-``m2s_req_addr``    in  38    clk   yes line address within the slice
-``m2s_rwd_valid``   in  1     clk   yes host write with data offered
-``m2s_rwd_ready``   out 1     clk   yes write can be taken
-``m2s_rwd_host``    in  2     clk   yes writing host
-``m2s_rwd_tag``     in  16    clk   yes host transaction tag
-``m2s_rwd_addr``    in  38    clk   yes line address
-``m2s_rwd_data``    in  512   clk   yes full line of write data
-``s2m_cmp_valid``   out 1     clk   yes completion offered
-``s2m_cmp_ready``   in  1     clk   yes completion taken
-``s2m_cmp_host``    out 2     clk   yes host of the completed request
-``s2m_cmp_tag``     out 16    clk   yes tag of the completed request
-``s2m_cmp_opcode``  out 2     clk   yes 0 Cmp, 1 Cmp-S, 2 Cmp-E (3 is never sent)
-=================== === ===== ===== === =============================================================
+============================ === ===== ===== === =============================================================
+port                         dir width clock reg meaning
+============================ === ===== ===== === =============================================================
+``m2s_req_valid``            in  1     clk   yes request header offered
+``m2s_req_ready``            out 1     clk   yes header can be taken
+``m2s_req_opcode``           in  2     clk   yes 0 read shared, 1 read own, 2 clean evict, 3 reserved
+``m2s_req_host``             in  2     clk   yes requesting host
+``m2s_req_tag``              in  16    clk   yes host transaction tag, returned with the completion
+``m2s_req_addr``             in  38    clk   yes line address within the slice
+``m2s_rwd_valid``            in  1     clk   yes host write with data offered
+``m2s_rwd_ready``            out 1     clk   yes ordinary write can be taken
+``m2s_rwd_host``             in  2     clk   yes writing host
+``m2s_rwd_tag``              in  16    clk   yes host transaction tag
+``m2s_rwd_addr``             in  38    clk   yes line address
+``m2s_rwd_data``             in  512   clk   yes full line of write data
+``m2s_rwd_writeback``        in  1     clk   yes 1 for a writeback, 0 for an ordinary write
+``m2s_rwd_writeback_ready``  out 1     clk   yes writeback can be taken
+``s2m_cmp_valid``            out 1     clk   yes completion offered
+``s2m_cmp_ready``            in  1     clk   yes completion taken
+``s2m_cmp_host``             out 2     clk   yes host of the completed request
+``s2m_cmp_tag``              out 16    clk   yes tag of the completed request
+``s2m_cmp_opcode``           out 2     clk   yes 0 Cmp, 1 Cmp-S, 2 Cmp-E (3 is never sent)
+============================ === ===== ===== === =============================================================
 
 Back-invalidate channels (north edge, budget 0.53 ns):
 
@@ -120,6 +122,14 @@ the transfer. The slice follows these rules on its outputs and expects them on i
 be high without valid and can fall without a transfer, because it is computed one cycle ahead from the state of the
 slice. The payload of an output has no meaning while its valid is 0.
 
+``m2s_rwd`` carries two classes of host write, each with its own ready. A writeback (``m2s_rwd_writeback`` = 1)
+returns a line that the writing host holds, which is a dirty eviction or the data of a line that a BISnp asks for.
+Every other host write is an ordinary write. A transfer on ``m2s_rwd`` takes place at an edge at which
+``m2s_rwd_valid`` is 1 and the ready of the offered class is 1, ``m2s_rwd_ready`` for an ordinary write and
+``m2s_rwd_writeback_ready`` for a writeback. In a cycle without a transfer the host may withdraw its offer or offer a
+write of the other class instead, so that a writeback never waits behind an ordinary write that the slice cannot take.
+This is the only exception to the rule above.
+
 ``mc_req`` has no ready. Each cycle with ``mc_req_valid`` high is one request and uses one credit. The ring has
 neither valid/ready nor credits, and is described in section Register ring.
 
@@ -131,26 +141,31 @@ uncontended, for a request that sends no snoop, and after the last BIRsp for its
 Request channels
 ----------------
 
-Each of ``m2s_req``, ``m2s_rwd`` and ``dma_wr`` has a header queue of three entries. A header leaves its queue only
-when it is accepted, so a port never holds more than three headers that have not been accepted. Headers of one port
-are accepted in the order of their handshakes. Headers of different ports are offered to the tracker in the rotation
-``m2s_req``, ``m2s_rwd``, ``dma_wr``, which advances at every reload of the candidate register, and a header that is
-refused stays at the head of its queue while the next port in rotation is offered. The Snoop-filter slice
-specification, section Accept rules and the one-cycle loop, gives the rule.
+``m2s_req`` and ``dma_wr`` have a header queue of three entries each, and ``m2s_rwd`` has two, one for ordinary
+writes and one for writebacks. A header leaves its queue only when it is accepted, so a queue never holds more than
+three headers that have not been accepted. Headers of one queue are accepted in the order of their handshakes. The
+four queues are offered to the tracker in the rotation ``m2s_req``, ordinary writes, writebacks, ``dma_wr``, which
+advances at every reload of the candidate register, and a header that is refused stays at the head of its queue while
+the next queue in rotation is offered. When the accept of a cycle is withheld because the decision of the previous
+cycle wrote the directory or because a woken request waits to be ordered, the candidate register keeps its header and
+the rotation does not advance in that cycle. The Snoop-filter slice specification, section Accept rules and the
+one-cycle loop, gives the rule.
 
-The ready of a request port is high in cycle t+1 when the core is ready and the port's queue holds at most two headers
-at the end of cycle t, counting the handshake and the accept of cycle t. For ``m2s_req`` this is the whole rule. A
-port whose headers are accepted as they arrive therefore keeps its ready high and takes one header in every cycle.
+The ready of a queue is high in cycle t+1 when the core is ready and the queue holds at most two headers at the end of
+cycle t, counting the handshake and the accept of cycle t. For ``m2s_req`` this is the whole rule. A port whose headers
+are accepted as they arrive therefore keeps its ready high and takes one header in every cycle.
 
 ``m2s_rwd`` and ``dma_wr`` also carry data. The data goes into the port's input register at the handshake and from
 there into a line of the write buffer, in the first cycle in which the buffer port is free. Drain reads for the memory
 controller take the buffer port first, and the two input registers take turns when both wait. Each data port holds a
 buffer line of its own, reserved ahead of time from the free list, and gives that line to its next handshake. Two
-ports never hold the same line. A data port is ready in cycle t+1 when all of these hold:
+ports never hold the same line. The two classes of ``m2s_rwd`` share its input register and its reserved line. A ready
+of a data port (``m2s_rwd_ready``, ``m2s_rwd_writeback_ready`` or ``dma_wr_ready``) is high in cycle t+1 when all of
+these hold:
 
-- the header queue rule above holds,
+- the queue rule above holds for its queue,
 - the port holds a reserved line for cycle t+1,
-- its input register is empty in cycle t+1 or is written into the buffer in cycle t+1.
+- the port's input register is empty in cycle t+1 or is written into the buffer in cycle t+1.
 
 A line is held from the handshake until the data is read for the memory controller. While neither a drain read nor the
 other input register takes the buffer port, a data port is ready in every cycle. A drain read that meets a full input
@@ -227,7 +242,7 @@ Completions and snoops
 Host completions leave on ``s2m_cmp`` in the order in which their requests are ordered, and DMA completions on
 ``dma_cmp`` in the same way. A request that waits for BIRsp is ordered later than requests accepted after it, so
 completions of requests to different lines can leave in an order other than the order of acceptance. Requests to one
-line complete in the order of acceptance, except for a host write accepted past a waiting entry, which completes
+line complete in the order of acceptance, except for a writeback accepted past a waiting entry, which completes
 first, possibly before the BISnp of the waiting entry has left.
 
 A BISnp is sent only after every host completion that was queued in or before the cycle in which its snoop was decided
@@ -244,7 +259,7 @@ risen is unmatched. It is counted in ``BIRSP_COUNT``, sets ``STICKY[2]``, is log
 is dropped. A BIRsp that answers a snoop sent before a core reset is unmatched in the same way.
 
 When the last BIRsp that a request waits for arrives in cycle r, the request is ordered in cycle r+2, or in the first
-later cycle that has no decision, room in its queues and no host write in flight that was accepted past a waiting
+later cycle that has no decision, room in its queues and no writeback in flight that was accepted past a waiting
 entry (such a write is ordered first, at most four cycles later). It then takes places in the memory and completion queues
 ahead of requests that were accepted later.
 
@@ -263,7 +278,7 @@ write takes one cycle more than a read to reach the port, so a read is never iss
 it leaves in the cycle after the write at the earliest.
 
 Requests leave in the order in which they are ordered, at most one in each cycle. Requests to one line therefore
-leave in the order of acceptance, except for a host write accepted past an entry that waits for BIRsp, which leaves
+leave in the order of acceptance, except for a writeback accepted past an entry that waits for BIRsp, which leaves
 ahead of the request of that entry. A write carries the data of its own handshake.
 
 Requests that meet
@@ -278,18 +293,23 @@ case                                  outcome
 two requests to one line              The second is not accepted while the entry of the first is live. An entry is
                                       live from its accept until it is ordered, and a recall entry until its last
                                       BIRsp. The second request sees the directory as the first left it. Between
-                                      ports, the rotation of the arbiter decides which comes first.
+                                      queues, the rotation of the arbiter decides which comes first.
 two requests to one set               The second is not accepted until the first has decided, and, when the first
                                       writes the directory, until that write is done. Each lookup sees the
                                       directory as left by every request accepted before it.
-host write past a waiting entry       A host write to a line whose entry waits for BIRsp is accepted at once. It
+writeback past a waiting entry        A writeback to a line whose entry waits for BIRsp is accepted at once. It
                                       changes no directory entry and sends no snoop. Its memory write and its Cmp
                                       are queued at its decision, ahead of the waiting request, which takes effect
-                                      last. Its Cmp can leave while another host still holds the line, before the
-                                      BISnp of the waiting entry. ``WRITEBACK_PAST_WAIT_COUNT`` counts it at
-                                      accept.
-two host writes past one waiting      The second waits for the first to be ordered, then passes the waiting entry
+                                      last. Its Cmp can leave before the BISnp of the waiting entry.
+                                      ``WRITEBACK_PAST_WAIT_COUNT`` counts it at accept. A woken request is not
+                                      ordered while such a writeback is between its accept and its decision.
+two writebacks past one waiting       The second waits for the first to be ordered, then passes the waiting entry
 entry                                 in the same way.
+ordinary write and a waiting entry    An ordinary host write to a line whose entry waits for BIRsp is not
+                                      accepted until that entry is ordered, or, for a recall entry, until its
+                                      last BIRsp. It is then looked up like any host write, so it snoops the
+                                      hosts that the waiting request left listed, after their completions. It
+                                      waits in its own queue, and writebacks are taken meanwhile.
 both data ports and the last line     Only one port holds the last free line. The other port's ready stays low
                                       until a drain read frees a line. When both ports want the last line in one
                                       cycle, they get it in turn, ``m2s_rwd`` first after a core reset. No line
@@ -309,13 +329,14 @@ credits exhausted                     Requests wait in the memory queue in order
                                       of their ports fall.
 completion back-pressure              While ``s2m_cmp_ready`` is low, the completion queue (8 places, counting
                                       the output register) fills and host requests are no longer accepted. Their
-                                      header queues fill and ``m2s_req_ready`` and ``m2s_rwd_ready`` fall.
+                                      header queues fill and ``m2s_req_ready``, ``m2s_rwd_ready`` and
+                                      ``m2s_rwd_writeback_ready`` fall.
                                       Snoops decided after a waiting completion are held. DMA writes that need no
                                       snoop continue, and ``m2s_birsp_ready`` stays 1. ``dma_cmp`` back-pressure
                                       stops DMA writes in the same way, with 4 places.
 waiting requests and queue places     A request that waits for BIRsp returns its memory and completion places at
                                       its decision. It takes them again when its last BIRsp arrives, ahead of
-                                      new requests, so waiting requests never hold the places that a host write
+                                      new requests, so waiting requests never hold the places that a writeback
                                       past them needs.
 BIRsp and BISnp in one cycle          A BIRsp whose handshake is at or after the edge at which the snoop's
                                       ``s2m_bisnp_valid`` rises matches it, also before the BISnp handshake. A
@@ -374,7 +395,7 @@ register                      address access           fields
 ``DIR_WRITE_COUNT``           0x12    read-only        directory writes by decisions and single-bit write-backs
 ``BISNP_COUNT``               0x13    read-only        BISnp handshakes
 ``BIRSP_COUNT``               0x14    read-only        BIRsp handshakes, matched or not
-``WRITEBACK_PAST_WAIT_COUNT`` 0x15    read-only        host writes accepted past an entry waiting for BIRsp
+``WRITEBACK_PAST_WAIT_COUNT`` 0x15    read-only        writebacks accepted past an entry waiting for BIRsp
 ``RECALL_COUNT``              0x16    read-only        victims recalled, one for each victim
 ``SEC_COUNT``                 0x17    read-only        lookups with a corrected single-bit error
 ``DED_COUNT``                 0x18    read-only        lookups with a double-bit error
@@ -386,7 +407,7 @@ register reads 0, except that ``NODE_INFO`` reads 0x5346_3001 with the default d
 ``FREE_COUNT`` read 0x0000_3001 and 0x30 while the tracker is empty. Bits not listed read 0. The free count shows an
 entry from the second cycle after its release, and an allocation from the cycle after the accept.
 
-The counters are 32 bits wide and wrap. ``ACCEPT_COUNT`` counts every accepted header of the three request ports.
+The counters are 32 bits wide and wrap. ``ACCEPT_COUNT`` counts every accepted header of the four header queues.
 ``REFUSE_COUNT`` counts every cycle in which the candidate register holds a header that is not accepted, including
 cycles in which a directory write or a woken request withholds the accept. ``SEC_COUNT`` and ``DED_COUNT`` count a
 lookup once however many of its ways show the error.
@@ -447,6 +468,12 @@ ports                          core reset alone                                 
                                                                                  reset is asserted
 ``scan_*``                     no effect                                         no effect
 ============================== ================================================= ===================================
+
+A core reset alone discards every request, snoop and directory entry of the slice, so the parties that hold state
+about them must be reset with it. The memory controller returns no credit, after initialization ends, for a request
+sent before E, so its request queue must be emptied or reset with the core. No host may hold a copy of a line of the
+slice when it offers its first request after the readies rise. The Snoop-filter slice integration notes state both
+requirements. Under them the slice never has more than 16 requests outstanding at the memory controller.
 
 The ring side learns that the core is ready through a two-flop synchronizer, so the ring answers requests to this
 node with an error response until at most three ``ring_clk`` cycles after the core readies rise, and it may take up

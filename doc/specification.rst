@@ -16,8 +16,9 @@ Units
 =================== =========================================================================== ===================
 unit                function                                                                    main state
 =================== =========================================================================== ===================
-``ingress``         a header queue for each request port, the input data registers of the two   3 headers a port,
-                    data ports, and the round-robin arbiter that loads the candidate register   2 x 512 data bits
+``ingress``         four header queues (``m2s_req``, ordinary host writes, writebacks,          3 headers a queue,
+                    ``dma_wr``), the input data registers of the two data ports, and the        2 x 512 data bits
+                    round-robin arbiter that loads the candidate register
 ``write_buffer``    64 lines of 512 bits in two 64x256 macros, the free list of lines and the   64-bit free vector
                     scheduler of the single buffer port
 ``tracker``         ``TRACKER_DEPTH`` entries, the compare of the candidate against every live  about 85 bits an
@@ -87,12 +88,16 @@ clean evict            miss, or hit without h            none                   
 host write             miss, or hit with h alone         entry emptied              none              write at once
 host write             hit with other hosts              entry emptied              other listed      write after BIRsp
                                                                                     hosts
-host write             line has an entry waiting for     none                       none              write at once,
+writeback              line has an entry waiting for     none                       none              write at once,
                        BIRsp                                                                          ahead of the wait
 DMA write              miss                              none                       none              write at once
 DMA write              hit                               entry emptied              every listed host write after BIRsp
 reserved opcode 3      anything                          none                       none              none
 ====================== ================================= ========================== ================= =================
+
+A host write is either a writeback, in which a host returns a line that it holds, or an ordinary write. Both are
+decided by the host write rows, and only a writeback is accepted past an entry that waits for BIRsp. An ordinary write
+to such a line waits until the entry is ordered and is then looked up, so the table applies to it unchanged.
 
 A decision writes the directory only when the entry of its line changes. A read own by the sole exclusive holder
 writes nothing, and neither does a read shared by a listed host while the exclusive bit is clear. A read shared by the
@@ -127,23 +132,30 @@ granted it the line. The transaction layer must keep that order to each host, wh
 notes state.
 
 A host answers a BISnp with BIRsp. A host of the next stepping may first write the line back on ``m2s_rwd``, and it
-sends the BIRsp only after the Cmp of that write. A host write is therefore never held by an entry that waits for
+sends the BIRsp only after the Cmp of that write. A writeback is therefore never held by an entry that waits for
 BIRsp. It is accepted past that entry and ordered ahead of the waiting read or write, which then takes effect last.
-The BIRsp port is always ready outside reset.
+Writebacks have a header queue and a ready of their own, so they never wait behind an ordinary write. The BIRsp port is
+always ready outside reset.
 
-Whether a host write passes a waiting entry is fixed at its accept. Such a write changes no directory entry and sends
-no snoop, and its Cmp is queued at its decision, while a host that the waiting entry snoops may still hold the line
-because that host's BISnp has not yet left. Order per line is kept, because the waiting request takes effect last. For
-a writeback this is harmless, since the writer was the only other holder. If the waiting entry is woken and ordered
-before the write decides, the write is ordered after it, still without a directory change or snoop, so a host that a
-waiting read made a holder keeps a copy older than the write. To avoid this, a woken request is not ordered while a
-host write that was accepted past a waiting entry is between its accept and its decision, so every such write is
-ordered while the entry it passed still waits. The hold lasts at most four cycles, because accepts are withheld while a
-wake is pending.
+Only writebacks pass a waiting entry. A host that writes a line that it does not hold must be ordered after the
+waiting request, because a host that the entry snoops may still write back older data, and because the waiting
+request may leave a host listed that the write must snoop. An earlier version exempted every host write, and lost a
+completed write in that case (Snoop-filter slice design review, R15). An ordinary write is therefore blocked by the
+line compare until the waiting entry is ordered, and it waits in its own queue while writebacks go ahead.
+
+Whether a writeback passes a waiting entry is fixed at its accept. It changes no directory entry and sends no snoop,
+and its Cmp is queued at its decision, possibly before the BISnp of the waiting entry has left. Order per line is
+kept, because the waiting request takes effect last. A writer holds the line alone, so no other host keeps a copy
+that the Cmp would hide, provided that a host with a writeback of a line in flight answers a BISnp of that line only
+after the writeback's Cmp, as the Snoop-filter slice integration notes require. If the waiting entry were woken and ordered before the writeback decides, the writeback would
+be ordered after it, still without a directory change or snoop, so a host that a waiting read made a holder would keep
+a copy older than the write. To avoid this, a woken request is not ordered while a writeback that was accepted past a
+waiting entry is between its accept and its decision, so every such writeback is ordered while the entry it passed
+still waits. The hold lasts at most four cycles, because accepts are withheld while a wake is pending.
 
 A request that waits for BIRsp gives back its places in the memory and completion queues at its decision, and takes
 them again, ahead of new requests, when its last BIRsp arrives. Otherwise waiting requests could hold every place in
-the memory queue while the host write that they wait for needs one.
+the memory queue while the writeback that they wait for needs one.
 
 Pipeline
 --------
@@ -191,9 +203,9 @@ sets, recalling reads fall below one in two cycles once the round trip exceeds a
 figures are therefore measured on requests that need no back-invalidate.
 
 Buffer lines are held from the handshake until the drain read. Lines that wait for anything other than memory credits
-are held by tracker entries and by the DMA ingress (three headers and its reserved line), at most
-``TRACKER_DEPTH`` + 4, which is 52 at the depth of 48. A host write can therefore always obtain one of the 64 lines
-once the memory queue drains.
+are held by tracker entries, by the DMA ingress (three headers and its reserved line) and by the queue of ordinary host
+writes (three headers), at most ``TRACKER_DEPTH`` + 7, which is 55 at the depth of 48. A writeback can therefore
+always obtain one of the 64 lines once the memory queue drains.
 
 Accept rules and the one-cycle loop
 -----------------------------------
@@ -207,14 +219,21 @@ A candidate is accepted when all of these hold:
 - no woken request waits to be ordered.
 
 An entry blocks a candidate when their line addresses are equal, or when their sets are equal and the entry has not
-yet decided. The accept withheld after a writing decision keeps the next lookup behind the directory write. A host
-write is not blocked by the line compare with an entry that waits for BIRsp, so host writes are held only by entries
-that finish without any host action. A header leaves its port queue only when it is accepted.
+yet decided. The accept withheld after a writing decision keeps the next lookup behind the directory write. A
+writeback is not blocked by the line compare with an entry that waits for BIRsp, so writebacks are held only by
+entries that finish without any host action. A header leaves its queue only when it is accepted.
 
-The candidate register is reloaded in every cycle from the next port, in the rotation ``m2s_req``, ``m2s_rwd``,
-``dma_wr``, that holds a header, the current port coming last. After an accept the current port offers the header
-behind the accepted one. A refused header therefore never holds back the other ports. The next candidate for accept
-and the next for refusal are both prepared a cycle ahead, so the reload adds only a 2:1 select.
+The candidate register is reloaded in every cycle from the next queue, in the rotation ``m2s_req``, ordinary host
+writes, writebacks, ``dma_wr``, that holds a header, the current queue coming last. After an accept the current queue
+offers the header behind the accepted one. A refused header therefore never holds back the other queues. The next
+candidate for accept and the next for refusal are both prepared a cycle ahead, so the reload adds only a 2:1 select.
+
+When the accept is withheld by the directory-write flag or by a woken request, the candidate register keeps its header
+and the rotation does not advance. Otherwise a withheld accept would always fall on the same queue when two queues
+alternate and one of them writes the directory. A stream of reads and clean evicts on ``m2s_req`` that each write the
+directory, accepted every second cycle against DMA writes, withholds the accept five cycles after each of its own
+accepts, which is always a DMA cycle, and the DMA writes were never accepted (Snoop-filter slice design review, R16).
+Both terms are registers, so the hold selects on the refusal side of the reload and adds nothing to the loop.
 
 The lowest free entry is allocated. Entries and queue places released in cycle t can be claimed again from cycle t+2,
 because the free count and the place counts take their releases through a register. A request whose last BIRsp has
@@ -231,18 +250,19 @@ exemption lie on the loop. The estimate below counts gate levels at about 30 ps 
 step                                                           levels
 ============================================================== ======
 38-bit line compare and 11-bit set compare against every entry 5
-entry state and host-write exemption                           2
+entry state and writeback exemption                            2
 OR of the blocking terms of up to 48 entries                   3
 accept, with the registered terms                              1
 fan-out to allocation, queue pop and clock-gate enables        4
 2:1 reload of the candidate register                           1
 total in the base                                              16
-ECO reserve compare                                            2
+ECO reserve term (kept as spare)                               2
 ============================================================== ======
 
 With about 130 ps for clock-to-output, setup and uncertainty and about 100 ps of wire in the centre column, the loop
-needs about 710 ps of the 1,176 ps period in the base. The ECO leaves 18 levels against the 25 that fit. The loop must
-keep these two levels of spare in the base at sign-off. The figures are estimates, and the timing of the placement run
+needs about 710 ps of the 1,176 ps period in the base. With the ECO it is 18 levels against the 25 that fit. The reserve
+term of section ECO provisions is built from registers and should cost less, but the loop keeps these two levels of
+spare in the base at sign-off. The figures are estimates, and the timing of the placement run
 is the measure.
 
 Memories
@@ -416,7 +436,7 @@ The tag band is the height of a tag macro. The south band holds the buffer pair,
 and below and rows for the output flops of the 571 south pins, which gives 55 um. The north band holds about
 1,600 um2 of cells (the header queues, the RwD input register, the BISnp and completion outputs and the ring node).
 At no more than 40% local density over the 200 um of width that the host logic uses, this needs 20 um, and the macro
-halo and the pin buffers of 712 pins bring it to 30 um.
+halo and the pin buffers of 714 pins bring it to 30 um.
 
 Across the tag band the width is divided as follows. A tag channel is 14 um wide. Its two 2 um macro halos, about 6 um
 of M3 and M5 tracks for the 140 wires that run along it (address, write data and the read data into the registers) at
@@ -453,12 +473,12 @@ of 252 um has 5,250. The core edges are used below, and the die edges are a litt
 edge    ports                                                   pins  length at 2     share of the edge
                                                                       tracks a pin
 ======= ======================================================= ===== =============== ========================
-north   ``m2s_req`` 60, ``m2s_rwd`` 570, ``s2m_cmp`` 22,        712   68.4 um         24% of 288 um
+north   ``m2s_req`` 60, ``m2s_rwd`` 572, ``s2m_cmp`` 22,        714   68.5 um         24% of 288 um
         ``m2s_birsp`` 10, ``s2m_bisnp`` 48, ``clk``, ``rst_n``
 west    ``dma_wr`` 560, ``dma_cmp`` 10                          570   54.7 um         22% of 252 um
 south   ``mc_req`` 570, ``mc_credit`` 1                         571   54.8 um         19% of 288 um
 east    ring 100, ``ring_clk``, ``ring_rst_n``, scan 34         136   13.1 um         5% of 252 um
-total                                                           1,989
+total                                                           1,991
 ======= ======================================================= ===== =============== ========================
 
 Every edge holds its pins at a spacing of two tracks with a wide margin. Even at four tracks a pin the north edge
@@ -523,30 +543,34 @@ ECO provisions
 --------------
 
 The next revision accepts DMA writes and host reads only while more than four tracker entries are free, and sets
-``STICKY[4]`` when that reserve holds back a DMA write. The last four entries are kept for host writebacks that answer
-a snoop, so within the reserve a host write is accepted only when its line matches an entry that waits for BIRsp.
-Other host writes can themselves need snoops and would otherwise fill the reserve. Clean evicts and the reserved
-opcode need no snoop and are not held by the reserve. The change is made as an ECO of at most 300 cells on the signed-off database.
+``STICKY[4]`` when that reserve refuses a DMA write. The last four entries are kept for writebacks. Within the reserve
+ordinary host writes are refused too, because they can themselves need snoops and would otherwise fill it
+(Snoop-filter slice design review, R6). Writebacks, clean evicts and the reserved opcode need no snoop and are
+accepted within the reserve. The change is made as an ECO of at most 300 cells on the signed-off database.
 
-The reserve rule as written deadlocks through the host write queue, as the message model shows (section Protocol
-model results). A host write that matches no waiting entry is refused inside the reserve and stays at the head of its
-queue, so a writeback behind it never reaches the compare and the snooped host never answers. The base is not changed
-for this, and the ECO revision must not be built on the rule as written. It needs a rule under which the head of the
-host write queue never waits for an entry that only a writeback behind it can free, for example one of these:
-
-- within the reserve the arbiter may take a writeback from behind a refused host write,
-- hosts of the next stepping send host writes only as writebacks of snooped lines.
-
-Only the second has been checked, and it passes in the message model.
+An earlier form of the rule kept one queue for all host writes and accepted a host write within the reserve only when
+its line matched an entry that waits for BIRsp. It deadlocked through that queue, as the message model shows (section
+Protocol model results). A refused host write stayed at the head of the queue, so a writeback behind it never reached
+the compare and the snooped host never answered (R11). Writebacks now have a header queue and a ready of their own,
+so a refused ordinary write never stands ahead of a writeback, and the reserve needs no line compare.
 
 The base provides for it in these ways:
 
 - the free count of the tracker is a register, readable on the ring as ``FREE_COUNT``,
+- the class of the candidate (read, clean evict, ordinary write, writeback, DMA write) is a register,
 - ``STICKY[4]`` is reserved and reads 0,
-- the match of a host write against an entry waiting for BIRsp already exists and is counted in
-  ``WRITEBACK_PAST_WAIT_COUNT``,
-- the accept loop keeps two gate levels of spare for the compare with four,
+- writebacks accepted past a waiting entry are counted in ``WRITEBACK_PAST_WAIT_COUNT``,
+- the accept loop keeps two gate levels of spare for the reserve term,
 - placement room is left near the accept logic.
+
+The reserve term is the registered free count against four and the registered class of the candidate, so it joins
+the registered terms of the accept and adds no compare to the loop.
+
+The testbench of the ECO revision adds a run of next-stepping hosts against the reserve. DMA writes to lines that one
+host holds dirty fill every entry but the reserve and wait for that host. An ordinary host write to a line that no
+entry waits for then heads its queue and is refused, and the host's writebacks and BIRsps must still complete every
+waiting write. The run also checks that ``STICKY[4]`` is set, that no DMA write or host read is accepted while four or
+fewer entries are free, and that the base runs are unchanged at the ports while the reserve is not reached.
 
 New flops join existing clock-gate leaves and scan chains. Idle buffers and inverter pairs near the ECO point may be
 reused, as the reference on ECO with existing buffers and inverters describes. The ECO is a script on the frozen
@@ -577,89 +601,113 @@ Protocol model results
 ----------------------
 
 The protocol is checked with two Murphi models and the explicit-state checker rumur 2025.02.02. ``make model`` runs
-each configuration on two threads with a limit of 300 s, and the whole set took 8 minutes, mostly compilation. The
+each configuration on two threads with a limit of 300 s, and the whole set took 10.5 minutes, mostly compilation. The
 message model follows every message between the hosts, the DMA engine, the slice and the memory controller. It checks
-single writer, inclusion, the data value of every host copy, per-line order, unexpected messages and deadlock,
-including that the slice can always return to quiescence. The pipeline model follows the tracker and the tag
-pipeline cycle by cycle. It checks that two requests to one line are never both live outside the host-write
-exemption, that no decision uses a directory read older than the last write to its set, the victim mask, the tag
-port, the directory write registers, queue overflow and deadlock.
+single writer, inclusion, the data value of every host copy, that memory holds the last write of every line whenever
+the system is idle, per-line order, unexpected messages and deadlock, including that the slice can always return to
+quiescence. The pipeline model follows the tracker and the tag pipeline cycle by cycle. It checks that two requests
+to one line are never both live outside the writeback exemption, that no decision uses a directory read older than the
+last write to its set, the victim mask, the tag port, the directory write registers, queue overflow and deadlock.
 
 =========== ============================================================== ==========================================
 model       size                                                           left out
 =========== ============================================================== ==========================================
 message     two hosts, two lines sharing the single way of one set, two    clean-evict reservations, the reserved
-            tracker entries, two data values, one header per port queue,   opcode, SEC-DED, the DMA completion
-            one place in the memory queue and in the host completion       queue, set blocking and all pipeline
-            queue, one outstanding DMA write, a reserve of one entry for   timing, a line in a second set (10.8
-            the ECO runs                                                   million states in 300 s, unfinished),
-                                                                           three hosts and three entries
+            tracker entries (three in one run), two data values, one       opcode, SEC-DED, the DMA completion
+            header per queue (host requests, ordinary host writes,         queue, set blocking and all pipeline
+            writebacks, DMA writes), one place in the memory queue and in  timing, the candidate register and its
+            the host completion queue, one outstanding DMA write, a        rotation, the shared data path of the two
+            reserve of one entry for the ECO runs                          write classes, a line in a second set
+                                                                           (10.8 million states in 300 s,
+                                                                           unfinished), three hosts
 pipeline    two hosts, three lines (two in set 0, one in set 1, one way a  clean evicts, the single-bit write-back,
-            set), two tracker entries, one header per port queue, two      the write buffer and data, host caches,
-            places in the memory and host completion queues, one in the    more than one outstanding writeback, the
-            DMA completion queue, two directory write registers, at most   fence's effect on hosts, back-to-back
-            four headers (three for the liveness run)                      accepts from one port, more than four
-                                                                           headers (unbounded did not finish)
+            set), two tracker entries, one header per queue, two places in the write buffer and data, host caches and
+            the memory and host completion queues, one in the DMA          dirty evictions, more than one
+            completion queue, two directory write registers, at most four  outstanding writeback, the fence's effect
+            headers (three for the liveness run)                           on hosts, back-to-back accepts from one
+                                                                           queue, the hold of the candidate for a
+                                                                           woken request, the rotation lock of R16,
+                                                                           which needs an endless stream, more than
+                                                                           four headers (unbounded did not finish)
 =========== ============================================================== ==========================================
 
-The message model applies the ECO reserve to DMA writes and host reads only, not to clean evicts. The pipeline model
-takes the host-write exemption from the entries that wait at the decision, not at accept as the design does, so the
-case of a waiting entry ordered between a host write's accept and its decision is not covered by either model.
+A host write of a line that the host holds is a writeback in the message model. Today's host keeps no dirty data, so
+its writes take effect when they are ordered. A next-stepping host keeps dirty lines, may answer a BISnpInv with a
+writeback followed by BIRsp after the writeback's Cmp, and answers a BISnpInv of a line whose dirty eviction is in
+flight after the Cmp of that eviction. The reserve, when set, holds back host reads and DMA writes while one entry is
+free, and never clean evicts. The pipeline model takes the writeback exemption from the entries that wait at the
+decision, not at accept as the design does, so the case of a waiting entry ordered between a writeback's accept and
+its decision (R14) is covered by neither model.
 
-=============================== ====================================== ====================== ========= ========
-run                             configuration                          result                 states    time (s)
-=============================== ====================================== ====================== ========= ========
-``messages_today``              message model, today's host            pass                   1,249,106 69
-``messages_next``               next-stepping host, base design        deadlock, expected     128,908   2
-``messages_eco``                next-stepping host, reserve with line  deadlock, R11          8,568     0
-                                match
-``messages_eco_any_write``      next-stepping host, reserve without    deadlock, R6           88,130    2
-                                line match
-``messages_eco_writeback_only`` next-stepping host, reserve, host      pass                   28,814    1
-                                writes only as writebacks
-``messages_no_fence``           snoop fence removed                    inclusion fails, R2    1,757     0
-``messages_no_mask``            victim mask removed                    two live entries on a  4,046     0
-                                                                       line, R3
-``messages_exempt_visible``     host writes past a waiting entry       assertion, R13         505       0
-                                checked for visibility
-``pipeline``                    pipeline model, four headers, safety   pass                   4,548,827 59
-``pipeline_drain``              pipeline model, three headers,         pass                   237,489   10
-                                liveness
-``pipeline_single_register``    one directory write register           overrun, R12           4,226     0
-``pipeline_hold_refused``       refused candidate kept in the register liveness fails, R4     237,489   10
-``pipeline_no_withhold``        accept not withheld after a directory  tag port conflict, R1  23,825    0
-                                write
-``pipeline_no_mask``            victim mask removed                    victim held, R3        192,109   2
-=============================== ====================================== ====================== ========= ========
+================================== ====================================== ====================== ========= ========
+run                                configuration                          result                 states    time (s)
+================================== ====================================== ====================== ========= ========
+``messages_today``                 message model, today's host            pass                   865,702   50
+``messages_next``                  next-stepping host, base design        deadlock, expected     163,423   3
+``messages_exempt_any_host``       next-stepping host, every host write   lost write, R15        729,281   20
+                                   exempt, three entries
+``messages_eco_writeback_class``   next-stepping host, reserve of section pass                   208,022   11
+                                   ECO provisions, two write queues
+``messages_eco_shared_queue``      the same reserve, one queue for both   deadlock               7,895     0
+                                   write classes
+``messages_eco``                   reserve with line match, one write     deadlock, R11          7,984     0
+                                   queue, every host write exempt
+``messages_eco_any_write``         reserve that holds no host write       deadlock, R6           119,211   3
+``messages_eco_writeback_only``    reserve with line match, host writes   pass                   31,390    1
+                                   only as writebacks of snooped lines
+``messages_no_fence``              snoop fence removed                    inclusion fails, R2    1,605     0
+``messages_no_mask``               victim mask removed                    two live entries on a  3,922     0
+                                                                          line, R3
+``messages_exempt_visible``        today's host answering a BISnp at once visibility assertion,  59,869    2
+                                   while its eviction is in flight        R13
+``messages_exempt_visible_hold``   the same, BIRsp after the eviction's   pass                   574,674   30
+                                   Cmp
+``pipeline``                       pipeline model, four headers, safety   pass                   4,501,705 51
+``pipeline_drain``                 pipeline model, three headers,         pass                   236,331   11
+                                   liveness
+``pipeline_single_register``       one directory write register           overrun, R12           73,747    1
+``pipeline_hold_refused``          refused candidate kept in the register liveness fails, R4     236,331   10
+``pipeline_no_withhold``           accept not withheld after a directory  tag port conflict, R1  5,476     1
+                                   write
+``pipeline_no_mask``               victim mask removed                    victim held, R3        115,973   1
+================================== ====================================== ====================== ========= ========
 
 A run that stops at a counterexample explores a number of states that varies with the scheduling of the two threads.
 Each failing run reproduces its finding, and the testbench has a run for each:
 
-========================================== ======= ===================================================================
-runs                                       finding testbench run
-========================================== ======= ===================================================================
-``pipeline_no_withhold``                   R1      ``test=workload``, phase in which every directory write withholds
-                                                   the next accept
-``messages_no_fence``                      R2      ``test=backpressure``, snoops to lines whose grant waits in the
-                                                   completion queue
-``messages_no_mask``, ``pipeline_no_mask`` R3      ``test=snoop``, a read waiting in a full set
-``pipeline_hold_refused``                  R4      ``test=next_step``, a writeback passing a refused DMA write
-``messages_eco_any_write``                 R6      ``test=next_step`` of the ECO revision, written with it
-``messages_eco``                           R11     ``test=next_step`` of the ECO revision, written with it
-``pipeline_single_register``               R12     ``test=workload``, consecutive reads that each write the directory
-``messages_exempt_visible``                R13     ``test=next_step`` and ``test=random``, host writes past waiting
-                                                   entries
-========================================== ======= ===================================================================
+=========================================== ======= ==================================================================
+runs                                        finding testbench run
+=========================================== ======= ==================================================================
+``pipeline_no_withhold``                    R1      ``test=workload``, phase in which every directory write withholds
+                                                    the next accept
+``messages_no_fence``                       R2      ``test=backpressure``, snoops to lines whose grant waits in the
+                                                    completion queue
+``messages_no_mask``, ``pipeline_no_mask``  R3      ``test=snoop``, a read waiting in a full set
+``pipeline_hold_refused``                   R4      ``test=next_step``, a writeback passing a refused DMA write
+``messages_eco_any_write``                  R6      ``test=next_step`` of the ECO revision, written with it
+``messages_eco``,                           R11     ``test=next_step`` of the ECO revision, written with it
+``messages_eco_shared_queue``
+``pipeline_single_register``                R12     ``test=workload`` and ``test=consecutive_writes``, consecutive
+                                                    reads that each write the directory
+``messages_exempt_visible``                 R13     ``test=next_step`` and ``test=random``, writebacks past waiting
+                                                    entries
+``messages_exempt_any_host``                R15     ``test=lost_write``, an ordinary write against a recall and
+                                                    against a waiting read
+=========================================== ======= ==================================================================
 
 The findings are listed in the Snoop-filter slice design review. ``messages_next`` shows the deadlock of the base
-design with next-stepping hosts, which the ECO reserve is meant to remove. Three findings were open when the models
-were run. The ECO reserve deadlocks through the host write queue (R11), which is left to the ECO revision (section ECO
-provisions). A single directory write register is overrun by writing decisions in consecutive cycles (R12), which the
-two registers of section Pipeline fix. A host write accepted past a waiting entry completes while another host may
-still hold the line (R13), which section Ordering and back-invalidate states as the behaviour of the design. The
+design with next-stepping hosts, which the ECO reserve removes (``messages_eco_writeback_class``). The reserve as
+first written deadlocked through the single host write queue (R11, ``messages_eco``), and so does the present rule
+when both write classes share one queue (``messages_eco_shared_queue``), which is why writebacks have a queue and a
+ready of their own. With the exemption open to every host write, a write by a host that held no copy passed a recall
+entry and was then overwritten by the older writeback of the recalled host (R15). A single directory write register
+is overrun by writing decisions in consecutive cycles (R12), which the two registers of section Pipeline fix. A
+writeback accepted past a waiting entry completes before the BISnp of that entry has left (R13). That is harmless only
+if the writer holds the line alone, which needs hosts to answer a BISnp of a line whose writeback is in flight after
+that writeback's Cmp (``messages_exempt_visible_hold``). The Snoop-filter slice integration notes require it. The
 models fix the exemption at the decision, and the RTL at accept. The difference let a waiting read be woken and
-ordered before a write that had passed it, which left the reader a stale copy (R14). Woken requests are now held until
-such writes have decided.
+ordered before a writeback that had passed it, which left the reader a stale copy (R14). Woken requests are now held
+until such writebacks have decided.
 
 The models made these choices, which the design follows:
 

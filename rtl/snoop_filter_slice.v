@@ -15,6 +15,8 @@ module snoop_filter_slice #(
 
   input  wire         m2s_rwd_valid,
   output wire         m2s_rwd_ready,
+  input  wire         m2s_rwd_writeback,
+  output wire         m2s_rwd_writeback_ready,
   input  wire [1:0]   m2s_rwd_host,
   input  wire [15:0]  m2s_rwd_tag,
   input  wire [37:0]  m2s_rwd_addr,
@@ -93,6 +95,7 @@ module snoop_filter_slice #(
 
   wire                        core_ready;
   wire                        accept;
+  wire                        accept_withheld;
   wire                        candidate_valid;
   wire [2:0]                  candidate_kind;
   wire [1:0]                  candidate_host;
@@ -191,38 +194,41 @@ module snoop_filter_slice #(
   wire                        err_inject_taken;
 
   ingress u_ingress (
-    .clk                 (clk),
-    .reset               (core_reset),
-    .scan_en             (scan_en),
-    .core_ready          (core_ready),
-    .m2s_req_valid       (m2s_req_valid),
-    .m2s_req_ready       (m2s_req_ready),
-    .m2s_req_opcode      (m2s_req_opcode),
-    .m2s_req_host        (m2s_req_host),
-    .m2s_req_tag         (m2s_req_tag),
-    .m2s_req_addr        (m2s_req_addr),
-    .m2s_rwd_valid       (m2s_rwd_valid),
-    .m2s_rwd_ready       (m2s_rwd_ready),
-    .m2s_rwd_host        (m2s_rwd_host),
-    .m2s_rwd_tag         (m2s_rwd_tag),
-    .m2s_rwd_addr        (m2s_rwd_addr),
-    .dma_wr_valid        (dma_wr_valid),
-    .dma_wr_ready        (dma_wr_ready),
-    .dma_wr_tag          (dma_wr_tag),
-    .dma_wr_addr         (dma_wr_addr),
-    .rwd_data_ready_next (rwd_data_ready_next),
-    .dma_data_ready_next (dma_data_ready_next),
-    .rwd_line            (rwd_line),
-    .dma_line            (dma_line),
-    .rwd_handshake       (rwd_handshake),
-    .dma_handshake       (dma_handshake),
-    .accept              (accept),
-    .candidate_valid     (candidate_valid),
-    .candidate_kind      (candidate_kind),
-    .candidate_host      (candidate_host),
-    .candidate_tag       (candidate_tag),
-    .candidate_address   (candidate_address),
-    .candidate_line      (candidate_line)
+    .clk                     (clk),
+    .reset                   (core_reset),
+    .scan_en                 (scan_en),
+    .core_ready              (core_ready),
+    .m2s_req_valid           (m2s_req_valid),
+    .m2s_req_ready           (m2s_req_ready),
+    .m2s_req_opcode          (m2s_req_opcode),
+    .m2s_req_host            (m2s_req_host),
+    .m2s_req_tag             (m2s_req_tag),
+    .m2s_req_addr            (m2s_req_addr),
+    .m2s_rwd_valid           (m2s_rwd_valid),
+    .m2s_rwd_ready           (m2s_rwd_ready),
+    .m2s_rwd_writeback       (m2s_rwd_writeback),
+    .m2s_rwd_writeback_ready (m2s_rwd_writeback_ready),
+    .m2s_rwd_host            (m2s_rwd_host),
+    .m2s_rwd_tag             (m2s_rwd_tag),
+    .m2s_rwd_addr            (m2s_rwd_addr),
+    .dma_wr_valid            (dma_wr_valid),
+    .dma_wr_ready            (dma_wr_ready),
+    .dma_wr_tag              (dma_wr_tag),
+    .dma_wr_addr             (dma_wr_addr),
+    .rwd_data_ready_next     (rwd_data_ready_next),
+    .dma_data_ready_next     (dma_data_ready_next),
+    .rwd_line                (rwd_line),
+    .dma_line                (dma_line),
+    .rwd_handshake           (rwd_handshake),
+    .dma_handshake           (dma_handshake),
+    .accept                  (accept),
+    .accept_withheld         (accept_withheld),
+    .candidate_valid         (candidate_valid),
+    .candidate_kind          (candidate_kind),
+    .candidate_host          (candidate_host),
+    .candidate_tag           (candidate_tag),
+    .candidate_address       (candidate_address),
+    .candidate_line          (candidate_line)
   );
 
   tracker #(.TRACKER_DEPTH(TRACKER_DEPTH), .INDEX_WIDTH(INDEX_WIDTH)) u_tracker (
@@ -236,6 +242,7 @@ module snoop_filter_slice #(
     .candidate_address         (candidate_address),
     .candidate_line            (candidate_line),
     .accept                    (accept),
+    .accept_withheld           (accept_withheld),
     .directory_write_pending   (directory_write_pending),
     .memory_release            (memory_release),
     .host_completion_release   (host_completion_release),

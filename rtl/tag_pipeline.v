@@ -67,6 +67,7 @@ module tag_pipeline #(
   localparam KIND_RESERVED = 3'd3;
   localparam KIND_HOST_WRITE = 3'd4;
   localparam KIND_DMA_WRITE = 3'd5;
+  localparam KIND_WRITEBACK = 3'd6;
 
   function [7:0] lowest_way;
     input [7:0] vector;
@@ -339,7 +340,7 @@ module tag_pipeline #(
     stage_error_way <= |way_double ? encode_way(double_first) : encode_way(single_first);
   end
 
-  // host writes past a waiting entry, from the read stage to the decision
+  // writebacks past a waiting entry, from the read stage to the decision
   assign past_wait_in_flight = (read_valid & read_past_wait) | (match_valid & match_past_wait) | (stage_valid & stage_past_wait);
 
   // decision
@@ -373,7 +374,7 @@ module tag_pipeline #(
   assign is_read = is_read_shared | is_read_own;
   assign is_clean_evict = stage_kind == KIND_CLEAN_EVICT;
   assign is_reserved = stage_kind == KIND_RESERVED;
-  assign is_host_write = stage_kind == KIND_HOST_WRITE;
+  assign is_host_write = (stage_kind == KIND_HOST_WRITE) | (stage_kind == KIND_WRITEBACK);
   assign is_dma_write = stage_kind == KIND_DMA_WRITE;
 
   assign requester = 4'd1 << stage_host;

@@ -13,6 +13,7 @@ module tracker #(
   input  wire [37:0]                 candidate_address,
   input  wire [5:0]                  candidate_line,
   output wire                        accept,
+  output wire                        accept_withheld,
 
   input  wire                        directory_write_pending,
   input  wire                        memory_release,
@@ -63,8 +64,8 @@ module tracker #(
 
   localparam KIND_READ_SHARED = 3'd0;
   localparam KIND_READ_OWN = 3'd1;
-  localparam KIND_HOST_WRITE = 3'd4;
   localparam KIND_DMA_WRITE = 3'd5;
+  localparam KIND_WRITEBACK = 3'd6;
   localparam [4:0] MEMORY_PLACES = 5'd16;
   localparam [3:0] HOST_COMPLETION_PLACES = 4'd8;
   localparam [2:0] DMA_COMPLETION_PLACES = 3'd4;
@@ -85,7 +86,7 @@ module tracker #(
   wire [TRACKER_DEPTH-1:0] release_entry;
   wire [TRACKER_DEPTH-1:0] wake_take;
   wire                     wake_go;
-  wire                     candidate_is_host_write;
+  wire                     candidate_is_writeback;
   wire                     candidate_is_dma;
   wire                     candidate_needs_memory;
 
@@ -110,7 +111,7 @@ module tracker #(
   wire                     past_wait;
   reg  [7:0]               held_ways;
 
-  assign candidate_is_host_write = candidate_kind == KIND_HOST_WRITE;
+  assign candidate_is_writeback = candidate_kind == KIND_WRITEBACK;
   assign candidate_is_dma = candidate_kind == KIND_DMA_WRITE;
   assign candidate_needs_memory = candidate_kind[2] | !candidate_kind[1];
 
@@ -158,7 +159,7 @@ module tracker #(
         .candidate_tag           (candidate_tag),
         .candidate_address       (candidate_address),
         .candidate_line          (candidate_line),
-        .candidate_is_host_write (candidate_is_host_write),
+        .candidate_is_writeback  (candidate_is_writeback),
         .decide                  (decide_select[index]),
         .decide_wait             (decide_wait),
         .decide_recall           (decide_recall),
@@ -188,11 +189,12 @@ module tracker #(
   // accept loop, where only the compare and the exemption lie between registers
   assign blocked = |entry_block;
   assign queue_room = (!candidate_needs_memory | memory_room) & (candidate_is_dma ? dma_completion_room : host_completion_room);
-  assign accept_ready = candidate_valid & free_available & queue_room & !directory_write_pending & !wake_pending;
+  assign accept_withheld = directory_write_pending | wake_pending;
+  assign accept_ready = candidate_valid & free_available & queue_room & !accept_withheld;
   assign accept = accept_ready & !blocked;
 
   // exemption count and victim mask of the accepted request, off the loop
-  assign past_wait = candidate_is_host_write & (|entry_waiting_match);
+  assign past_wait = candidate_is_writeback & (|entry_waiting_match);
 
   integer way_entry;
   always @(*) begin
@@ -278,7 +280,7 @@ module tracker #(
 
   assign wake_dma = wake_kind == KIND_DMA_WRITE;
 
-  // hold the wake until every host write accepted past a waiting entry has decided, so that none is ordered after the entry it passed and skips its snoops
+  // hold the wake until every writeback accepted past a waiting entry has decided, so that none is ordered after the entry it passed and skips its snoops
   assign wake_hold = (lookup_valid & lookup_past_wait) | past_wait_in_flight;
   assign wake_go = wake_pending & !wake_hold & !decide_valid & memory_room & (wake_dma ? dma_completion_room : host_completion_room);
   assign wake_candidates = (entry_wake_ready | (snoop_done & ~entry_recall)) & ~({TRACKER_DEPTH{wake_go}} & wake_pointer);

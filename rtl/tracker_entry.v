@@ -9,7 +9,7 @@ module tracker_entry (
   input  wire [15:0] candidate_tag,
   input  wire [37:0] candidate_address,
   input  wire [5:0]  candidate_line,
-  input  wire        candidate_is_host_write,
+  input  wire        candidate_is_writeback,
 
   input  wire        decide,
   input  wire        decide_wait,
@@ -49,8 +49,8 @@ module tracker_entry (
   assign tag_equal = address[37:11] == candidate_address[37:11];
   assign line_equal = set_equal & tag_equal;
 
-  // a host write passes the line compare of an entry waiting for BIRsp
-  assign block = valid & ((line_equal & !(candidate_is_host_write & waiting)) | (set_equal & busy));
+  // a writeback passes the line compare of an entry waiting for BIRsp
+  assign block = valid & ((line_equal & !(candidate_is_writeback & waiting)) | (set_equal & busy));
   assign waiting_match = valid & line_equal & waiting;
   assign held_ways = {8{valid & way_held & set_equal}} & (8'd1 << way);
 

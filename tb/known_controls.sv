@@ -5,6 +5,7 @@ module known_controls (
   input wire ring_rst_n,
   input wire m2s_req_ready,
   input wire m2s_rwd_ready,
+  input wire m2s_rwd_writeback_ready,
   input wire m2s_birsp_ready,
   input wire dma_wr_ready,
   input wire s2m_cmp_valid,
@@ -29,12 +30,12 @@ module known_controls (
       core_edges++;
     if (core_edges == SETTLE_EDGES) begin
       core_checks++;
-      if ($isunknown({m2s_req_ready, m2s_rwd_ready, m2s_birsp_ready, dma_wr_ready,
+      if ($isunknown({m2s_req_ready, m2s_rwd_ready, m2s_rwd_writeback_ready, m2s_birsp_ready, dma_wr_ready,
                       s2m_cmp_valid, s2m_bisnp_valid, dma_cmp_valid, mc_req_valid})) begin
         unknowns++;
         if (unknowns <= 5)
-          $error("unknown control output at %0t: ready req %b rwd %b birsp %b dma %b, valid cmp %b bisnp %b dma_cmp %b mc %b",
-                 $time, m2s_req_ready, m2s_rwd_ready, m2s_birsp_ready, dma_wr_ready,
+          $error("unknown control output at %0t: ready req %b rwd %b writeback %b birsp %b dma %b, valid cmp %b bisnp %b dma_cmp %b mc %b",
+                 $time, m2s_req_ready, m2s_rwd_ready, m2s_rwd_writeback_ready, m2s_birsp_ready, dma_wr_ready,
                  s2m_cmp_valid, s2m_bisnp_valid, dma_cmp_valid, mc_req_valid);
       end
     end

@@ -17,6 +17,8 @@ package reference_model_pkg;
   localparam int PORT_REQ = 0;
   localparam int PORT_RWD = 1;
   localparam int PORT_DMA = 2;
+  localparam int PORT_WB = 3;
+  localparam int SOURCES = 4;
 
   localparam int CMP = 0;
   localparam int CMP_S = 1;
@@ -103,7 +105,7 @@ package reference_model_pkg;
     bit way_sec [SETS][WAYS];
     bit way_ded [SETS][WAYS];
     int pending_victim [SETS];
-    int unsettled [SETS][3];
+    int unsettled [SETS][SOURCES];
 
     // transactions
     sf_request requests [int];
@@ -144,6 +146,7 @@ package reference_model_pkg;
     longint count_mc;
     longint total_recalls;
     longint total_writebacks_past_wait;
+    longint total_ordinary_behind_wait;
     longint total_no_copy;
 
     function new();
@@ -168,7 +171,7 @@ package reference_model_pkg;
           way_ded[s][w] = 1'b0;
         end
         pending_victim[s] = 0;
-        for (int p = 0; p < 3; p++)
+        for (int p = 0; p < SOURCES; p++)
           unsettled[s][p] = 0;
       end
       requests.delete();
@@ -342,11 +345,11 @@ package reference_model_pkg;
       return host_key.exists(host_key_of(host, tag));
     endfunction
 
-    // an active waiter whose decision the slice has certainly made, so a host write is accepted past it
+    // an active waiter whose decision the slice has certainly made, so a writeback is accepted past it
     function bit exempt_possible(sf_request r);
       sf_line l;
       sf_waiter w;
-      if (r.kind != HOST_WRITE || !lines.exists(longint'(r.addr)))
+      if (r.port != PORT_WB || !lines.exists(longint'(r.addr)))
         return 1'b0;
       l = lines[longint'(r.addr)];
       if (l.waiters.size() == 0)
@@ -354,13 +357,14 @@ package reference_model_pkg;
       w = l.waiters[0];
       if (w.is_recall)
         return 1'b1;
-      if (requests[w.owner].settled || requests[w.owner].port == PORT_RWD)
+      if (requests[w.owner].settled || requests[w.owner].port == r.port)
         return 1'b1;
       return 1'b0;
     endfunction
 
-    // the order of two requests to one set from different ports is not visible, so the bench
-    // only offers one when every other port's earlier request to that set is decided
+    // the order of two requests to one set from different sources is not visible, so the bench
+    // only offers one when every other source's earlier request to that set is decided. An ordinary
+    // host write, like a read, waits for the entries of its line and is decided as if after them
     function bit can_commit(sf_request r);
       int set = int'(r.addr[10:0]);
       sf_line l;
@@ -373,12 +377,12 @@ package reference_model_pkg;
           return 1'b0;
         if (l.reorder_owner != 0 && !requests[l.reorder_owner].mc_seen)
           return 1'b0;
-        if (r.kind == HOST_WRITE && l.waiters.size() > 0)
+        if (r.port == PORT_WB && l.waiters.size() > 0)
           return exempt_possible(r);
       end
       if (pending_victim[set] != 0)
         return 1'b0;
-      for (int p = 0; p < 3; p++)
+      for (int p = 0; p < SOURCES; p++)
         if (p != r.port && unsettled[set][p] != 0)
           return 1'b0;
       return 1'b1;
@@ -453,8 +457,8 @@ package reference_model_pkg;
       if (r.kind == CLEAN_EVICT || r.kind == HOST_WRITE)
         set_view(r.addr, r.host, VIEW_I);
 
-      // host write past an entry that waits for BIRsp
-      if (r.kind == HOST_WRITE && l.waiters.size() > 0) begin
+      // writeback past an entry that waits for BIRsp
+      if (r.port == PORT_WB && l.waiters.size() > 0) begin
         sf_waiter w = l.waiters[0];
         int item = w.is_recall ? -w.id : w.owner;
         int position = -1;
@@ -480,6 +484,8 @@ package reference_model_pkg;
         return;
       end
 
+      if (r.kind == HOST_WRITE && l.waiters.size() > 0)
+        total_ordinary_behind_wait++;
       unsettled[set][r.port]++;
       sec_way = lookup(set);
       way = find_way(set, r.addr);
@@ -965,7 +971,7 @@ package reference_model_pkg;
     function bit set_busy(int set);
       if (pending_victim[set] != 0)
         return 1'b1;
-      for (int p = 0; p < 3; p++)
+      for (int p = 0; p < SOURCES; p++)
         if (unsettled[set][p] != 0)
           return 1'b1;
       return 1'b0;

@@ -11,6 +11,7 @@ package snoop_filter_slice_tb_pkg;
     sf_waiter waiter;
     sf_request writeback;
     bit unmatched;
+    int after_writeback = 0;
   endclass
 
   class ring_response;
@@ -66,6 +67,8 @@ module snoop_filter_slice_tb;
   logic [37:0] m2s_req_addr = '0;
   logic m2s_rwd_valid = 1'b0;
   wire m2s_rwd_ready;
+  logic m2s_rwd_writeback = 1'b0;
+  wire m2s_rwd_writeback_ready;
   logic [1:0] m2s_rwd_host = '0;
   logic [15:0] m2s_rwd_tag = '0;
   logic [37:0] m2s_rwd_addr = '0;
@@ -122,6 +125,8 @@ module snoop_filter_slice_tb;
     .m2s_req_addr(m2s_req_addr),
     .m2s_rwd_valid(m2s_rwd_valid),
     .m2s_rwd_ready(m2s_rwd_ready),
+    .m2s_rwd_writeback(m2s_rwd_writeback),
+    .m2s_rwd_writeback_ready(m2s_rwd_writeback_ready),
     .m2s_rwd_host(m2s_rwd_host),
     .m2s_rwd_tag(m2s_rwd_tag),
     .m2s_rwd_addr(m2s_rwd_addr),
@@ -232,6 +237,9 @@ module snoop_filter_slice_tb;
   int next_step_percent = 0;
   bit hold_lines [longint];
   bit hold_all_birsp = 1'b0;
+  int rwd_switch_percent = 0;
+  int rwd_withdraw_percent = 0;
+  bit keep_mc_over_reset = 1'b0;
 
   // core reset tracking
   bit core_reset_seen = 1'b0;
@@ -239,21 +247,25 @@ module snoop_filter_slice_tb;
   bit initializing = 1'b1;
   longint release_cycle = 0;
   longint ready_cycle = 0;
-  longint port_ready_cycle [4] = '{-1, -1, -1, -1};
+  longint port_ready_cycle [5] = '{-1, -1, -1, -1, -1};
   int init_count = 0;
 
-  // input ports
+  // input sources: m2s_rwd carries ordinary writes (PORT_RWD) and writebacks (PORT_WB)
   sf_request req_queue [$];
   sf_request rwd_queue [$];
   sf_request dma_queue [$];
+  sf_request wb_queue [$];
   sf_request req_current;
   sf_request rwd_current;
   sf_request dma_current;
-  longint handshakes [3] = '{0, 0, 0};
+  sf_request wb_current;
+  bit rwd_transfer = 1'b0;
+  longint rwd_class_switches = 0;
+  longint handshakes [SOURCES] = '{0, 0, 0, 0};
   longint window_begin = -1;
   longint window_end = -1;
-  longint window_handshakes [3] = '{0, 0, 0};
-  longint last_handshake_cycle [3] = '{0, 0, 0};
+  longint window_handshakes [SOURCES] = '{0, 0, 0, 0};
+  longint last_handshake_cycle [SOURCES] = '{0, 0, 0, 0};
 
   // BIRsp agent
   pending_response responses [$];
@@ -261,11 +273,12 @@ module snoop_filter_slice_tb;
   longint birsp_sent = 0;
   longint bisnp_seen = 0;
 
-  // memory controller agent
+  // memory controller agent; credit_due holds one entry for each request in its queue
   longint mc_seen = 0;
   longint credits_returned = 0;
   longint credit_due [$];
   int max_outstanding = 0;
+  logic [511:0] memory_data [longint];
 
   // completion stability
   bit cmp_stalled = 1'b0;
@@ -302,8 +315,13 @@ module snoop_filter_slice_tb;
     return -1;
   endfunction
 
+  // a host that holds the line modified returns it as a writeback, every other host write is ordinary
+  function automatic int write_source(int host, logic [37:0] addr);
+    return (model.view_of(addr, host) == VIEW_E) ? PORT_WB : PORT_RWD;
+  endfunction
+
   function automatic sf_request make_host_request(kind_t kind, int host, logic [37:0] addr);
-    int port = (kind == HOST_WRITE) ? PORT_RWD : PORT_REQ;
+    int port = (kind == HOST_WRITE) ? write_source(host, addr) : PORT_REQ;
     logic [511:0] data = (kind == HOST_WRITE) ? random_line_data() : '0;
     return model.new_request(port, kind, host, take_host_tag(host), addr, data);
   endfunction
@@ -316,6 +334,7 @@ module snoop_filter_slice_tb;
     case (r.port)
       PORT_REQ: req_queue.push_back(r);
       PORT_RWD: rwd_queue.push_back(r);
+      PORT_WB: wb_queue.push_back(r);
       default: dma_queue.push_back(r);
     endcase
   endfunction
@@ -324,6 +343,20 @@ module snoop_filter_slice_tb;
     sf_request r = (kind == DMA_WRITE) ? make_dma_write(addr) : make_host_request(kind, host, addr);
     send(r);
     return r;
+  endfunction
+
+  function automatic sf_request host_write(int port, int host, logic [37:0] addr);
+    sf_request r = model.new_request(port, HOST_WRITE, host, take_host_tag(host), addr, random_line_data());
+    send(r);
+    return r;
+  endfunction
+
+  function automatic sf_request ordinary_write(int host, logic [37:0] addr);
+    return host_write(PORT_RWD, host, addr);
+  endfunction
+
+  function automatic sf_request writeback(int host, logic [37:0] addr);
+    return host_write(PORT_WB, host, addr);
   endfunction
 
   // random traffic
@@ -345,13 +378,25 @@ module snoop_filter_slice_tb;
     return line_address(random_range(1, 3), cold_set_base + random_range(0, cold_sets - 1));
   endfunction
 
+  // a host has one request to a line at a time, counting those still queued in the bench. Otherwise an ordinary
+  // write that waits in its queue can be decided after a read of its own host that was generated later
+  function automatic bit host_line_taken(int host, logic [37:0] addr);
+    sf_request queued [$] = {req_queue, rwd_queue, wb_queue};
+    if (model.host_line_busy(host, addr))
+      return 1'b1;
+    foreach (queued[i])
+      if (queued[i].host == host && queued[i].addr == addr)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic sf_request random_host_read();
     int host = random_range(0, 3);
     logic [37:0] addr = random_traffic_line();
     bit [3:0] hosts;
     bit exclusive;
     kind_t kind;
-    if (model.host_line_busy(host, addr))
+    if (host_line_taken(host, addr))
       return null;
     hosts = model.hosts_of(addr);
     exclusive = model.exclusive_of(addr);
@@ -369,9 +414,9 @@ module snoop_filter_slice_tb;
   function automatic sf_request random_host_write();
     int host = random_range(0, 3);
     logic [37:0] addr = random_traffic_line();
-    if (model.host_line_busy(host, addr))
+    if (host_line_taken(host, addr))
       return null;
-    return model.new_request(PORT_RWD, HOST_WRITE, host, take_host_tag(host), addr, random_line_data());
+    return model.new_request(write_source(host, addr), HOST_WRITE, host, take_host_tag(host), addr, random_line_data());
   endfunction
 
   function automatic sf_request random_dma_write();
@@ -389,8 +434,10 @@ module snoop_filter_slice_tb;
     end
     if (rwd_current == null && rwd_queue.size() == 0 && chance(traffic_rwd_percent)) begin
       r = random_host_write();
+      if (r != null && r.port == PORT_WB && (wb_current != null || wb_queue.size() > 0))
+        r = null;
       if (r != null && model.can_commit(r))
-        rwd_queue.push_back(r);
+        send(r);
     end
     if (dma_current == null && dma_queue.size() == 0 && chance(traffic_dma_percent)) begin
       r = random_dma_write();
@@ -427,10 +474,12 @@ module snoop_filter_slice_tb;
           return;
         r = rwd_queue.pop_front();
         rwd_current = r;
-        m2s_rwd_host <= 2'(r.host);
-        m2s_rwd_tag <= 16'(r.tag);
-        m2s_rwd_addr <= r.addr;
-        m2s_rwd_data <= r.data;
+      end
+      PORT_WB: begin
+        if (wb_current != null || wb_queue.size() == 0 || !model.can_commit(wb_queue[0]))
+          return;
+        r = wb_queue.pop_front();
+        wb_current = r;
       end
       default: begin
         if (dma_current != null || dma_queue.size() == 0)
@@ -451,11 +500,11 @@ module snoop_filter_slice_tb;
 
   // with the slice idle, a port whose header queue and input register empty at once is ready again in the next cycle
   bit ready_after_idle_handshake = 1'b0;
-  longint ready_due [3] = '{-1, -1, -1};
+  longint ready_due [SOURCES] = '{-1, -1, -1, -1};
 
   function automatic void check_ready_due();
-    logic ready [3] = '{m2s_req_ready, m2s_rwd_ready, dma_wr_ready};
-    for (int port = 0; port < 3; port++)
+    logic ready [SOURCES] = '{m2s_req_ready, m2s_rwd_ready, dma_wr_ready, m2s_rwd_writeback_ready};
+    for (int port = 0; port < SOURCES; port++)
       if (ready_due[port] == cycle) begin
         ready_due[port] = -1;
         if (ready[port] !== 1'b1)
@@ -482,13 +531,25 @@ module snoop_filter_slice_tb;
         count_handshake(PORT_REQ);
       end
     end
-    if (m2s_rwd_valid && m2s_rwd_ready) begin
+    rwd_transfer = 1'b0;
+    if (m2s_rwd_valid && !m2s_rwd_writeback && m2s_rwd_ready) begin
+      rwd_transfer = 1'b1;
       if (rwd_current == null)
         bench_fail("bench: write handshake with nothing offered");
       else begin
         model.handshake(rwd_current, cycle);
         rwd_current = null;
         count_handshake(PORT_RWD);
+      end
+    end
+    if (m2s_rwd_valid && m2s_rwd_writeback && m2s_rwd_writeback_ready) begin
+      rwd_transfer = 1'b1;
+      if (wb_current == null)
+        bench_fail("bench: writeback handshake with nothing offered");
+      else begin
+        model.handshake(wb_current, cycle);
+        wb_current = null;
+        count_handshake(PORT_WB);
       end
     end
     if (dma_wr_valid && dma_wr_ready) begin
@@ -507,21 +568,47 @@ module snoop_filter_slice_tb;
     return {6'(random32()), random32()};
   endfunction
 
+  // both classes share m2s_rwd. A class that was offered and not taken hands the channel to the other one,
+  // which the channel allows in a cycle without a transfer
+  function automatic void drive_rwd();
+    bit offer_writeback = (wb_current != null);
+    sf_request offered;
+    if (wb_current != null && rwd_current != null) begin
+      offer_writeback = (m2s_rwd_valid && !rwd_transfer) ? !m2s_rwd_writeback : 1'b1;
+      if (rwd_switch_percent > 0 && chance(rwd_switch_percent))
+        offer_writeback = !offer_writeback;
+      if (m2s_rwd_valid && !rwd_transfer && offer_writeback != m2s_rwd_writeback)
+        rwd_class_switches++;
+    end
+    offered = offer_writeback ? wb_current : rwd_current;
+    if (offered != null && rwd_withdraw_percent > 0 && chance(rwd_withdraw_percent))
+      offered = null;
+    m2s_rwd_valid <= (offered != null);
+    if (offered != null) begin
+      m2s_rwd_writeback <= offer_writeback;
+      m2s_rwd_host <= 2'(offered.host);
+      m2s_rwd_tag <= 16'(offered.tag);
+      m2s_rwd_addr <= offered.addr;
+      m2s_rwd_data <= offered.data;
+    end
+    else begin
+      m2s_rwd_writeback <= 1'(random32());
+      m2s_rwd_host <= 2'(random32());
+      m2s_rwd_tag <= 16'(random32());
+      m2s_rwd_addr <= random_address();
+      m2s_rwd_data <= random_line_data();
+    end
+  endfunction
+
   function automatic void drive_input_valids();
     m2s_req_valid <= (req_current != null);
-    m2s_rwd_valid <= (rwd_current != null);
     dma_wr_valid <= (dma_current != null);
+    drive_rwd();
     if (req_current == null) begin
       m2s_req_opcode <= 2'(random32());
       m2s_req_host <= 2'(random32());
       m2s_req_tag <= 16'(random32());
       m2s_req_addr <= random_address();
-    end
-    if (rwd_current == null) begin
-      m2s_rwd_host <= 2'(random32());
-      m2s_rwd_tag <= 16'(random32());
-      m2s_rwd_addr <= random_address();
-      m2s_rwd_data <= random_line_data();
     end
     if (dma_current == null) begin
       dma_wr_tag <= 8'(random32());
@@ -531,9 +618,14 @@ module snoop_filter_slice_tb;
   endfunction
 
   // BIRsp agent
+
+  // a response with after_writeback set goes that many cycles after its writeback's handshake, without waiting for
+  // the writeback's Cmp, to race the woken request against the writeback (R14)
   function automatic bit response_ready(pending_response p);
     if (p.unmatched)
       return p.due <= cycle;
+    if (p.writeback != null && p.after_writeback > 0)
+      return p.writeback.handshaken && cycle >= p.writeback.handshake_cycle + p.after_writeback - 1;
     if (p.due > cycle || hold_all_birsp)
       return 1'b0;
     if (hold_lines.exists(longint'(p.addr)))
@@ -599,9 +691,9 @@ module snoop_filter_slice_tb;
     if (had_exclusive && chance(next_step_percent)) begin
       int tag = take_host_tag(host);
       if (tag >= 0) begin
-        p.writeback = model.new_request(PORT_RWD, HOST_WRITE, host, tag, addr, random_line_data());
+        p.writeback = model.new_request(PORT_WB, HOST_WRITE, host, tag, addr, random_line_data());
         p.writeback.next_step_writeback = 1'b1;
-        rwd_queue.push_front(p.writeback);
+        wb_queue.push_front(p.writeback);
       end
     end
     responses.push_back(p);
@@ -630,7 +722,11 @@ module snoop_filter_slice_tb;
       if (mc_seen - credits_returned > max_outstanding)
         max_outstanding = int'(mc_seen - credits_returned);
       r = model.observe_mc(mc_req_write, int'(mc_req_host), int'(mc_req_tag), mc_req_addr, mc_req_data, cycle);
+      if (mc_req_write)
+        memory_data[longint'(mc_req_addr)] = mc_req_data;
       credit_due.push_back(cycle + random_range(credit_delay_min, credit_delay_max));
+      if (credit_due.size() > CREDITS)
+        bench_fail($sformatf("memory controller holds %0d requests, more than its %0d places", credit_due.size(), CREDITS));
     end
     if (mc_credit)
       credits_returned++;
@@ -699,6 +795,7 @@ module snoop_filter_slice_tb;
   function automatic void quiet_inputs();
     m2s_req_valid <= 1'b0;
     m2s_rwd_valid <= 1'b0;
+    m2s_rwd_writeback <= 1'b0;
     dma_wr_valid <= 1'b0;
     m2s_birsp_valid <= 1'b0;
     s2m_cmp_ready <= 1'b0;
@@ -708,19 +805,24 @@ module snoop_filter_slice_tb;
   endfunction
 
   function automatic bit any_output_active();
-    return m2s_req_ready || m2s_rwd_ready || dma_wr_ready || m2s_birsp_ready ||
+    return m2s_req_ready || m2s_rwd_ready || m2s_rwd_writeback_ready || dma_wr_ready || m2s_birsp_ready ||
            s2m_cmp_valid || s2m_bisnp_valid || dma_cmp_valid || mc_req_valid;
   endfunction
 
-  // a core reset drops every transfer in flight on both sides, the memory controller's included
+  // a core reset drops every transfer in flight on both sides. The hosts drop their copies of the slice's lines
+  // (the model's views), and the memory controller's request queue and credit return reset with the slice, so no
+  // credit comes back afterwards for a request sent before the reset. +keep_mc_over_reset keeps that queue, which
+  // breaks the rule on purpose and must end on the memory controller's limit of 16 requests
   function automatic void enter_core_reset();
     model.reset_core();
     req_current = null;
     rwd_current = null;
     dma_current = null;
+    wb_current = null;
     response_current = null;
     responses.delete();
-    credit_due.delete();
+    if (!keep_mc_over_reset)
+      credit_due.delete();
     mc_seen = 0;
     credits_returned = 0;
     link_idle_cycles = 0;
@@ -751,12 +853,13 @@ module snoop_filter_slice_tb;
       if (reset_low_edges != 0) begin
         release_cycle = cycle;
         reset_low_edges = 0;
-        port_ready_cycle = '{-1, -1, -1, -1};
+        port_ready_cycle = '{-1, -1, -1, -1, -1};
       end
       note_ready(0, m2s_req_ready);
       note_ready(1, m2s_rwd_ready);
       note_ready(2, dma_wr_ready);
       note_ready(3, m2s_birsp_ready);
+      note_ready(4, m2s_rwd_writeback_ready);
       if (initializing) begin
         if (m2s_birsp_ready) begin
           initializing = 1'b0;
@@ -767,8 +870,8 @@ module snoop_filter_slice_tb;
         else if (s2m_cmp_valid || s2m_bisnp_valid || dma_cmp_valid || mc_req_valid)
           bench_fail("an output is valid during the directory initialization");
       end
-      if (release_cycle != 0 && $isunknown({m2s_req_ready, m2s_rwd_ready, dma_wr_ready, m2s_birsp_ready, s2m_cmp_valid,
-                                            s2m_bisnp_valid, dma_cmp_valid, mc_req_valid}))
+      if (release_cycle != 0 && $isunknown({m2s_req_ready, m2s_rwd_ready, m2s_rwd_writeback_ready, dma_wr_ready, m2s_birsp_ready,
+                                            s2m_cmp_valid, s2m_bisnp_valid, dma_cmp_valid, mc_req_valid}))
         bench_fail("a ready or valid of the slice is unknown after the core reset");
       if (!initializing) begin
         init_count++;
@@ -782,6 +885,7 @@ module snoop_filter_slice_tb;
       generate_traffic();
       offer(PORT_REQ);
       offer(PORT_RWD);
+      offer(PORT_WB);
       offer(PORT_DMA);
       drive_input_valids();
       if (!initializing) begin
@@ -989,8 +1093,8 @@ module snoop_filter_slice_tb;
   endtask
 
   function automatic bit bench_idle();
-    return model.quiet() && req_queue.size() == 0 && rwd_queue.size() == 0 && dma_queue.size() == 0 &&
-           req_current == null && rwd_current == null && dma_current == null &&
+    return model.quiet() && req_queue.size() == 0 && rwd_queue.size() == 0 && dma_queue.size() == 0 && wb_queue.size() == 0 &&
+           req_current == null && rwd_current == null && dma_current == null && wb_current == null &&
            responses.size() == 0 && response_current == null;
   endfunction
 
@@ -1001,8 +1105,8 @@ module snoop_filter_slice_tb;
       waited++;
     end
     if (!bench_idle()) begin
-      bench_fail($sformatf("slice not idle after %0d cycles (req %0d rwd %0d dma %0d responses %0d)", limit,
-                           req_queue.size(), rwd_queue.size(), dma_queue.size(), responses.size()));
+      bench_fail($sformatf("slice not idle after %0d cycles (req %0d rwd %0d writeback %0d dma %0d responses %0d)", limit,
+                           req_queue.size(), rwd_queue.size(), wb_queue.size(), dma_queue.size(), responses.size()));
       model.report_open(8);
     end
     clocks(4);
@@ -1077,9 +1181,9 @@ module snoop_filter_slice_tb;
 
   task automatic finish_run();
     finishing = 1'b1;
-    $display("handed over: %0d requests, %0d host writes, %0d DMA writes; %0d BISnp, %0d BIRsp, %0d recalls, %0d writebacks past a waiting entry, %0d reads without a copy, %0d cycles",
-             handshakes[PORT_REQ], handshakes[PORT_RWD], handshakes[PORT_DMA], bisnp_seen, birsp_sent, model.total_recalls,
-             model.total_writebacks_past_wait, model.total_no_copy, cycle);
+    $display("handed over: %0d requests, %0d ordinary host writes, %0d writebacks, %0d DMA writes; %0d BISnp, %0d BIRsp, %0d recalls, %0d writebacks past a waiting entry, %0d ordinary writes behind one, %0d class switches without a transfer, %0d reads without a copy, %0d cycles",
+             handshakes[PORT_REQ], handshakes[PORT_RWD], handshakes[PORT_WB], handshakes[PORT_DMA], bisnp_seen, birsp_sent, model.total_recalls,
+             model.total_writebacks_past_wait, model.total_ordinary_behind_wait, rwd_class_switches, model.total_no_copy, cycle);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end
@@ -1091,12 +1195,10 @@ module snoop_filter_slice_tb;
   endtask
 
   // measured windows
-  task automatic measure_window(int warmup, output longint counts [3]);
-    window_handshakes[0] = 0;
-    window_handshakes[1] = 0;
-    window_handshakes[2] = 0;
+  task automatic measure_window(int warmup, output longint counts [SOURCES], input int length = 1000);
+    window_handshakes = '{0, 0, 0, 0};
     window_begin = cycle + warmup + 1;
-    window_end = window_begin + 1000;
+    window_end = window_begin + length;
     while (cycle < window_end + 1)
       @(posedge clk);
     counts = window_handshakes;
@@ -1106,8 +1208,8 @@ module snoop_filter_slice_tb;
 
   // runs
 
-  function automatic void print_counts(string label, longint counts [3]);
-    $display("%s: %0d requests, %0d host writes, %0d DMA writes in 1000 cycles", label, counts[0], counts[1], counts[2]);
+  function automatic void print_counts(string label, longint counts [SOURCES]);
+    $display("%s: %0d requests, %0d host writes, %0d DMA writes in 1000 cycles", label, counts[0], counts[1] + counts[3], counts[2]);
   endfunction
 
   logic [31:0] last_refusals = '0;
@@ -1133,7 +1235,7 @@ module snoop_filter_slice_tb;
   endtask
 
   task automatic test_workload();
-    longint counts [3];
+    longint counts [SOURCES];
     longint nowrite;
     longint phase [4];
     longint lowest;
@@ -1177,7 +1279,7 @@ module snoop_filter_slice_tb;
     for (int i = 0; i < 900; i++)
       void'(request(HOST_WRITE, i % 4, line_address(8 + i / 512, 1024 + i % 512)));
     measure_window(200, counts);
-    phase[1] = counts[1];
+    phase[1] = counts[1] + counts[3];
     print_counts("host writes alone", counts);
     wait_idle();
     check_phase_counters("host writes alone");
@@ -1189,7 +1291,7 @@ module snoop_filter_slice_tb;
       void'(request(HOST_WRITE, i % 4, line_address(20 + i / 512, 1536 + i % 512)));
     end
     measure_window(200, counts);
-    phase[2] = counts[1] + counts[2];
+    phase[2] = counts[1] + counts[2] + counts[3];
     print_counts("both data ports", counts);
     wait_idle();
     check_phase_counters("both data ports");
@@ -1897,10 +1999,17 @@ module snoop_filter_slice_tb;
     traffic_on = 1'b0;
     wait_idle();
 
-    // one entry waits for a BIRsp that comes only after the reset
+    // one entry waits for a BIRsp that comes only after the reset, and the memory controller holds a full queue
     void'(request(READ_OWN, 0, line));
     void'(request(READ_OWN, 3, other));
     wait_idle();
+    credit_hold = 1'b1;
+    for (int i = 0; i < 20; i++)
+      void'(request(READ_SHARED, i % 4, line_address(4, 11'h0c0 + i)));
+    for (int i = 0; i < 300 && credit_due.size() < CREDITS; i++)
+      clocks(1);
+    if (credit_due.size() != CREDITS)
+      bench_fail($sformatf("memory controller holds %0d requests before the reset, expected %0d", credit_due.size(), CREDITS));
     hold_line(line);
     hold_line(other);
     void'(request(DMA_WRITE, 0, line));
@@ -1919,8 +2028,10 @@ module snoop_filter_slice_tb;
     clocks(2);
     req_queue.delete();
     rwd_queue.delete();
+    wb_queue.delete();
     dma_queue.delete();
     hold_lines.delete();
+    credit_hold = 1'b0;
     clocks(8);
     repeat (5) @(posedge ring_clk);
     ring_expect_slot_error(1'b0, 8'h02, "a read during the core reset");
@@ -1936,16 +2047,28 @@ module snoop_filter_slice_tb;
     wait_until_handshaken(first_req);
     wait_until_handshaken(first_rwd);
     wait_until_handshaken(first_dma);
-    $display("after the core reset: readies rose %0d %0d %0d %0d cycles after rst_n, first transfers at %0d %0d %0d",
+    $display("after the core reset: readies rose %0d %0d %0d %0d %0d cycles after rst_n, first transfers at %0d %0d %0d",
              port_ready_cycle[0] - release_cycle, port_ready_cycle[1] - release_cycle, port_ready_cycle[2] - release_cycle,
-             port_ready_cycle[3] - release_cycle, first_req.handshake_cycle - release_cycle, first_rwd.handshake_cycle - release_cycle,
-             first_dma.handshake_cycle - release_cycle);
+             port_ready_cycle[3] - release_cycle, port_ready_cycle[4] - release_cycle, first_req.handshake_cycle - release_cycle,
+             first_rwd.handshake_cycle - release_cycle, first_dma.handshake_cycle - release_cycle);
     if (first_req.handshake_cycle != port_ready_cycle[0] || first_rwd.handshake_cycle != port_ready_cycle[1] ||
         first_dma.handshake_cycle != port_ready_cycle[2])
       bench_fail("a transfer offered through the initialization was not taken in the first cycle its ready was high");
     wait_idle();
     if (first_req.mc_cycle - first_req.handshake_cycle > 12)
       bench_fail($sformatf("read of a line that had a waiting entry before the reset took %0d cycles", first_req.mc_cycle - first_req.handshake_cycle));
+
+    // credits withheld after the reset: the memory controller, reset with the slice, takes exactly 16 requests
+    credit_hold = 1'b1;
+    for (int i = 0; i < 40; i++)
+      void'(request(READ_SHARED, i % 4, line_address(5, 11'h090 + i)));
+    clocks(300);
+    $display("after the core reset with credits withheld: the memory controller holds %0d requests", credit_due.size());
+    if (credit_due.size() != CREDITS || mc_seen - credits_returned != CREDITS)
+      bench_fail($sformatf("memory controller holds %0d requests with credits withheld after the reset (%0d sent, %0d credits back), expected %0d",
+                           credit_due.size(), mc_seen, credits_returned, CREDITS));
+    credit_hold = 1'b0;
+    wait_idle();
 
     // the late answer to a snoop from before the reset matches nothing
     send_unmatched_birsp(0, bitag);
@@ -2241,14 +2364,14 @@ module snoop_filter_slice_tb;
     if (extra.cmp_seen || extra.mc_seen)
       bench_fail($sformatf("%s: a request was served while every tracker entry waited for BIRsp", what));
 
-    // with one entry free, every waiting entry lets a host write to its line pass and holds a read of it
+    // with one entry free, every waiting entry lets a snooped host's writeback of its line pass and holds a read of it
     first = random_range(0, lines.size() - 1);
     hold_lines.delete(longint'(lines[first]));
     lines.delete(first);
     wait_completed(extra);
     while (lines.size() > 0) begin
       int pick = random_range(0, lines.size() - 1);
-      sf_request write = request(HOST_WRITE, random_range(0, 3), lines[pick]);
+      sf_request write = writeback(random_range(0, 3), lines[pick]);
       sf_request read;
       wait_completed(write, 200);
       read = request(READ_SHARED, random_range(0, 3), lines[pick]);
@@ -2531,6 +2654,290 @@ module snoop_filter_slice_tb;
     check_all_registers();
   endtask
 
+  // the response that a host owes for its snoop of a line is sent after the Cmp of its writeback of that line
+  function automatic sf_request answer_with_writeback(int host, logic [37:0] addr);
+    sf_request wb = writeback(host, addr);
+    foreach (responses[i])
+      if (responses[i].host == host && responses[i].addr == addr && responses[i].writeback == null) begin
+        responses[i].writeback = wb;
+        return wb;
+      end
+    bench_fail($sformatf("bench: no BIRsp of host %0d for line %h to follow its writeback", host, addr));
+    return wb;
+  endfunction
+
+  task automatic wait_recall(sf_request r, int limit = 2000);
+    int waited = 0;
+    while (!(r.recall != null && r.recall.snooped == r.recall.hosts) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (r.recall == null)
+      bench_fail($sformatf("%s recalled no victim", r.describe()));
+  endtask
+
+  // the write was handed over and stays in its header queue: no completion, no memory request, not counted as
+  // accepted
+  task automatic expect_held_back(sf_request r, string what);
+    logic [31:0] accepted;
+    wait_until_handshaken(r);
+    clocks(40);
+    ring_read(8'h10, accepted);
+    clocks(20);
+    if (r.cmp_seen || r.mc_seen)
+      bench_fail($sformatf("%s: %s completed while the entry of its line waited for BIRsp", what, r.describe()));
+    if (accepted != 32'(model.count_accept - 1))
+      bench_fail($sformatf("%s: ACCEPT_COUNT %0d with %0d headers handed over, expected the write not to be accepted", what,
+                           accepted, model.count_accept));
+  endtask
+
+  function automatic void expect_memory(logic [37:0] addr, sf_request writer, string what);
+    if (!memory_data.exists(longint'(addr)) || memory_data[longint'(addr)] !== writer.data)
+      bench_fail($sformatf("%s: memory holds other data than %s for line %h", what, writer.describe(), addr));
+  endfunction
+
+  // F-b: an ordinary write to a line whose entry waits for BIRsp waits until that entry is ordered
+  task automatic test_lost_write();
+    logic [10:0] set = 11'h2b0;
+    logic [37:0] line;
+    sf_request read;
+    sf_request write;
+    sf_request answer;
+    power_on();
+    birsp_delay_min = 2;
+    birsp_delay_max = 6;
+
+    // host 1 holds every line of a full set exclusive, and a miss by host 0 recalls one of them from host 1
+    for (int t = 1; t <= WAYS; t++)
+      void'(request(READ_OWN, 1, line_address(t, set)));
+    wait_idle();
+    for (int t = 1; t <= WAYS; t++)
+      hold_line(line_address(t, set));
+    read = request(READ_SHARED, 0, line_address(20, set));
+    wait_recall(read);
+    line = read.recall.line;
+
+    // host 2, with no copy, writes the victim; host 1 then writes it back and answers
+    write = ordinary_write(2, line);
+    expect_held_back(write, "ordinary write to a line under recall");
+    answer = answer_with_writeback(1, line);
+    hold_lines.delete();
+    wait_completed(write);
+    wait_idle();
+    $display("lost write, recall: writeback at memory %0d, last BIRsp %0d, ordinary write completed %0d and at memory %0d",
+             answer.mc_cycle, read.recall.retire_cycle, write.cmp_cycle, write.mc_cycle);
+    if (!(answer.mc_seen && write.mc_seen && answer.mc_cycle < write.mc_cycle))
+      bench_fail("lost write, recall: host 1's writeback did not reach memory ahead of host 2's write");
+    // accepted at the earliest in the cycle of the last BIRsp, and completed six cycles after its accept
+    if (write.cmp_cycle < read.recall.retire_cycle + 6)
+      bench_fail($sformatf("lost write, recall: ordinary write completed at %0d, accepted before the recall's last BIRsp at %0d",
+                           write.cmp_cycle, read.recall.retire_cycle));
+    expect_memory(line, write, "lost write, recall");
+
+    // a read shared by host 0 waits for host 1, which holds the line exclusive; host 2 writes the line
+    line = line_address(1, 11'h2b1);
+    void'(request(READ_OWN, 1, line));
+    wait_idle();
+    hold_line(line);
+    read = request(READ_SHARED, 0, line);
+    wait_snooped(line);
+    write = ordinary_write(2, line);
+    expect_held_back(write, "ordinary write to a line with a waiting read");
+    answer = answer_with_writeback(1, line);
+    hold_lines.delete();
+    wait_completed(write);
+    wait_idle();
+    $display("lost write, waiting read: read completed %0d and at memory %0d, write snooped host 0 at %0d, completed %0d, at memory %0d",
+             read.cmp_cycle, read.mc_cycle, (write.waiter != null) ? write.waiter.first_snoop_cycle : -1, write.cmp_cycle, write.mc_cycle);
+    if (write.waiter == null || write.waiter.hosts != 4'b0001 || write.waiter.snooped != 4'b0001)
+      bench_fail("lost write, waiting read: host 2's write did not snoop host 0 alone");
+    else if (write.waiter.first_snoop_cycle <= read.cmp_cycle)
+      bench_fail("lost write, waiting read: host 0 was snooped before its Cmp-S");
+    if (read.cmp_opcode != CMP_S || write.cmp_cycle <= read.cmp_cycle)
+      bench_fail("lost write, waiting read: host 2's write was not ordered after the read");
+    if (!(answer.mc_cycle < read.mc_cycle && read.mc_cycle < write.mc_cycle))
+      bench_fail("lost write, waiting read: memory saw the writeback, the read and the write out of order");
+    expect_memory(line, write, "lost write, waiting read");
+    check_all_registers();
+  endtask
+
+  // R14: host g's writeback passes h's read, which waits for g, and g's BIRsp comes 1 to 4 cycles after the
+  // writeback's handshake, before the writeback has decided
+  task automatic test_wake_hold();
+    power_on();
+    birsp_delay_min = 2;
+    birsp_delay_max = 6;
+    for (int k = 1; k <= 4; k++) begin
+      int g = k % 4;
+      int h = (k + 1) % 4;
+      logic [37:0] line = line_address(k, 11'h2c0 + k);
+      sf_request read;
+      sf_request answer;
+      sf_request check;
+      string label = $sformatf("wake hold, BIRsp %0d after the writeback", k);
+      void'(request(READ_OWN, g, line));
+      wait_idle();
+      hold_line(line);
+      read = request(READ_SHARED, h, line);
+      wait_snooped(line);
+      clocks(10);
+      answer = answer_with_writeback(g, line);
+      foreach (responses[i])
+        if (responses[i].writeback == answer)
+          responses[i].after_writeback = k;
+      hold_lines.delete();
+      wait_completed(read);
+      wait_idle();
+      $display("%s: writeback handshake %0d, BIRsp %0d, writeback completed +%0d and at memory +%0d, read completed +%0d and at memory +%0d",
+               label, answer.handshake_cycle, read.waiter.retire_cycle, answer.cmp_cycle - answer.handshake_cycle,
+               answer.mc_cycle - answer.handshake_cycle, read.cmp_cycle - answer.handshake_cycle, read.mc_cycle - answer.handshake_cycle);
+      if (read.waiter.retire_cycle != answer.handshake_cycle + k)
+        bench_fail($sformatf("%s: bench sent the BIRsp %0d cycles after the writeback", label, read.waiter.retire_cycle - answer.handshake_cycle));
+      if (!answer.exempt || answer.cmp_cycle - answer.handshake_cycle != 8)
+        bench_fail($sformatf("%s: writeback not accepted past the waiting read at once", label));
+      if (!(answer.mc_cycle < read.mc_cycle && answer.cmp_cycle < read.cmp_cycle))
+        bench_fail($sformatf("%s: read ordered ahead of the writeback that passed it", label));
+
+      // the directory lists h alone, so a DMA write snoops h and no other host
+      check = request(DMA_WRITE, 0, line);
+      wait_completed(check);
+      wait_idle();
+      if (check.waiter == null || check.waiter.hosts != 4'(1 << h) || check.waiter.snooped != 4'(1 << h))
+        bench_fail($sformatf("%s: DMA write after it did not snoop host %0d alone", label, h));
+    end
+    check_all_registers();
+  endtask
+
+  // F-c: reads that install and clean evicts that remove, alternating on m2s_req, beside DMA writes that miss.
+  // Every request writes the directory and withholds the accept after its decision. The withheld candidate keeps
+  // its place and is accepted in the next cycle, and otherwise the candidate alternates between the two ports, so
+  // each request takes two cycles of accept and each DMA write one, and accepts pair up: DMA writes take a third
+  // of the cycles, 666 in 2,000. Counted at the handshake, the window can lose a period at each end and the three
+  // headers that the DMA queue holds, so at least 660 are required. Without the hold every withheld accept falls
+  // on a DMA candidate and DMA writes stop.
+  localparam int ROTATION_CYCLES = 2000;
+  localparam int ROTATION_DMA_MIN = 660;
+
+  task automatic test_rotation();
+    longint counts [SOURCES];
+    logic [31:0] refusals;
+    int pairs = 450;
+    power_on();
+    credit_delay_min = 2;
+    credit_delay_max = 2;
+    for (int i = 0; i < pairs; i++)
+      void'(request(READ_SHARED, i % 4, line_address(200 + i / 512, 512 + i % 512)));
+    wait_idle();
+
+    clear_counters();
+    for (int i = 0; i < pairs; i++) begin
+      void'(request(READ_SHARED, i % 4, line_address(100 + i / 512, i % 512)));
+      void'(request(CLEAN_EVICT, i % 4, line_address(200 + i / 512, 512 + i % 512)));
+    end
+    for (int i = 0; i < 2 * pairs; i++)
+      void'(request(DMA_WRITE, 0, line_address(300 + i / 1024, 1024 + i % 1024)));
+    measure_window(200, counts, ROTATION_CYCLES);
+    if (req_queue.size() == 0 || dma_queue.size() == 0)
+      bench_fail("rotation: a port ran out of requests inside the window");
+    wait_idle();
+    ring_read(8'h11, refusals);
+    $display("rotation: %0d DMA writes and %0d requests in %0d cycles, DMA share %0d per 1000, REFUSE_COUNT %0d",
+             counts[PORT_DMA], counts[PORT_REQ], ROTATION_CYCLES, counts[PORT_DMA] * 1000 / ROTATION_CYCLES, refusals);
+    if (counts[PORT_DMA] < ROTATION_DMA_MIN)
+      bench_fail($sformatf("rotation: %0d DMA writes in %0d cycles, at least %0d expected", counts[PORT_DMA], ROTATION_CYCLES,
+                           ROTATION_DMA_MIN));
+    check_all_registers();
+  endtask
+
+  // R12: requests accepted in consecutive cycles that both write the directory
+  task automatic check_consecutive(sf_request first, sf_request second, string label);
+    if (second.handshake_cycle != first.handshake_cycle + 1 || first.cmp_cycle - first.handshake_cycle != 8 ||
+        second.cmp_cycle != first.cmp_cycle + 1)
+      bench_fail($sformatf("%s: handshakes at %0d and %0d, completions at %0d and %0d, not accepted in consecutive cycles", label,
+                           first.handshake_cycle, second.handshake_cycle, first.cmp_cycle, second.cmp_cycle));
+  endtask
+
+  // a DMA write to each line snoops exactly the hosts that the line's reads installed
+  task automatic expect_listed(logic [37:0] lines [$], int hosts [$], string label);
+    sf_request writes [$];
+    foreach (lines[i])
+      writes.push_back(request(DMA_WRITE, 0, lines[i]));
+    wait_idle();
+    foreach (writes[i])
+      if (writes[i].waiter == null || writes[i].waiter.hosts != 4'(1 << hosts[i]) || writes[i].waiter.snooped != 4'(1 << hosts[i]))
+        bench_fail($sformatf("%s: DMA write to line %h did not snoop host %0d alone, so its directory write was lost", label,
+                             lines[i], hosts[i]));
+  endtask
+
+  task automatic test_consecutive_writes();
+    logic [37:0] lines [$];
+    int hosts [$];
+    sf_request reads [$];
+    sf_request dma;
+    sf_request read;
+    longint snoops_before;
+    power_on();
+    birsp_delay_min = 2;
+    birsp_delay_max = 6;
+
+    // pairs of reads to two sets, both installing their host
+    for (int pair = 0; pair < 4; pair++) begin
+      lines = '{line_address(1 + pair, 11'h5a0 + 2 * pair), line_address(1 + pair, 11'h5a1 + 2 * pair)};
+      hosts = '{pair % 4, (pair + 1) % 4};
+      wait_idle();
+      reads.delete();
+      foreach (lines[i])
+        reads.push_back(request((pair + i) % 2 ? READ_OWN : READ_SHARED, hosts[i], lines[i]));
+      wait_completed(reads[1]);
+      wait_idle();
+      check_consecutive(reads[0], reads[1], $sformatf("pair %0d", pair));
+      expect_listed(lines, hosts, $sformatf("pair %0d", pair));
+    end
+
+    // six reads from one port: five are accepted in consecutive cycles, and the directory writes of the first five
+    // decisions withhold the sixth for five cycles
+    lines.delete();
+    hosts.delete();
+    reads.delete();
+    wait_idle();
+    for (int i = 0; i < 6; i++) begin
+      lines.push_back(line_address(9, 11'h5b0 + i));
+      hosts.push_back(i % 4);
+      reads.push_back(request(READ_SHARED, i % 4, lines[i]));
+    end
+    wait_completed(reads[5]);
+    wait_idle();
+    for (int i = 0; i < 4; i++)
+      check_consecutive(reads[i], reads[i + 1], $sformatf("run of reads, %0d and %0d", i, i + 1));
+    if (reads[5].cmp_cycle < reads[0].cmp_cycle + 10)
+      bench_fail($sformatf("run of reads: sixth read completed %0d cycles after the first, accepted while a directory write withheld it",
+                           reads[5].cmp_cycle - reads[0].cmp_cycle));
+    expect_listed(lines, hosts, "run of reads");
+
+    // a DMA write that empties an entry and a read that installs, from two ports in the same cycle
+    for (int i = 0; i < 4; i++) begin
+      logic [37:0] emptied = line_address(12, 11'h5c0 + 2 * i);
+      logic [37:0] installed = line_address(12, 11'h5c1 + 2 * i);
+      void'(request(READ_SHARED, (i + 3) % 4, emptied));
+      wait_idle();
+      dma = request(DMA_WRITE, 0, emptied);
+      read = request(READ_SHARED, i, installed);
+      wait_idle();
+      if (dma.handshake_cycle != read.handshake_cycle)
+        bench_fail("DMA write and read: not handed over in the same cycle");
+      // the emptied entry lists nobody, so a read own of its line snoops no host
+      snoops_before = bisnp_seen;
+      void'(request(READ_OWN, (i + 1) % 4, emptied));
+      wait_idle();
+      if (bisnp_seen != snoops_before)
+        bench_fail($sformatf("DMA write and read %0d: the DMA write's emptying of line %h was lost", i, emptied));
+      lines = '{installed};
+      hosts = '{i};
+      expect_listed(lines, hosts, $sformatf("DMA write and read %0d", i));
+    end
+    check_all_registers();
+  endtask
+
   // random mixed traffic
   task automatic test_random();
     int saved_next_step;
@@ -2546,6 +2953,8 @@ module snoop_filter_slice_tb;
     traffic_dma_percent = random_range(5, 30);
     traffic_reserved_percent = 2;
     traffic_bad_birsp_percent = 1;
+    rwd_switch_percent = random_range(0, 30);
+    rwd_withdraw_percent = random_range(0, 10);
     next_step_percent = random_range(0, 60);
     birsp_delay_min = 1;
     birsp_delay_max = random_range(5, 60);
@@ -2586,6 +2995,7 @@ module snoop_filter_slice_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0405 + 7);
+    keep_mc_over_reset = $test$plusargs("keep_mc_over_reset");
     model.tracker_depth = TRACKER_DEPTH;
     $display("run %s, clock period %0.3f ns", test_name, period_ns);
     case (test_name)
@@ -2599,6 +3009,10 @@ module snoop_filter_slice_tb;
       "ring": test_ring();
       "random": test_random();
       "fill": test_fill();
+      "lost_write": test_lost_write();
+      "wake_hold": test_wake_hold();
+      "rotation": test_rotation();
+      "consecutive_writes": test_consecutive_writes();
       default: bench_fail($sformatf("unknown run %s", test_name));
     endcase
     end_checks();
