@@ -3,7 +3,7 @@ SIM_RUN = $(SIM) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: scan-shift scan-shift-case four-state four-state-case trace-compare trace-compare-case
+.PHONY: scan-shift scan-shift-case four-state four-state-case trace-compare trace-compare-case credit-case
 
 # a copy of the RTL in folder $(1), with patch $(2) applied when one is given
 define rtl_copy
@@ -76,7 +76,7 @@ four-state-case:
 
 # port traces of every bench run, from the RTL of FROZEN_COMMIT and from the
 # working tree (with TRACE_PATCH applied to its copy), compared edge by edge
-FROZEN_COMMIT ?= HEAD
+FROZEN_COMMIT ?= 73ec268
 TRACE_PATCH ?=
 TRACE_DIR ?= $(SIM_DIR)/trace
 
@@ -110,3 +110,14 @@ trace-compare-case:
 	grep -E '^(test=.*first difference|frozen RTL|[0-9]+ of)' $(SIM_DIR)/trace_case.log
 	test "$$(grep -cE '^test=.*first difference at clk edge [0-9]+: m2s_birsp_ready ' $(SIM_DIR)/trace_case.log)" \
 	  -eq "$$(python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')"
+
+# the bench's credit check must fail when the memory controller keeps its queue over a core reset
+CREDIT_CASE_DIR = $(SIM_DIR)/credit_case
+
+credit-case:
+	$(call rtl_copy,$(CREDIT_CASE_DIR)/source,)
+	{ python3 scripts/port_trace.py sources $(CREDIT_CASE_DIR)/source; \
+	  printf '%s\n' $(abspath $(BENCH_FILES)); } > $(CREDIT_CASE_DIR)/files.f
+	cd $(CREDIT_CASE_DIR) && ! $(SIM_RUN) --top $(BENCH_TOP) -f files.f +test=core_reset +keep_mc_over_reset \
+	  +period_ns=1.176 > run.log 2>&1
+	grep -m 1 'more than its 16 places' $(CREDIT_CASE_DIR)/run.log
