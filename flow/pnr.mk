@@ -207,7 +207,7 @@ check-vt-share-case: $(FINAL_DIR)/$(TOP).def
 SIGNOFF_VARS = $(if $(filter build,$(BUILD)),,-D build=$(abspath $(BUILD)))
 
 project-checks: check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case \
-  check-vt-share check-vt-share-case four-state four-state-case trace-compare trace-compare-case \
+  check-vt-share check-vt-share-case four-state four-state-case trace-compare trace-compare-case credit-case \
   $(FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
