@@ -62,10 +62,10 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
+      "+test=workload,rotation",
+      "+test=latency,consecutive_writes",
       "+test=snoop",
-      "+test=next_step",
+      "+test=wake_hold,lost_write,next_step",
       "+test=errors",
       "+test=backpressure",
       "+test=fill",
@@ -73,11 +73,7 @@
       "+test=ring",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=lost_write",
-      "+test=wake_hold",
-      "+test=rotation",
-      "+test=consecutive_writes"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

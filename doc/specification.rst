@@ -389,6 +389,31 @@ physical checks                DRC and LVS with no class of error beyond a stock
 ECO                            at most 300 cells added or moved, every target above still met     sign-off
 ============================== ================================================================== ===============
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 73ec268. Every later change to the port behaviour is measured against it: ``make
+trace-compare`` rebuilds the frozen RTL from that commit, records the port traces of every testbench run on it and on
+the current RTL, and compares them edge by edge. ``make trace-compare-case`` shows that the comparison fails on an RTL
+copy whose BIRsp ready rises one cycle late. The ECO revision changes the RTL only through its patch.
+
+The frozen netlist and the outline that 52% starting utilization gives are below, from the synthesis and floorplan
+steps of run full-2. The floorplan script rounds the core to whole rows and sites, which leaves it at 51.9%.
+
+=============================================== =====================================
+quantity                                        value
+=============================================== =====================================
+synthesized cells (registers)                   32,136 (9,833)
+standard-cell area after scan insertion         6,066 um2
+macro area                                      30,208 um2
+core                                            281.23 x 248.40 um (69,857 um2)
+die, with a 2.16 um margin on every side        285.55 x 252.72 um (72,164 um2)
+aspect (die)                                    1.130
+utilization of the core                         51.9%
+=============================================== =====================================
+
+The die area of 72,164 um2 can stand as a goal on ``die_area_um2`` in the locked limits.
+
 Floorplan
 ---------
 
@@ -673,7 +698,9 @@ run                                configuration                          result
 ================================== ====================================== ====================== ========= ========
 
 A run that stops at a counterexample explores a number of states that varies with the scheduling of the two threads.
-Each failing run reproduces its finding, and the testbench has a run for each:
+Each failing run reproduces its finding, and the testbench has a test for each. A testbench run may chain several
+tests, each from its own power-on (``+test=wake_hold,lost_write,next_step``), because the sign-off takes at most
+twelve runs:
 
 =========================================== ======= ==================================================================
 runs                                        finding testbench run

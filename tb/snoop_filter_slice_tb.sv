@@ -2998,7 +2998,28 @@ module snoop_filter_slice_tb;
     keep_mc_over_reset = $test$plusargs("keep_mc_over_reset");
     model.tracker_depth = TRACKER_DEPTH;
     $display("run %s, clock period %0.3f ns", test_name, period_ns);
-    case (test_name)
+
+    // a run may chain several tests, named with commas between them, each from its own power-on
+    begin
+      automatic string names [$];
+      automatic int start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (names[n]) begin
+        if (n > 0)
+          end_checks();
+        run_test(names[n]);
+      end
+    end
+    end_checks();
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "snoop": test_snoop();
@@ -3013,11 +3034,9 @@ module snoop_filter_slice_tb;
       "wake_hold": test_wake_hold();
       "rotation": test_rotation();
       "consecutive_writes": test_consecutive_writes();
-      default: bench_fail($sformatf("unknown run %s", test_name));
+      default: bench_fail($sformatf("unknown test %s", name));
     endcase
-    end_checks();
-    finish_run();
-  end
+  endtask
 
   task automatic end_checks();
     traffic_on = 1'b0;
