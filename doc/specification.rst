@@ -398,7 +398,7 @@ the current RTL, and compares them edge by edge. ``make trace-compare-case`` sho
 copy whose BIRsp ready rises one cycle late. The ECO revision changes the RTL only through its patch.
 
 The frozen netlist and the outline that 52% starting utilization gives are below, from the synthesis and floorplan
-steps of run full-2. The floorplan script rounds the core to whole rows and sites, which leaves it at 51.9%.
+steps of run full-3. The floorplan script rounds the core to whole rows and sites, which leaves it at 51.9%.
 
 =============================================== =====================================
 quantity                                        value

@@ -66,7 +66,7 @@ A stage is redone when the content of its inputs changes.
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make cts route final gds views` | clock tree, routing, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every stage to GDS, the project's own checks and the full sign-off run |
-| `make scan-shift`, `make four-state`, `make trace-compare` | the project's own simulations |
+| `make scan-shift`, `make four-state`, `make trace-compare`, `make credit-case` | the project's own simulations (`trace-compare` against the frozen RTL of 73ec268) |
 | `make picture` | the layout picture (`runs/layout.png` is this picture, halved by `scripts/shrink_png.py`) |
 | `make model` | the two Murphi models, outside CI |
 | `make ci` | the test command that continuous integration runs |
