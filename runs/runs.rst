@@ -15,6 +15,7 @@ place-head  61a6008 placement    +123.6    0       n/a   n/a      n/a   35,454 /
 route-1     2fa1418 routed, GDS  +92.5     0       +4.2  9        0 (1) 47,443 / 7,182
 route-2     b9f78a2 full signoff +86.4     0       +7.1  8        0     47,973 / 7,242
 full-1      c53a977 full signoff +93.9     0       +8.6  9        0     49,412 / 7,345
+full-3      ace2c63 full signoff +108.3    0       +3.9  5        0     49,405 / 7,418
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
@@ -25,5 +26,6 @@ Records
 * ``route-1.rst`` is the first routed layout and the first sign-off checks on it.
 * ``route-2.rst`` is the first full sign-off run (FAIL on crossings, electrical and record).
 * ``full-1.rst`` is the first ``make signoff`` from a clean checkout (OPEN on the record alone).
+* ``full-3.rst`` is the recorded run on the frozen RTL (FAIL on a stale pending row alone) and its repeat.
 
 (1) The router's own count; the sign-off DRC deck did not finish on this run.

@@ -14,31 +14,38 @@ macros and two 64x256 write-buffer macros. The specification is
 
 ## Status
 
-The design is **not signed off**. The trial netlist is placed at the
-specification's clock (run place-48, commit 2fa1418), and routed layouts with
-GDS exist (runs route-1 and route-2). The first full sign-off run (route-2) gave
-SIGNOFF FAIL on crossings, electrical and the run record, with 26 checks passed
-and DRC clean outside the stock rules; crossings and electrical have been mended
-since (checked with `--only`), and no full run has been recorded yet. The RTL is
-not frozen. Open items are listed in [signoff/pending](signoff/pending).
+The design is **not signed off** yet. The RTL is frozen at commit 73ec268, and
+`make trace-compare` holds the current RTL to the port traces of that commit.
+`make signoff` from a clean checkout of ace2c63 (run full-3, recorded in
+[runs/signoff.csv](runs/signoff.csv)) passed every own check and 27 sign-off
+checks. Its only failure was the run record, whose pending row had become stale
+once the run wrote its figures; the row is removed in 7405c7c, and the repeat of
+`make signoff` on that build (full-3b) is described in
+[runs/full-3.rst](runs/full-3.rst). No run has given SIGNOFF PASS so far. The
+ECO revision is not built. Open items and known weaknesses are listed in
+[signoff/pending](signoff/pending). The figures below are from run full-3
+unless the row says otherwise.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, WNS >= 0 | +92.5 ps routed, extracted | route-1 |
-| hold at FF, 8 ps uncertainty | >= 0 | +4.2 ps | route-1 |
-| ring clock | 5 ns | met (sign-off slack 36 of 36) | route-1 |
-| clock insertion delay and skew (clk, all sinks) | 350 ps and 80 ps | 300.3 ps and 74.5 ps at SS, 194.5 and 60.1 at FF | route-1 |
-| no-write throughput | >= 1000 per 1000 cycles | 1000 | bench, test=workload |
-| write throughput (lowest phase) | >= 500 per 1000 cycles | 500 | bench, test=workload |
-| latency, handshake to `mc_req_valid` | <= 9 cycles | 9 | bench, test=latency |
-| scan chains | 16, at most 800 flops | 16, longest 636 | place-48 |
-| SLVT share | <= 35% of cells | 1.5% | route-1 |
-| outline | rectangle, aspect <= 1.3, 52% start | 281 x 248 um, 1.13, 52.0% | place-48 |
-| pin edges | host north, memory south, DMA west, ring east | all 1,989 pins on their edge | place-48 |
-| signal routing | M1 to M7 | met, 0 router violations | route-1 |
-| static IR drop | <= 3% per rail | 0.59% (macro power as specified) | route-1 |
-| size | about 50,000 cells | 35,535 placed at the largest tracker depth | place-48, synth-depth |
-| ten SRAM macros | macro area >= 29,800 um2 | 30,208 um2 | place-48 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, WNS >= 0 | +108.3 ps routed, extracted | full-3 |
+| hold at FF, 8 ps uncertainty | >= 0 | +3.9 ps | full-3 |
+| ring clock | 5 ns | met (sign-off slack 36 of 36) | full-3 |
+| clock insertion delay and skew (clk, all sinks) | 350 ps and 80 ps | 299.6 ps and 49.2 ps at SS, 184.2 and 32.0 at FF | full-3 |
+| no-write throughput | >= 1000 per 1000 cycles | 1000 | full-3, bench test=workload |
+| write throughput (lowest phase) | >= 500 per 1000 cycles | 500 | full-3, bench test=workload |
+| latency, handshake to `mc_req_valid` | <= 9 cycles | 9 | full-3, bench test=latency |
+| scan chains | 16, at most 800 flops | 16, longest 649 | full-3 |
+| SLVT share | <= 35% of cells | 3.1% | full-3 |
+| outline | rectangle, aspect <= 1.3, 52% start | 285.55 x 252.72 um die, 1.13, 51.9% | full-3 |
+| pin edges | host north, memory south, DMA west, ring east | all 1,991 pins on their edge | full-3 |
+| signal routing | M1 to M7 | met, 0 router violations | full-3 |
+| DRC and LVS | no class beyond a stock block's | 0 outside the stock rules, LVS 7 of 7 | full-3 |
+| static IR drop | <= 3% per rail | 0.62% (macro power as specified) | full-3 |
+| size | about 50,000 cells | 49,405 placed, 32,126 synthesized, at the largest tracker depth | full-3 |
+| ten SRAM macros | macro area >= 29,800 um2 | 30,208 um2 | full-3 |
+| port behaviour | unchanged against the frozen RTL | 12 of 12 runs alike | full-3 |
+| ECO | at most 300 cells, every target met | not built | |
 
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates. Runs and their records are in [runs/](runs/runs.rst).
