@@ -25,8 +25,17 @@ keeps twelve runs, in ace2c63.
 
 The record check failed only because its pending row had become stale once the
 run wrote runs/signoff.csv. The file and the removal of the row were committed
-in 7405c7c, and ``make signoff`` was then repeated on the same build (run
-full-3b in the table of runs).
+in 7405c7c. The clone was brought to that commit, whose flow inputs are those of
+ace2c63, so that no stage was redone, and ``make signoff`` ran again on the same
+build at eight sign-off jobs (full-3b). Every own check passed again, and the
+sign-off passed:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS snoop_filter_slice: 28 passed; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults
+   project checks: pass
 
 ================================ ===============================================
 figure                           value
@@ -55,5 +64,5 @@ the flow's own report and +3.9 ps in the sign-off's extraction.
 Three mutants survived, all in the tracker: the release of entry 39 with the
 decision's free term held at 0, one bit of the prefix chain of the free-entry
 search held at 0, and the decide condition of entry 35 inverted in its recall
-flag. The testbench has no test yet that reaches these, and they are listed in
-signoff/pending.
+flag. Both runs left the same three. The testbench has no test yet that reaches
+them, and they are listed in signoff/pending.

@@ -16,6 +16,7 @@ route-1     2fa1418 routed, GDS  +92.5     0       +4.2  9        0 (1) 47,443 /
 route-2     b9f78a2 full signoff +86.4     0       +7.1  8        0     47,973 / 7,242
 full-1      c53a977 full signoff +93.9     0       +8.6  9        0     49,412 / 7,345
 full-3      ace2c63 full signoff +108.3    0       +3.9  5        0     49,405 / 7,418
+full-3b     7405c7c sign-off     +108.3    0       +3.9  5        0     49,405 / 7,418
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
@@ -26,6 +27,7 @@ Records
 * ``route-1.rst`` is the first routed layout and the first sign-off checks on it.
 * ``route-2.rst`` is the first full sign-off run (FAIL on crossings, electrical and record).
 * ``full-1.rst`` is the first ``make signoff`` from a clean checkout (OPEN on the record alone).
-* ``full-3.rst`` is the recorded run on the frozen RTL (FAIL on a stale pending row alone) and its repeat.
+* ``full-3.rst`` is the recorded run on the frozen RTL (FAIL on a stale pending row alone) and its repeat
+  full-3b on the same build (SIGNOFF PASS).
 
 (1) The router's own count; the sign-off DRC deck did not finish on this run.

@@ -14,17 +14,16 @@ macros and two 64x256 write-buffer macros. The specification is
 
 ## Status
 
-The design is **not signed off** yet. The RTL is frozen at commit 73ec268, and
+The base design is **signed off**: run full-3b gave `SIGNOFF PASS
+snoop_filter_slice: 28 passed` and every own check passed. It is `make signoff`
+at commit 7405c7c on the build that `make signoff --record` had made from an
+empty folder and a clean checkout of ace2c63 (run full-3). No flow input differs
+between the two commits. The RTL is frozen at commit 73ec268, and
 `make trace-compare` holds the current RTL to the port traces of that commit.
-`make signoff` from a clean checkout of ace2c63 (run full-3, recorded in
-[runs/signoff.csv](runs/signoff.csv)) passed every own check and 27 sign-off
-checks. Its only failure was the run record, whose pending row had become stale
-once the run wrote its figures; the row is removed in 7405c7c, and the repeat of
-`make signoff` on that build (full-3b) is described in
-[runs/full-3.rst](runs/full-3.rst). No run has given SIGNOFF PASS so far. The
-ECO revision is not built. Open items and known weaknesses are listed in
-[signoff/pending](signoff/pending). The figures below are from run full-3
-unless the row says otherwise.
+The ECO revision is not built yet. Known weaknesses are listed in
+[signoff/pending](signoff/pending), and the runs are described in
+[runs/full-3.rst](runs/full-3.rst). The figures below are from run full-3, and
+full-3b repeated them.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
