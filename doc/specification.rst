@@ -35,8 +35,8 @@ unit                function                                                    
 =================== =========================================================================== ===================
 
 ``TRACKER_DEPTH`` moves the size more than any other parameter, because every entry holds a 38-bit line address that
-is compared in every cycle. It may be set from 24 to 48 and is 48, the value in that range that comes nearest to the
-planned 50,000 cells. Every other size is fixed. The cell counts below are standard cells before scan insertion,
+is compared in every cycle. It may be set from 24 to 48 and is 48, the largest value in that range. Every other size
+is fixed. The cell counts below are standard cells before scan insertion,
 from the synthesis flow at 1,176 ps and SS on the RTL of commit c003f56.
 
 =============== ===========
@@ -47,8 +47,9 @@ depth           cells
 48              33,211
 =============== ===========
 
-The placement run at depth 48 has 35,535 cells with scan and repair. No depth in the range comes near 50,000, and no
-logic was added to reach a size.
+The requirements estimated about 50,000 cells, which no depth in the range reaches, and no logic was added to reach a
+size. The planned size is therefore the synthesized count at depth 48, about 32,000 cells (32,136 on the frozen RTL,
+section RTL freeze), and the locked ceiling on cells is twice that, 64,000.
 
 Requests and directory actions
 ------------------------------
@@ -375,11 +376,11 @@ DMA channels                   0.64 ns input and output delay                   
 memory controller              0.42 ns input and output delay                                     sign-off
 ring                           2.5 ns input and output delay on ``ring_clk``                      sign-off
 threshold voltage mix          LVT unrestricted, SLVT at most 35% of cells                        own script
-outline                        a rectangle of aspect at most 1.3 at 52% starting utilization      own script
+outline                        die of 285.55 x 252.72 um, at most 72,200 um2 (section RTL freeze) sign-off
 pin edges                      host channels north, memory controller south, DMA west, ring east  own script
 routing                        signals on M1 to M7                                                sign-off
 static IR drop                 at most 3% on each rail, 2.0 mW a tag macro, 1.5 mW a buffer macro sign-off
-size                           about 50,000 cells, ceiling 100,000                                sign-off
+size                           about 32,000 synthesized cells, ceiling 64,000                     sign-off
 macros                         ten, at least 29,800 um2 of macro area                             sign-off
 throughput, no writes          at least 1,000 accepts per 1,000 cycles                            sign-off
 throughput, writes             at least 500 accepts per 1,000 cycles                              sign-off
@@ -412,7 +413,8 @@ aspect (die)                                    1.130
 utilization of the core                         51.9%
 =============================================== =====================================
 
-The die area of 72,164 um2 can stand as a goal on ``die_area_um2`` in the locked limits.
+This outline is fixed. The floorplan script sets this core for every later netlist, the ECO revision's included,
+and the locked limits hold the die area to at most 72,200 um2 (goal ``die_area_um2``).
 
 Floorplan
 ---------
@@ -440,9 +442,10 @@ buffer sits where these three 512-bit buses meet, under the west group. Signals 
 the macros block M1 to M4 only.
 
 The core area follows from 52% starting utilization, counted as standard cells after scan insertion plus macros over
-the core area, which is the definition used by the floorplan tools and by the placement figure of sign-off. The
-planned 50,000 cells at a mean of 0.15 um2, including about 7,700 scan flops of 0.36 um2, give about 7,500 um2. The
-macros take 8 x 3,387 + 2 x 1,556 = 30,208 um2 by their LEF outlines.
+the core area, which is the definition used by the floorplan tools and by the placement figure of sign-off. The plan
+below was made before synthesis, from the estimate of 50,000 cells at a mean of 0.15 um2, including about 7,700 scan
+flops of 0.36 um2, which gave about 7,500 um2. The macros take 8 x 3,387 + 2 x 1,556 = 30,208 um2 by their LEF
+outlines.
 
 ======================================= ===================================================== ==============
 quantity                                derivation                                            value
@@ -454,8 +457,9 @@ aspect                                  288 / 252                               
 utilization                             37,708 / (288 x 252)                                  52.0%
 ======================================= ===================================================== ==============
 
-The floorplan script applies the same rule to the synthesized netlist. In the placement run at depth 48 it found
-5,951 um2 of cells and set a core of 282.5 x 246.2 um (aspect 1.15) at 52.0%, a little smaller than the plan.
+The frozen netlist has 6,066 um2 of cells after scan insertion, so the same rule gives a smaller core than the plan.
+It is the outline of section RTL freeze, 281.23 x 248.40 um of core (aspect 1.132) in a die of 285.55 x 252.72 um,
+which the floorplan script now sets as fixed values.
 
 The tag band is the height of a tag macro. The south band holds the buffer pair, 46.8 um tall, with a 2 um halo above
 and below and rows for the output flops of the 571 south pins, which gives 55 um. The north band holds about

@@ -51,7 +51,7 @@ if {[llength $tag_ways] != 8 || [llength $buffer_halves] != 2} {
   error "expected 8 tag ways and 2 buffer halves, found [llength $tag_ways] and [llength $buffer_halves]"
 }
 
-# core from 52% starting utilization, no lower than the tag band and its neighbours need
+# macro outlines and the least heights of the bands beside the tag band
 set way_master [$db findMaster fakeram7_2048x39]
 set way_width [expr {double([$way_master getWidth]) / $dbu}]
 set way_height [expr {double([$way_master getHeight]) / $dbu}]
@@ -62,14 +62,16 @@ set halo 1.08
 set south_least [expr {$buffer_height + 4 * $halo}]
 set north_least 24.0
 
-set utilization 0.52
-set aspect 1.15
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {max(sqrt($core_area / $aspect), $way_height + $south_least + $north_least)}]
-set core_height [snap_up $core_height 2.16]
-set core_width [snap_up [expr {$core_area / $core_height}] 0.432]
-if {max($core_width / $core_height, $core_height / $core_width) > 1.3} {
-  error "core of $core_width x $core_height um is beyond an aspect of 1.3"
+# The outline is fixed at RTL freeze: 52% starting utilization of the frozen netlist, rounded
+# to whole rows and sites. A later netlist keeps it, and may fill it up to the limit below.
+set core_width 281.232
+set core_height 248.40
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$core_height < $way_height + $south_least + $north_least} {
+  error "core height of $core_height um is below the tag band and its neighbours"
+}
+if {$utilization > 0.60} {
+  error [format "cells and macros fill %.1f%% of the fixed core" [expr {100.0 * $utilization}]]
 }
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; the ceiling is twice that
-cells = 100000
+# planned size corrected to the synthesized count at the largest tracker depth
+# (about 32,000 cells); the ceiling is twice that
+cells = 64000
 
 [limits]
 ir_drop_pct = 3
@@ -104,6 +105,11 @@ output_ns = [0.0, 2.5]
 name = "ring_node_id*"
 modes = ["func"]
 input_ns = [0.0, 2.5]
+
+# outline at 52% starting utilization of the frozen netlist, 285.55 x 252.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 72200
 
 # the ten SRAM macros, by LEF or Liberty area
 [[goal]]
