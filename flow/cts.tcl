@@ -237,6 +237,8 @@ foreach entry $macro_clocks {
 }
 global_connect
 detailed_placement
+source [file dirname [info script]]/scan_order.tcl
+write_db $results/tree.odb
 
 # port budgets follow the tree
 estimate_parasitics -placement

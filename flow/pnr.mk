@@ -106,7 +106,7 @@ check-vt-share: $(STAMPS)/check_vt_share.passed
 
 # clock tree, SRAM clocks on the register tree, repair in both modes at both corners
 $(STAMPS)/cts.sha: $(PLACE_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(PLACE_DIR)/$(TOP).odb flow/cts.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,$(PLACE_DIR)/$(TOP).odb flow/cts.tcl flow/scan_order.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
 
 $(CTS_DIR)/$(TOP).odb: $(STAMPS)/cts.sha
 	@mkdir -p $(CTS_DIR)
@@ -209,8 +209,8 @@ SIGNOFF_VARS = $(if $(filter build,$(BUILD)),,-D build=$(abspath $(BUILD)))
 project-checks: check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case \
   check-vt-share check-vt-share-case four-state four-state-case trace-compare trace-compare-case credit-case \
   $(FINAL_DIR)/$(TOP).def
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
-	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_REPORT=$(CTS_DIR)/cts.log
+	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_REPORT=$(CTS_DIR)/cts.log
 
 # the own checks and the sign-off run both run, whichever fails, and the target fails if either does
 signoff: $(FINAL_DIR)/$(TOP).gds views

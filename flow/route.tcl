@@ -62,6 +62,11 @@ repair_timing -hold -hold_margin $hold_margin
 read_sdc $shift_sdc
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $func_sdc
+
+# A delay cell put at the driver end of a long net can break the slew limit at its load,
+# so the limits are repaired once more and hold again after them.
+repair_design
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
