@@ -53,6 +53,7 @@ proc report_mode {mode} {
 }
 
 report_mode func
+source [file dirname [info script]]/loop_report.tcl
 report_clock_skew > $reports/clock.rpt
 report_clock_latency >> $reports/clock.rpt
 
@@ -63,6 +64,7 @@ puts [format "final: %d slew, %d capacitance and %d fanout violations" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 read_sdc $::env(SHIFT_SDC)
 report_mode shift
+report_worst shift
 
 # figures for the run record
 set block [ord::get_db_block]

@@ -126,7 +126,7 @@ $(ROUTE_DIR)/$(TOP).odb: $(STAMPS)/route.sha
 
 # fill, final database, DEF, netlist and extracted timing
 $(STAMPS)/final.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb flow/finish.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb flow/finish.tcl flow/loop_report.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
 
 $(FINAL_DIR)/$(TOP).def: $(STAMPS)/final.sha
 	@mkdir -p $(FINAL_DIR)
