@@ -37,7 +37,9 @@ snoop to be taken, because the snoops wait for the completions.
 A host answers every BISnp with one BIRsp that carries the ``bitag`` of the snoop and its own host number. A host that
 writes the line back first sends the BIRsp only after the Cmp of that write. A host that has a writeback of the line
 in flight when the BISnp arrives, such as a dirty eviction, also answers only after the Cmp of that writeback.
-Otherwise the snooping request can be ordered before the writeback and read or overwrite older data. The transaction layer marks a host write
+Otherwise the snooping request can be ordered before the writeback and read or overwrite older data. A host that has
+only a clean evict of the line in flight answers at once, because the clean evict is blocked behind the snooping
+request and carries no data. The transaction layer marks a host write
 as a writeback (``m2s_rwd_writeback`` = 1) when the host returns a line that it holds, whether it evicts the line or
 answers a BISnp, and as an ordinary write otherwise. The two classes have their own readies, and the transaction layer
 must not hold a writeback behind an ordinary write that waits for ``m2s_rwd_ready``, because the ordinary write can

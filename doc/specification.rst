@@ -204,9 +204,10 @@ sets, recalling reads fall below one in two cycles once the round trip exceeds a
 figures are therefore measured on requests that need no back-invalidate.
 
 Buffer lines are held from the handshake until the drain read. Lines that wait for anything other than memory credits
-are held by tracker entries, by the DMA ingress (three headers and its reserved line) and by the queue of ordinary host
-writes (three headers), at most ``TRACKER_DEPTH`` + 7, which is 55 at the depth of 48. A writeback can therefore
-always obtain one of the 64 lines once the memory queue drains.
+are held by tracker entries, by the DMA ingress (three headers and its reserved line) and by the queues of ordinary
+host writes and of writebacks (three headers each), at most ``TRACKER_DEPTH`` + 10, which is 58 at the depth of 48. A
+writeback can therefore always obtain one of the 64 lines once the memory queue drains, also while the ECO's reserve
+refuses DMA writes and ordinary writes that hold lines.
 
 Accept rules and the one-cycle loop
 -----------------------------------
@@ -261,9 +262,10 @@ ECO reserve term (kept as spare)                               2
 ============================================================== ======
 
 With about 130 ps for clock-to-output, setup and uncertainty and about 100 ps of wire in the centre column, the loop
-needs about 710 ps of the 1,176 ps period in the base. With the ECO it is 18 levels against the 25 that fit. The reserve
-term of section ECO provisions is built from registers and should cost less, but the loop keeps these two levels of
-spare in the base at sign-off. The figures are estimates, and the timing of the placement run
+needs about 710 ps of the 1,176 ps period in the base. On these figures alone (1,176 - 230) / 30 = 31 levels fit, and
+27 once 80 ps of clock skew and the 5% derate of the data path are kept as well, so the ECO's 18 levels fit with room.
+The reserve term of section ECO provisions is built from registers and should cost less, but the loop keeps these two
+levels of spare in the base at sign-off. The figures are estimates, and the routed slack of the loop in the run record
 is the measure.
 
 Memories
@@ -594,6 +596,29 @@ The base provides for it in these ways:
 
 The reserve term is the registered free count against four and the registered class of the candidate, so it joins
 the registered terms of the accept and adds no compare to the loop.
+
+The rule is judged on ``FREE_COUNT``, which counts an allocation in cycle t from cycle t+1 and a release in cycle t from
+cycle t+2. The registered count is therefore never above the true count, and the reserve can only refuse early, never
+accept into the last four entries. The class register holds the opcode of a host request (0 read shared, 1 read own,
+2 clean evict, 3 reserved) and 4 for an ordinary host write, 5 for a DMA write and 6 for a writeback. The refused
+classes are exactly those with bit 1 clear, so the reserve term is ``FREE_COUNT`` <= 4 and not bit 1 of the class. A
+reserve refusal does not hold the candidate register, so the rotation goes on to the other queues.
+
+``STICKY[4]`` is set in every cycle in which the candidate is a valid DMA write, ``FREE_COUNT`` <= 4 and the accept is
+not withheld by the directory-write flag or by a woken request. All of these terms are registers, so the record adds
+nothing to the loop, and a DMA write that is also blocked by a line compare in that cycle is recorded as well. The bit
+is a core register like bits 3 to 0. The core reset clears it, a ring reset leaves it, and an event in the cycle of a
+clearing write is recorded after the clear.
+
+Writebacks, clean evicts and the reserved opcode release their entries at their decisions without any host action, so
+the last four entries are kept for requests that need no snoop, and a writeback waits for one of them at most until
+such a request decides. A capacity recall is tracked in the entry of the read that found the victim, so no entry is
+allocated other than at accept. A request behind a refused header in its queue waits with it. A clean evict behind a
+refused read is therefore accepted only once the read is, which is harmless because a host answers a BISnp of a line
+whose clean evict is in flight at once (Snoop-filter slice integration notes). Once the reserve is left, a freed entry
+goes to the first candidate in the rotation. While reads are refused no host can obtain a new line, so apart from the
+reserved opcode, a protocol error recorded in ``STICKY[3]``, the requests that can take a freed entry ahead of a DMA
+write or a read are bounded by the lines that the hosts hold. No bound in cycles is given.
 
 The testbench of the ECO revision adds a run of next-stepping hosts against the reserve. DMA writes to lines that one
 host holds dirty fill every entry but the reserve and wait for that host. An ordinary host write to a line that no
