@@ -604,9 +604,9 @@ accept into the last four entries. The class register holds the opcode of a host
 classes are exactly those with bit 1 clear, so the reserve term is ``FREE_COUNT`` <= 4 and not bit 1 of the class. A
 reserve refusal does not hold the candidate register, so the rotation goes on to the other queues.
 
-``STICKY[4]`` is set in every cycle in which the candidate is a valid DMA write, ``FREE_COUNT`` <= 4 and the accept is
-not withheld by the directory-write flag or by a woken request. All of these terms are registers, so the record adds
-nothing to the loop, and a DMA write that is also blocked by a line compare in that cycle is recorded as well. The bit
+``STICKY[4]`` is set in every cycle in which the candidate is a valid DMA write and ``FREE_COUNT`` <= 4, whether or not
+a line compare, a full queue, the directory-write flag or a woken request also holds it back in that cycle. These terms
+are registers, so the record adds nothing to the loop. The bit
 is a core register like bits 3 to 0. The core reset clears it, a ring reset leaves it, and an event in the cycle of a
 clearing write is recorded after the clear.
 
