@@ -42,8 +42,10 @@ def write_recorder(arguments):
         if name not in clocks:
             groups["r" if name.startswith(arguments.ring_prefix) else "c"].append((name, width))
 
+    events = [event.split("=", 1) for event in arguments.event]
     text = [f"module port_trace ("]
-    text.append(",\n".join(f"  input wire [{width - 1}:0] {name}" for name, width in ports))
+    text.append(",\n".join([f"  input wire [{width - 1}:0] {name}" for name, width in ports] +
+                           [f"  input wire event_{name}" for name, _ in events]))
     text.append(");")
     text.append("  integer file;")
     text.append("  string path;")
@@ -51,6 +53,8 @@ def write_recorder(arguments):
     for name, width in ports:
         if name not in clocks:
             text.append(f"  logic [{width - 1}:0] last_{name};")
+    for name, _ in events:
+        text.append(f"  bit seen_{name};")
     text.append("")
     text.append("  initial begin")
     text.append('    if (!$value$plusargs("port_trace=%s", path))')
@@ -70,6 +74,12 @@ def write_recorder(arguments):
             text.append(f"    last_{name} = {name};")
         text.append('    if (line != "")')
         text.append(f'      $fwrite(file, "{group} %0d%s\\n", edges[{index}], line);')
+        if group == "c":
+            for name, _ in events:
+                text.append(f"    if (!seen_{name} && event_{name} === 1'b1) begin")
+                text.append(f"      seen_{name} = 1;")
+                text.append(f'      $fwrite(file, "event {name} %0d %0d\\n", edges[0], edges[1]);')
+                text.append("    end")
         text.append("  end")
     text.append("")
     text.append("  final begin")
@@ -78,7 +88,8 @@ def write_recorder(arguments):
     text.append("  end")
     text.append("endmodule")
     text.append("")
-    text.append(f"bind {arguments.top} port_trace u_port_trace (.*);")
+    connections = "".join(f", .event_{name}({signal})" for name, signal in events)
+    text.append(f"bind {arguments.top} port_trace u_port_trace (.*{connections});")
     pathlib.Path(arguments.output).write_text("\n".join(text) + "\n")
     print(f"port trace: {len(groups['c'])} ports on {arguments.clock}, {len(groups['r'])} on {arguments.ring_clock}")
 
@@ -91,6 +102,9 @@ def read_trace(path):
             words = line.split()
             if words[0] == "end":
                 ends = {"c": int(words[1]), "r": int(words[2])}
+                continue
+            if words[0] == "event":
+                changes.setdefault("events", {})[words[1]] = {"c": int(words[2]), "r": int(words[3])}
                 continue
             edge = int(words[1])
             for word in words[2:]:
@@ -141,6 +155,7 @@ def compare(arguments):
                 for plusargs in json.load(design_file)["bench"]["plusargs"]]
     clock_names = {"c": arguments.clock, "r": arguments.ring_clock}
     failed = 0
+    allowed = 0
     for run in runs:
         traces = [pathlib.Path(folder) / f"{run}.trace" for folder in (arguments.frozen, arguments.current)]
         missing = [str(path) for path in traces if not path.is_file()]
@@ -154,18 +169,30 @@ def compare(arguments):
             failed += 1
             continue
         differences = []
+        event = current.get("events", {}).get(arguments.after_event) if arguments.after_event else None
+        early = False
         for group in ("c", "r"):
             found = first_difference(frozen[group], current[group], frozen_ends[group], current_ends[group])
             if found:
                 edge, name, before, after = found
                 differences.append(f"{clock_names[group]} edge {edge}: {name} is {before} frozen, {after} now")
-        if differences:
+                early = early or event is None or edge < event[group]
+        if differences and not early:
+            allowed += 1
+            print(f"{run}: first difference at {'; '.join(differences)}, after the first {arguments.after_event} "
+                  f"at {arguments.clock} edge {event['c']}")
+        elif differences:
             failed += 1
-            print(f"{run}: first difference at {'; '.join(differences)}")
+            before_event = "" if event is None else f", before the first {arguments.after_event} at {arguments.clock} edge {event['c']}"
+            print(f"{run}: first difference at {'; '.join(differences)}{before_event}")
         else:
             print(f"{run}: {frozen_ends['c']} {arguments.clock} and {frozen_ends['r']} {arguments.ring_clock} edges alike")
+    if arguments.after_event:
+        print(f"{len(runs) - failed - allowed} of {len(runs)} runs alike, {allowed} differ only after the first "
+              f"{arguments.after_event}")
     if failed:
-        sys.exit(f"{failed} of {len(runs)} runs differ at the ports")
+        sys.exit(f"{failed} of {len(runs)} runs differ at the ports"
+                 + (f" before the first {arguments.after_event}" if arguments.after_event else ""))
 
 
 def main():
@@ -177,11 +204,14 @@ def main():
     recorder.add_argument("--top", required=True)
     recorder.add_argument("--ring-prefix", default="ring_")
     recorder.add_argument("--output", required=True)
+    recorder.add_argument("--event", action="append", default=[],
+                          help="NAME=SIGNAL: the first clk edge at which SIGNAL of the top is 1 is recorded")
     recorder.add_argument("files", nargs="+")
     sources = commands.add_parser("sources", help="list the RTL files of a source folder")
     sources.add_argument("folder")
     comparison = commands.add_parser("compare", help="compare the traces of every bench run")
     comparison.add_argument("--design", default="design.json")
+    comparison.add_argument("--after-event", help="a run may differ, from the edge of this event of the current trace on")
     comparison.add_argument("frozen")
     comparison.add_argument("current")
     arguments = parser.parse_args()
