@@ -3,7 +3,8 @@ SIM_RUN = $(SIM) --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: scan-shift scan-shift-case four-state four-state-case trace-compare trace-compare-case credit-case
+.PHONY: scan-shift scan-shift-case four-state four-state-case trace-compare trace-compare-case credit-case \
+  eco-trace-compare
 
 # a copy of the RTL in folder $(1), with patch $(2) applied when one is given
 define rtl_copy
@@ -80,11 +81,12 @@ FROZEN_COMMIT ?= 73ec268
 TRACE_PATCH ?=
 TRACE_DIR ?= $(SIM_DIR)/trace
 
+# $(2): the bench files, $(3): events to record
 define trace_side
-	python3 scripts/port_trace.py recorder --top $(TOP) --output $(1)/port_trace.sv \
+	python3 scripts/port_trace.py recorder --top $(TOP) --output $(1)/port_trace.sv $(3) \
 	  $$(python3 scripts/port_trace.py sources $(1)/source)
 	{ python3 scripts/port_trace.py sources $(1)/source; \
-	  printf '%s\n' $(abspath $(BENCH_FILES) $(1)/port_trace.sv); } > $(1)/files.f
+	  printf '%s\n' $(abspath $(or $(2),$(BENCH_FILES)) $(1)/port_trace.sv); } > $(1)/files.f
 	python3 scripts/bench_runs.py --command "$(SIM_RUN) --top $(BENCH_TOP) -f $(abspath $(1))/files.f" \
 	  --workdir $(1) --logs $(1)/logs --trace $(1)/traces --jobs $(THREADS)
 endef
@@ -121,3 +123,24 @@ credit-case:
 	cd $(CREDIT_CASE_DIR) && ! $(SIM_RUN) --top $(BENCH_TOP) -f files.f +test=core_reset +keep_mc_over_reset \
 	  +period_ns=1.176 > run.log 2>&1
 	grep -m 1 'more than its 16 places' $(CREDIT_CASE_DIR)/run.log
+
+# The ECO revision's bench on the frozen RTL and on the patched copy. A run may differ
+# only from the first cycle in which the reserve refuses a candidate.
+ECO_TRACE_DIR = $(SIM_DIR)/eco_trace
+ECO_TRACE_SOURCE ?= $(BUILD)/eco/source
+ECO_TRACE_EVENT = reserve_refusal=u_tracker.candidate_valid & u_tracker.reserve_refuse
+ECO_BENCH_FILES = $(addprefix $(ECO_TRACE_SOURCE)/,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("$(ECO_TRACE_SOURCE)/design.json"))["bench"]["files"]))' 2>/dev/null))
+
+eco-trace-compare: $(ECO_TRACE_SOURCE)/design.json
+	rm -rf $(ECO_TRACE_DIR)
+	mkdir -p $(ECO_TRACE_DIR)/frozen/source $(ECO_TRACE_DIR)/eco/source
+	git rev-parse --verify '$(FROZEN_COMMIT)^{commit}' > $(ECO_TRACE_DIR)/frozen/commit
+	git archive $$(cat $(ECO_TRACE_DIR)/frozen/commit) | tar -x -C $(ECO_TRACE_DIR)/frozen/source
+	cd $(ECO_TRACE_SOURCE) && cp --parents design.json $$(python3 -c \
+	  'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(abspath $(ECO_TRACE_DIR))/eco/source/
+	$(call trace_side,$(ECO_TRACE_DIR)/frozen,$(ECO_BENCH_FILES),)
+	$(call trace_side,$(ECO_TRACE_DIR)/eco,$(ECO_BENCH_FILES),--event '$(ECO_TRACE_EVENT)')
+	@echo "frozen RTL $$(cat $(ECO_TRACE_DIR)/frozen/commit), against the ECO revision"
+	python3 scripts/port_trace.py compare --design $(ECO_TRACE_SOURCE)/design.json --after-event reserve_refusal \
+	  $(ECO_TRACE_DIR)/frozen/traces $(ECO_TRACE_DIR)/eco/traces
