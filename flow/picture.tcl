@@ -5,11 +5,11 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_2
 }
 read_def $::env(DEF)
 
-# cells, macros and pins, without the supply mesh that would hide them
+# cells, macros, pins and the clock nets, without the signal wires and the supply mesh that would hide them
 proc draw {} {
   gui::fit
   gui::set_display_controls "*" visible true
-  foreach hidden {Nets/Power Nets/Ground Instances/Physical/* Misc/* Tracks/* Heat\ Maps/* Rulers} {
+  foreach hidden {Nets/Signal Nets/Power Nets/Ground Instances/Physical/* Misc/* Tracks/* Heat\ Maps/* Rulers} {
     gui::set_display_controls $hidden visible false
   }
   gui::set_display_controls "Misc/Scale bar" visible true

@@ -3,6 +3,7 @@ PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/func.sdc
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
+FINAL_DIR = $(BUILD)/final
 PICTURE = $(BUILD)/picture/$(TOP).png
 CHECK_FLOORPLAN_DIR = $(BUILD)/check_floorplan
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
@@ -40,14 +41,14 @@ $(PLACE_DIR)/$(TOP).odb: $(STAMPS)/place.sha
 	  > $(PLACE_DIR)/place.log 2>&1 || { tail -n 30 $(PLACE_DIR)/place.log; exit 1; }
 	@grep -h '^place:' $(PLACE_DIR)/place.log
 
-# a small picture of the placed layout
-$(STAMPS)/picture.sha: $(PLACE_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(PLACE_DIR)/$(TOP).def flow/picture.tcl,)
+# a small picture of the routed layout
+$(STAMPS)/picture.sha: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call content_stamp,$(FINAL_DIR)/$(TOP).def flow/picture.tcl,)
 
 $(PICTURE): $(STAMPS)/picture.sha
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
-	  DEF=$(PLACE_DIR)/$(TOP).def IMAGE=$(abspath $@) $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	  DEF=$(FINAL_DIR)/$(TOP).def IMAGE=$(abspath $@) $(OPENROAD) -no_splash -exit flow/picture.tcl \
 	  > $(@D)/picture.log 2>&1 || { tail -n 30 $(@D)/picture.log; exit 1; }
 
 # the placed design held to the floorplan and scan targets
@@ -76,7 +77,6 @@ check-floorplan-case: $(PLACE_DIR)/$(TOP).odb
 # clock tree, routing, fill and the hand-off
 CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
-FINAL_DIR = $(BUILD)/final
 VIEWS_DIR = $(BUILD)/views
 SIGNOFF_DIR = $(BUILD)/signoff
 CHECK_CLOCK_TREE_DIR = $(BUILD)/check_clock_tree
