@@ -17,6 +17,7 @@ route-2     b9f78a2 full signoff +86.4     0       +7.1  8        0     47,973 /
 full-1      c53a977 full signoff +93.9     0       +8.6  9        0     49,412 / 7,345
 full-3      ace2c63 full signoff +108.3    0       +3.9  5        0     49,405 / 7,418
 full-3b     7405c7c sign-off     +108.3    0       +3.9  5        0     49,405 / 7,418
+scan-order  84b830e partial      +117.7    0       +7.5  5        0 (1) 41,925 / 6,976
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
@@ -29,5 +30,7 @@ Records
 * ``full-1.rst`` is the first ``make signoff`` from a clean checkout (OPEN on the record alone).
 * ``full-3.rst`` is the recorded run on the frozen RTL (FAIL on a stale pending row alone) and its repeat
   full-3b on the same build (SIGNOFF PASS).
+* ``scan-order.rst`` stitches the chains by clock-tree leaf after the tree is built, which took the delay cells from
+  11,627 to 4,139 (a partial sign-off run).
 
-(1) The router's own count; the sign-off DRC deck did not finish on this run.
+(1) The router's own count; the sign-off DRC deck did not finish on route-1 and was not run on scan-order.
