@@ -126,13 +126,16 @@ $(ROUTE_DIR)/$(TOP).odb: $(STAMPS)/route.sha
 
 # fill, final database, DEF, netlist and extracted timing
 $(STAMPS)/final.sha: $(ROUTE_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb flow/finish.tcl flow/loop_report.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,$(ROUTE_DIR)/$(TOP).odb flow/finish.tcl flow/loop_report.tcl scripts/cell_census.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
 
 $(FINAL_DIR)/$(TOP).def: $(STAMPS)/final.sha
 	@mkdir -p $(FINAL_DIR)
 	$(PNR_ENV) $(MODE_SDC) ROUTED_DB=$(ROUTE_DIR)/$(TOP).odb RESULTS=$(FINAL_DIR) $(PNR) flow/finish.tcl \
 	  > $(FINAL_DIR)/finish.log 2>&1 || { tail -n 30 $(FINAL_DIR)/finish.log; exit 1; }
 	@grep -h '^final: ' $(FINAL_DIR)/finish.log
+	$(PNR_ENV) FLOW_DIR=flow DB=$(FINAL_DIR)/$(TOP).odb $(PNR) scripts/cell_census.tcl > $(FINAL_DIR)/census.log 2>&1 \
+	  || { tail -n 30 $(FINAL_DIR)/census.log; exit 1; }
+	@grep -h '^census: ' $(FINAL_DIR)/census.log
 
 # GDS from the final DEF and the library layouts
 $(STAMPS)/gds.sha: $(FINAL_DIR)/$(TOP).def FORCE
