@@ -63,10 +63,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload,rotation",
-      "+test=latency,consecutive_writes",
-      "+test=snoop",
-      "+test=wake_hold,lost_write,next_step",
-      "+test=errors",
+      "+test=consecutive_writes,latency",
+      "+test=snoop,occupancy",
+      "+test=next_step,wake_hold,lost_write",
+      "+test=errors,rearm",
       "+test=backpressure",
       "+test=fill",
       "+test=core_reset",

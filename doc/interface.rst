@@ -412,8 +412,10 @@ The counters are 32 bits wide and wrap. ``ACCEPT_COUNT`` counts every accepted h
 cycles in which a directory write or a woken request withholds the accept. ``SEC_COUNT`` and ``DED_COUNT`` count a
 lookup once however many of its ways show the error.
 
-``STICKY`` bits are set by their events and cleared by writing 1. Bit 4 is kept for the next revision and reads 0 in
-this one. ``ECC_LOG`` and ``PROTO_LOG`` hold the first error seen while their valid bit is 0, and a write of any value
+``STICKY`` bits are set by their events and cleared by writing 1. Bit 4 reads 0 in the base revision. In the ECO
+revision it is set in every cycle in which the candidate is a DMA write and ``FREE_COUNT`` is 4 or less, so that the
+reserve holds it back (Snoop-filter slice specification, section ECO provisions). Everything else in this document
+holds for both revisions. ``ECC_LOG`` and ``PROTO_LOG`` hold the first error seen while their valid bit is 0, and a write of any value
 clears them. When one lookup shows errors in several ways, ``ECC_LOG`` names the lowest way with a double-bit error,
 or the lowest corrected way if no way has one. When an unmatched BIRsp and a reserved opcode are reported in the same
 cycle, ``PROTO_LOG`` records the BIRsp. An event in the same ``clk`` cycle as a clearing write is recorded after the
@@ -422,7 +424,10 @@ clear, so no event is lost.
 ``ERR_INJECT`` is written by software. While bit 7 is set, the next directory write (a decision's write or a
 single-bit write-back) stores its check bits XORed with the mask. Bit 7 clears at the edge at which that write is
 loaded into the directory write register. A mask with one bit set gives a single-bit error at the next lookup of that
-entry, and a mask with two bits set gives a double-bit error. The directory initialization after a core reset never
+entry, and a mask with two bits set gives a double-bit error. A write of ``ERR_INJECT`` in the cycle in which an armed
+injection is taken is applied after that injection. The directory write taken in that cycle uses the old mask, and the
+written value then stands. If it arms a new injection, that injection is taken by the next directory write that does
+not fall in the cycle right after the one taken, so none is lost and none is taken twice. The directory initialization after a core reset never
 uses it.
 
 Which corrected way is written back is given in the Snoop-filter slice specification, section Requests and directory

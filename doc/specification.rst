@@ -728,8 +728,8 @@ run                                configuration                          result
 
 A run that stops at a counterexample explores a number of states that varies with the scheduling of the two threads.
 Each failing run reproduces its finding, and the testbench has a test for each. A testbench run may chain several
-tests, each from its own power-on (``+test=wake_hold,lost_write,next_step``), because the sign-off takes at most
-twelve runs:
+tests (``+test=next_step,wake_hold,lost_write``), because the sign-off takes at most twelve runs. Each test starts
+from its own power-on and from the settings of a fresh run, so the order of a chain does not change its result:
 
 =========================================== ======= ==================================================================
 runs                                        finding testbench run

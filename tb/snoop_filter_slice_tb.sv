@@ -37,6 +37,7 @@ module snoop_filter_slice_tb;
 
   // clocks
   real period_ns = 1.176;
+  localparam real RING_PERIOD_NS = 5.0;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -53,7 +54,7 @@ module snoop_filter_slice_tb;
   initial begin
     #0.731;
     forever begin
-      #2.5;
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = ~ring_clk;
     end
   end
@@ -106,7 +107,8 @@ module snoop_filter_slice_tb;
   logic [46:0] ring_in_flit = '0;
   wire ring_out_valid;
   wire [46:0] ring_out_flit;
-  logic [3:0] ring_node_id = 4'h6;
+  localparam logic [3:0] NODE_ID = 4'h6;
+  logic [3:0] ring_node_id = NODE_ID;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
   logic [15:0] scan_in = '0;
@@ -212,6 +214,8 @@ module snoop_filter_slice_tb;
   int max_errors = 5;
   longint cycle = 0;
   longint watchdog_cycles = 200000;
+  longint test_start_cycle = 0;
+  realtime last_clk_time = 0;
   int bench_errors = 0;
 
   function automatic void bench_fail(string message);
@@ -224,21 +228,21 @@ module snoop_filter_slice_tb;
   endfunction
 
   // traffic and agent settings
-  int cmp_ready_percent = 100;
-  int dma_cmp_ready_percent = 100;
-  int bisnp_ready_percent = 100;
-  bit cmp_ready_force_low = 1'b0;
-  bit dma_cmp_ready_force_low = 1'b0;
-  int credit_delay_min = 2;
-  int credit_delay_max = 2;
-  bit credit_hold = 1'b0;
-  int birsp_delay_min = 2;
-  int birsp_delay_max = 12;
-  int next_step_percent = 0;
+  int cmp_ready_percent;
+  int dma_cmp_ready_percent;
+  int bisnp_ready_percent;
+  bit cmp_ready_force_low;
+  bit dma_cmp_ready_force_low;
+  int credit_delay_min;
+  int credit_delay_max;
+  bit credit_hold;
+  int birsp_delay_min;
+  int birsp_delay_max;
+  int next_step_percent;
   bit hold_lines [longint];
-  bit hold_all_birsp = 1'b0;
-  int rwd_switch_percent = 0;
-  int rwd_withdraw_percent = 0;
+  bit hold_all_birsp;
+  int rwd_switch_percent;
+  int rwd_withdraw_percent;
   bit keep_mc_over_reset = 1'b0;
 
   // core reset tracking
@@ -289,8 +293,8 @@ module snoop_filter_slice_tb;
   logic [45:0] bisnp_stalled_payload = '0;
 
   // host tags: 16-bit, kept at 0x100 and above so that no host tag looks like a DMA tag at the memory controller
-  int next_host_tag [4] = '{16'h0100, 16'h0100, 16'h0100, 16'h0100};
-  int next_dma_tag = 0;
+  int next_host_tag [4];
+  int next_dma_tag;
 
   function automatic int take_host_tag(int host);
     int tag;
@@ -360,17 +364,17 @@ module snoop_filter_slice_tb;
   endfunction
 
   // random traffic
-  bit traffic_on = 1'b0;
-  int traffic_req_percent = 30;
-  int traffic_rwd_percent = 15;
-  int traffic_dma_percent = 10;
-  int traffic_reserved_percent = 0;
-  int traffic_bad_birsp_percent = 0;
+  bit traffic_on;
+  int traffic_req_percent;
+  int traffic_rwd_percent;
+  int traffic_dma_percent;
+  int traffic_reserved_percent;
+  int traffic_bad_birsp_percent;
   int hot_sets [$];
-  int hot_tags = 12;
-  int cold_sets = 256;
-  int cold_set_base = 1024;
-  int hot_percent = 60;
+  int hot_tags;
+  int cold_sets;
+  int cold_set_base;
+  int hot_percent;
 
   function automatic logic [37:0] random_traffic_line();
     if (hot_sets.size() > 0 && chance(hot_percent))
@@ -499,8 +503,8 @@ module snoop_filter_slice_tb;
   endfunction
 
   // with the slice idle, a port whose header queue and input register empty at once is ready again in the next cycle
-  bit ready_after_idle_handshake = 1'b0;
-  longint ready_due [SOURCES] = '{-1, -1, -1, -1};
+  bit ready_after_idle_handshake;
+  longint ready_due [SOURCES];
 
   function automatic void check_ready_due();
     logic ready [SOURCES] = '{m2s_req_ready, m2s_rwd_ready, dma_wr_ready, m2s_rwd_writeback_ready};
@@ -833,9 +837,10 @@ module snoop_filter_slice_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    last_clk_time = $realtime;
     model.now = cycle;
-    if (cycle > watchdog_cycles) begin
-      bench_fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    if (cycle - test_start_cycle > watchdog_cycles) begin
+      bench_fail($sformatf("watchdog: test still going after %0d cycles", watchdog_cycles));
       finish_run();
     end
 
@@ -922,8 +927,8 @@ module snoop_filter_slice_tb;
   // ring master and monitor
   ring_response ring_responses [$];
   logic [46:0] ring_send_queue [$];
-  bit ring_background = 1'b0;
-  int ring_background_percent = 0;
+  bit ring_background;
+  int ring_background_percent;
   longint ring_cycle = 0;
   logic ring_previous_valid = 1'b0;
   logic [46:0] ring_previous_flit = '0;
@@ -931,6 +936,7 @@ module snoop_filter_slice_tb;
   int ring_since_reset = 100;
   bit ring_access_open = 1'b0;
   longint ring_forwarded = 0;
+  longint ring_sent_cycle = -1;
 
   function automatic bit is_request_to_node(logic [46:0] flit);
     return !flit[46] && flit[45:42] == ring_node_id;
@@ -987,6 +993,7 @@ module snoop_filter_slice_tb;
       if (ring_send_queue.size() > 0) begin
         ring_in_valid <= 1'b1;
         ring_in_flit <= ring_send_queue.pop_front();
+        ring_sent_cycle = cycle;
       end
       else if (ring_background && chance(ring_background_percent)) begin
         ring_in_valid <= 1'b1;
@@ -1163,11 +1170,14 @@ module snoop_filter_slice_tb;
     rst_n <= 1'b1;
   endtask
 
+  // a chained test may find another strap, which changes only under the ring reset
   task automatic power_on();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     clocks(10);
-    @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+    ring_node_id <= NODE_ID;
+    repeat (4) @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     @(posedge clk);
     rst_n <= 1'b1;
@@ -1212,7 +1222,7 @@ module snoop_filter_slice_tb;
     $display("%s: %0d requests, %0d host writes, %0d DMA writes in 1000 cycles", label, counts[0], counts[1] + counts[3], counts[2]);
   endfunction
 
-  logic [31:0] last_refusals = '0;
+  logic [31:0] last_refusals;
 
   // with the slice otherwise quiet, only entries that wait for BIRsp are live
   task automatic check_free_entries(string what);
@@ -1341,7 +1351,7 @@ module snoop_filter_slice_tb;
   endtask
 
   // uncontended latency from the input handshake; expected cycles from the interface latency table, -1 for none
-  int latency_max = 0;
+  int latency_max;
 
   task automatic measure_latency(string label, kind_t kind, int host, logic [37:0] addr, int expect_cmp, int expect_mc, int expect_snoop);
     sf_request r;
@@ -1847,6 +1857,190 @@ module snoop_filter_slice_tb;
     check_all_registers();
     ring_write(8'h04, 32'h1f);
     check_register(8'h04);
+  endtask
+
+  // ERR_INJECT written again in the cycle in which its armed injection is taken
+  localparam int REARM_WRITES = 5;
+  localparam int REARM_LATE = REARM_WRITES;
+
+  // a step launches its ring write only from a ring edge that follows a clk edge by 0.10 to 0.19 ns. That window
+  // lies midway between the phases at which one of the next ring edges meets a clk edge (0, 0.29, 0.58 and
+  // 0.88 ns at 1.176 ns), so the write always lands the same number of core cycles after its launch
+  localparam real REARM_PHASE_MIN = 0.10;
+  localparam real REARM_PHASE_MAX = 0.19;
+
+  // the read of each set looked up again by a DMA write to another line of it: 0 clean, 1 single, 2 double
+  task automatic rearm_lookup(int set, output int found);
+    logic [31:0] log;
+    sf_request probe = request(DMA_WRITE, 0, line_address(2, set));
+    wait_completed(probe);
+    ring_read(8'h06, log);
+    found = 0;
+    if (log[0]) begin
+      found = log[1] ? 2 : 1;
+      if (log[15:5] != set || log[4:2] != 0)
+        bench_fail($sformatf("rearm: ECC_LOG %h after a lookup of set %h names another place", log, set));
+      ring_write(8'h06, 32'h0);
+    end
+
+    // the model learns the error here, because only the ports tell which write took it
+    if (found == 1) begin
+      model.count_sec++;
+      model.sticky[0] = 1'b1;
+      model.count_dir_write++;
+    end
+    else if (found == 2) begin
+      model.count_ded++;
+      model.sticky[1] = 1'b1;
+      model.lose_line(line_address(1, set));
+      model.way_hosts[set][0] = '0;
+      model.way_excl[set][0] = 1'b0;
+      model.way_ded[set][0] = 1'b1;
+    end
+  endtask
+
+  // one step: a one-bit mask armed, then a two-bit mask written while five reads write the directory in
+  // consecutive cycles; position is the read whose write took the two-bit mask, REARM_LATE when none did
+  task automatic rearm_step(int step, int offset, output int position, output longint measured);
+    bit [6:0] old_mask = 7'(1 << (step % 7));
+    bit [6:0] new_mask = 7'(3 << (step % 6));
+    int sets [REARM_WRITES];
+    int found [REARM_WRITES];
+    sf_request reads [$];
+    longint launch_cycle;
+    logic [31:0] value;
+    bit error;
+    for (int i = 0; i < REARM_WRITES; i++)
+      sets[i] = 11'h400 + 8 * step + i;
+    ring_write(8'h05, {24'b0, 1'b1, old_mask});
+    model.inject_armed = 1'b0;
+
+    // a ring edge four ring cycles ahead of the launch, with the launch edge in the phase window
+    forever begin
+      realtime ahead;
+      realtime phase;
+      @(posedge ring_clk);
+      #0.01;
+      ahead = $realtime - 0.01 + 4 * RING_PERIOD_NS - last_clk_time;
+      phase = ahead - period_ns * $floor(ahead / period_ns);
+      if (phase >= REARM_PHASE_MIN && phase <= REARM_PHASE_MAX) begin
+        launch_cycle = cycle + longint'($floor(ahead / period_ns));
+        break;
+      end
+    end
+
+    // the reads are queued two edges ahead of their first handshake, the write one ring edge ahead of its slot
+    fork
+      begin
+        if (cycle >= launch_cycle + offset - 2)
+          bench_fail($sformatf("rearm step %0d: offset %0d lies before the planning edge", step, offset));
+        while (cycle < launch_cycle + offset - 2) begin
+          @(posedge clk);
+          #0.01;
+        end
+        for (int i = 0; i < REARM_WRITES; i++)
+          reads.push_back(request(READ_SHARED, i % 4, line_address(1, sets[i])));
+      end
+      begin
+        repeat (3) @(posedge ring_clk);
+        #0.01;
+        ring_access(1'b1, 8'h05, {24'b0, 1'b1, new_mask}, value, error);
+        if (error)
+          bench_fail("rearm: ring write of ERR_INJECT answered with an error");
+      end
+    join
+    foreach (reads[i])
+      wait_completed(reads[i]);
+    if (ring_sent_cycle != launch_cycle)
+      bench_fail($sformatf("rearm: ring write launched at core cycle %0d, planned for %0d", ring_sent_cycle, launch_cycle));
+    for (int i = 1; i < REARM_WRITES; i++)
+      if (reads[i].handshake_cycle != reads[0].handshake_cycle + i || reads[i].cmp_cycle != reads[0].cmp_cycle + i)
+        bench_fail($sformatf("rearm step %0d: reads not handed over and decided in consecutive cycles", step));
+    measured = reads[0].handshake_cycle - ring_sent_cycle;
+
+    // the written mask stands; an injection not yet taken is disarmed before the lookups, whose write-backs
+    // would take it
+    ring_read(8'h05, value);
+    if (value[6:0] != new_mask || value[31:8] != 0)
+      bench_fail($sformatf("rearm step %0d: ERR_INJECT reads %h after writing %h", step, value, {1'b1, new_mask}));
+    if (value[7])
+      ring_write(8'h05, {25'b0, new_mask});
+    model.inject_mask = new_mask;
+    model.inject_armed = 1'b0;
+    for (int i = 0; i < REARM_WRITES; i++)
+      rearm_lookup(sets[i], found[i]);
+
+    // the first write takes the new mask alone, or the old mask with the new one at least two writes later
+    position = -1;
+    if (found[0] == 2 && found.sum() == 2 && !value[7])
+      position = 0;
+    else if (found[0] == 1 && found[1] == 0) begin
+      int doubles = 0;
+      int singles = 0;
+      for (int i = 2; i < REARM_WRITES; i++) begin
+        if (found[i] == 2) begin
+          doubles++;
+          position = i;
+        end
+        if (found[i] == 1)
+          singles++;
+      end
+      if (doubles == 0 && value[7])
+        position = REARM_LATE;
+      if (doubles > 1 || singles > 0 || (doubles == 1 && value[7]))
+        position = -1;
+    end
+    $display("rearm step %0d: reads %0d core cycles after the ring launch, lookups %p, ERR_INJECT %h, new mask at %0d",
+             step, measured, found, value, position);
+    if (position < 0)
+      bench_fail($sformatf("rearm step %0d: lookups %p with ERR_INJECT %h fit no outcome of a write in one cycle",
+                           step, found, value));
+  endtask
+
+  // the sweep starts with the ring write after the reads and ends two steps after it lands before them. With
+  // the ring write in cycle j after the first injected write, the new mask goes to read max(2, j + 1), or to
+  // read 0 when j < 0, so the step with j = 0 is the last of two steps at read 2 before read 0
+  task automatic test_rearm();
+    int positions [int];
+    longint measured;
+    int early = 0;
+    int first = -8;
+    int edge_offset;
+    int hits = 0;
+    int step = 0;
+    power_on();
+    for (int offset = first; offset < 40 && early < 2; offset++) begin
+      int position;
+      rearm_step(step++, offset, position, measured);
+      if (measured != offset)
+        bench_fail($sformatf("rearm: step planned at offset %0d ran at %0d", offset, measured));
+      positions[offset] = position;
+      early = (position == 0) ? early + 1 : 0;
+    end
+    if (positions[first] == 0)
+      bench_fail("rearm: the sweep did not start before the ring write landed");
+
+    // the first offset at read 0 fixes j for every step, and each step is held to it
+    edge_offset = first - 1;
+    foreach (positions[offset])
+      if (positions[offset] != 0 && offset > edge_offset)
+        edge_offset = offset;
+    foreach (positions[offset]) begin
+      int j = edge_offset - offset;
+      int expected = (j < 0) ? 0 : (j + 1 < 2) ? 2 : (j + 1 >= REARM_WRITES) ? REARM_LATE : j + 1;
+      if (positions[offset] != expected)
+        bench_fail($sformatf("rearm: offset %0d put the new mask at read %0d, expected %0d for cycle %0d after the taken write",
+                             offset, positions[offset], expected, j));
+      if (j == 0 && positions.exists(offset - 2) && positions.exists(offset + 1) && positions[offset - 2] == 3 &&
+          positions[offset - 1] == 2 && positions[offset] == 2 && positions[offset + 1] == 0)
+        hits++;
+    end
+    $display("rearm: %0d steps, ring write in the cycle of the taken injection at offset %0d, seen %0d times",
+             positions.num(), edge_offset, hits);
+    if (hits == 0)
+      bench_fail("rearm: no step showed the ring write in the cycle of the taken injection");
+    ring_write(8'h05, 32'h0);
+    check_all_registers();
   endtask
 
   // memory credits, completion back-pressure and the snoop fence (R2), full buffer (R7)
@@ -2448,7 +2642,7 @@ module snoop_filter_slice_tb;
   logic [37:0] slot_pool [$];
   int slot_recall_sets [$];
   int slot_freed [$];
-  int slot_recalls = 0;
+  int slot_recalls;
 
   function automatic bit slot_uses_set(int set);
     foreach (slots[i])
@@ -2651,6 +2845,79 @@ module snoop_filter_slice_tb;
     fill_buffer(30, 10, 16, 0, 1000);
     fill_buffer(4, 40, 0, 16, 2000);
     fill_buffer(20, 20, 8, 8, 3000);
+    check_all_registers();
+  endtask
+
+  // every entry in turn is freed at its decision, recalls a victim and waits for BIRsp, with all entries below it
+  // waiting, so each index takes every kind of release
+  task automatic test_occupancy();
+    int sets [$];
+    int recall_set;
+    logic [37:0] spare;
+    power_on();
+    birsp_delay_min = 1;
+    birsp_delay_max = 6;
+    free_sets(TRACKER_DEPTH + 10, 0, sets);
+    for (int i = 0; i < TRACKER_DEPTH + 8; i++) begin
+      slot_pool.push_back(line_address(700 + i, sets[i]));
+      void'(request(READ_OWN, i % 4, slot_pool[i]));
+    end
+    recall_set = sets[TRACKER_DEPTH + 8];
+    for (int t = 0; t < WAYS; t++)
+      void'(request(READ_SHARED, t % 4, line_address(800 + t, recall_set)));
+    spare = line_address(1, sets[TRACKER_DEPTH + 9]);
+    wait_idle();
+
+    for (int k = 0; k < TRACKER_DEPTH; k++) begin
+      sf_request dma = request(DMA_WRITE, 0, spare);
+      sf_request read;
+      int waited = 0;
+      wait_completed(dma);
+      read = request(READ_SHARED, k % 4, line_address(900 + k, recall_set));
+      wait_recall(read);
+      while (!(read.recall != null && read.recall.retired && read.cmp_seen && read.mc_seen) && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (read.recall == null || !read.recall.retired)
+        bench_fail($sformatf("occupancy: recall from entry %0d never ended", k));
+      else if (read.recall.bitag != k)
+        bench_fail($sformatf("occupancy: recall with entries 0 to %0d waiting snoops as entry %0d", k - 1, read.recall.bitag));
+      clocks(4);
+      slot_freed = '{k};
+      void'(add_slot(1'b0));
+      settle_slots(1, $sformatf("read own into entry %0d", k));
+      if (k % 8 == 7) begin
+        clocks(10);
+        check_free_entries($sformatf("occupancy, entries 0 to %0d waiting", k));
+      end
+    end
+
+    // free entries p < a < b = a + 2^s + 1 with every other entry waiting, and three reads accepted in consecutive
+    // cycles: the free-entry search made at each accept is the one that the next accept uses
+    for (int s = 0; s < 6; s++)
+      for (int a = 1; a + (1 << s) + 1 < TRACKER_DEPTH; a++) begin
+        int leave [$];
+        sf_request reads [$];
+        leave = '{random_range(0, a - 1), a, a + (1 << s) + 1};
+        release_slots(leave);
+        for (int i = 0; i < 3; i++)
+          reads.push_back(add_slot(1'b0));
+        settle_slots(3, $sformatf("reads into entries %p", leave));
+        for (int i = 0; i < 3; i++)
+          if (reads[i].waiter == null || reads[i].handshake_cycle != reads[0].handshake_cycle + i ||
+              reads[i].waiter.first_snoop_cycle != reads[i].handshake_cycle + 8)
+            bench_fail($sformatf("occupancy: reads into entries %p not accepted in consecutive cycles (handshakes %0d %0d %0d)",
+                                 leave, reads[0].handshake_cycle, reads[1].handshake_cycle, reads[2].handshake_cycle));
+      end
+    clocks(10);
+    check_free_entries("occupancy, after the free-entry patterns");
+    foreach (slots[i])
+      hold_lines.delete(longint'(slot_line[slots[i].id]));
+    slots.delete();
+    wait_idle();
+    check_all_registers();
+    check_tracker_capacity("after the occupancy sweep");
     check_all_registers();
   endtask
 
@@ -2995,6 +3262,7 @@ module snoop_filter_slice_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0405 + 7);
+    random_start = random_state;
     keep_mc_over_reset = $test$plusargs("keep_mc_over_reset");
     model.tracker_depth = TRACKER_DEPTH;
     $display("run %s, clock period %0.3f ns", test_name, period_ns);
@@ -3018,7 +3286,69 @@ module snoop_filter_slice_tb;
     finish_run();
   end
 
+  // every test of a chain starts from the settings and bench state of a fresh run, so the order of a chain
+  // changes no result; the random stream restarts too
+  int unsigned random_start;
+
+  task automatic fresh_bench();
+    random_state = random_start;
+    test_start_cycle = cycle;
+
+    // agents
+    cmp_ready_percent = 100;
+    dma_cmp_ready_percent = 100;
+    bisnp_ready_percent = 100;
+    cmp_ready_force_low = 1'b0;
+    dma_cmp_ready_force_low = 1'b0;
+    credit_delay_min = 2;
+    credit_delay_max = 2;
+    credit_hold = 1'b0;
+    birsp_delay_min = 2;
+    birsp_delay_max = 12;
+    next_step_percent = 0;
+    hold_lines.delete();
+    hold_all_birsp = 1'b0;
+    rwd_switch_percent = 0;
+    rwd_withdraw_percent = 0;
+    ready_after_idle_handshake = 1'b0;
+    ready_due = '{-1, -1, -1, -1};
+    next_host_tag = '{16'h0100, 16'h0100, 16'h0100, 16'h0100};
+    next_dma_tag = 0;
+    memory_data.delete();
+
+    // random traffic
+    traffic_on = 1'b0;
+    traffic_req_percent = 30;
+    traffic_rwd_percent = 15;
+    traffic_dma_percent = 10;
+    traffic_reserved_percent = 0;
+    traffic_bad_birsp_percent = 0;
+    hot_sets.delete();
+    hot_tags = 12;
+    cold_sets = 256;
+    cold_set_base = 1024;
+    hot_percent = 60;
+
+    // ring
+    ring_background = 1'b0;
+    ring_background_percent = 0;
+    ring_responses.delete();
+    ring_send_queue.delete();
+
+    // test state
+    latency_max = 0;
+    last_refusals = '0;
+    slots.delete();
+    slot_new.delete();
+    slot_line.delete();
+    slot_pool.delete();
+    slot_recall_sets.delete();
+    slot_freed.delete();
+    slot_recalls = 0;
+  endtask
+
   task automatic run_test(string name);
+    fresh_bench();
     case (name)
       "workload": test_workload();
       "latency": test_latency();
@@ -3034,6 +3364,8 @@ module snoop_filter_slice_tb;
       "wake_hold": test_wake_hold();
       "rotation": test_rotation();
       "consecutive_writes": test_consecutive_writes();
+      "occupancy": test_occupancy();
+      "rearm": test_rearm();
       default: bench_fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3046,6 +3378,12 @@ module snoop_filter_slice_tb;
     cmp_ready_force_low = 1'b0;
     dma_cmp_ready_force_low = 1'b0;
     wait_idle();
+
+    // credits owed and ring accesses drain before the next power-on
+    for (int i = 0; i < 400 && (credit_due.size() > 0 || ring_send_queue.size() > 0); i++)
+      clocks(1);
+    if (credit_due.size() > 0 || ring_send_queue.size() > 0)
+      bench_fail($sformatf("%0d credits and %0d ring requests still due at the end of a test", credit_due.size(), ring_send_queue.size()));
     foreach (model.pending_victim[s])
       if (model.pending_victim[s] != 0)
         bench_fail($sformatf("read %0d in set %h never showed its recall or no-copy outcome", model.pending_victim[s], s));
