@@ -226,3 +226,4 @@ signoff: $(FINAL_DIR)/$(TOP).gds views
 	  grep -E '^(make.*Error|[a-z-]+: |SCAN SHIFT|known controls|frozen RTL|[0-9]+ of )' $(SIGNOFF_DIR)/project-checks.log; \
 	  if [ "$$checks" -eq 0 ]; then echo "project checks: pass"; else echo "project checks: fail"; fi; \
 	  test $$status -eq 0 && test "$$checks" -eq 0
+-include flow/eco.mk
