@@ -93,3 +93,45 @@ $(STAMPS)/eco_views.done: $(STAMPS)/eco_views.sha
 eco-scan-shift: $(ECO_FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \
 	  SCAN_REPORT=$(ECO_ROUTE_DIR)/eco.log SCAN_DIR=$(ECO_SCAN_DIR)
+
+# the own checks of the base, run on the ECO revision
+ECO_CHECK_DIR = $(ECO_DIR)/checks
+ECO_TRACE_CASE_DIR = $(SIM_DIR)/eco_trace_case
+
+.PHONY: eco-project-checks eco-check-clock-tree eco-check-vt-share eco-four-state eco-trace-compare-case
+
+eco-check-clock-tree: $(ECO_FINAL_DIR)/$(TOP).def
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(PNR_ENV) FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def SPEF=$(ECO_FINAL_DIR)/$(TOP).spef FUNC_SDC=constraints/func.sdc \
+	  $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl > $(ECO_CHECK_DIR)/clock_tree.log 2>&1; status=$$?; \
+	  grep -E '^(pass|fail|info) ' $(ECO_CHECK_DIR)/clock_tree.log; test $$status -eq 0
+
+eco-check-vt-share: $(ECO_FINAL_DIR)/$(TOP).def
+	@mkdir -p $(ECO_CHECK_DIR)
+	$(PNR_ENV) FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def $(OPENROAD) -no_splash -exit scripts/check_vt_share.tcl \
+	  > $(ECO_CHECK_DIR)/vt_share.log 2>&1; status=$$?; \
+	  grep -E '^(pass|fail|info) ' $(ECO_CHECK_DIR)/vt_share.log; test $$status -eq 0
+
+eco-four-state:
+	$(MAKE) --no-print-directory four-state FOUR_STATE_PATCH=eco/rtl.patch FOUR_STATE_DIR=$(SIM_DIR)/eco_four_state
+
+# The comparison must fail on a copy of the ECO revision whose BIRsp ready rises one
+# cycle late, every run before its first refusal by the reserve.
+eco-trace-compare-case: $(ECO_SOURCE)/design.json
+	rm -rf $(ECO_TRACE_CASE_DIR)
+	mkdir -p $(ECO_TRACE_CASE_DIR)/source
+	cp -r $(ECO_SOURCE)/. $(ECO_TRACE_CASE_DIR)/source/
+	patch -p1 --batch --no-backup-if-mismatch -d $(ECO_TRACE_CASE_DIR)/source < tests/cases/late_birsp_ready.patch
+	! $(MAKE) --no-print-directory eco-trace-compare ECO_TRACE_SOURCE=$(ECO_TRACE_CASE_DIR)/source \
+	  ECO_TRACE_DIR=$(ECO_TRACE_CASE_DIR)/trace > $(ECO_TRACE_CASE_DIR)/make.log 2>&1
+	grep -E '^(test=.*first difference|[0-9]+ of)' $(ECO_TRACE_CASE_DIR)/make.log
+	grep -q '^0 of [0-9]* runs alike, 0 differ only after' $(ECO_TRACE_CASE_DIR)/make.log
+	test "$$(grep -cE '^test=.*first difference at clk edge [0-9]+: m2s_birsp_ready ' \
+	  $(ECO_TRACE_CASE_DIR)/make.log)" -eq "$$(python3 -c \
+	  'import json; print(len(json.load(open("$(ECO_SOURCE)/design.json"))["bench"]["plusargs"]))')"
+
+eco-project-checks: eco-check-clock-tree eco-check-vt-share eco-four-state eco-trace-compare eco-trace-compare-case \
+  $(ECO_FINAL_DIR)/$(TOP).def
+	$(MAKE) --no-print-directory eco-scan-shift
+	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \
+	  SCAN_REPORT=$(ECO_ROUTE_DIR)/eco.log SCAN_CASE_DIR=$(SIM_DIR)/eco_scan_shift_case

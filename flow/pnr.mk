@@ -215,15 +215,32 @@ project-checks: check-floorplan check-floorplan-case check-clock-tree check-cloc
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_REPORT=$(CTS_DIR)/cts.log
 	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_REPORT=$(CTS_DIR)/cts.log
 
-# the own checks and the sign-off run both run, whichever fails, and the target fails if either does
-signoff: $(FINAL_DIR)/$(TOP).gds views
+# Both revisions are built, the ECO from the base database of the same run. The own
+# checks of each and the two sign-off runs, one after the other, all run whichever
+# fails, and the target fails if any does.
+SIGNOFF_REVISIONS = $(TOP) $(TOP)_eco
+SIGNOFF_CHECKS = project-checks eco-project-checks
+
+signoff: $(FINAL_DIR)/$(TOP).gds views eco-gds eco-views
 	@mkdir -p $(SIGNOFF_DIR)
-	$(MAKE) --no-print-directory -k project-checks > $(SIGNOFF_DIR)/project-checks.log 2>&1; \
-	  echo $$? > $(SIGNOFF_DIR)/project-checks.status
-	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP) \
-	  > $(SIGNOFF_DIR)/$(TOP).log 2>&1; status=$$?; tail -n 60 $(SIGNOFF_DIR)/$(TOP).log; \
-	  checks=$$(cat $(SIGNOFF_DIR)/project-checks.status); \
-	  grep -E '^(make.*Error|[a-z-]+: |SCAN SHIFT|known controls|frozen RTL|[0-9]+ of )' $(SIGNOFF_DIR)/project-checks.log; \
-	  if [ "$$checks" -eq 0 ]; then echo "project checks: pass"; else echo "project checks: fail"; fi; \
-	  test $$status -eq 0 && test "$$checks" -eq 0
+	for checks in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory -k $$checks > $(SIGNOFF_DIR)/$$checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_DIR)/$$checks.status; \
+	done
+	for name in $(SIGNOFF_REVISIONS); do \
+	  signoff run signoff/$$name.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$name \
+	    > $(SIGNOFF_DIR)/$$name.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$$name.status; \
+	done
+	@failed=0; \
+	for name in $(SIGNOFF_REVISIONS); do \
+	  tail -n 40 $(SIGNOFF_DIR)/$$name.log; \
+	  test "$$(cat $(SIGNOFF_DIR)/$$name.status)" -eq 0 || failed=1; \
+	done; \
+	for checks in $(SIGNOFF_CHECKS); do \
+	  grep -E '^(make.*Error|[a-z-]+: |SCAN SHIFT|known controls|frozen RTL|[0-9]+ of )' $(SIGNOFF_DIR)/$$checks.log; \
+	  if [ "$$(cat $(SIGNOFF_DIR)/$$checks.status)" -eq 0 ]; then echo "$$checks: pass"; \
+	  else echo "$$checks: fail"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 -include flow/eco.mk
