@@ -81,14 +81,14 @@ FROZEN_COMMIT ?= 73ec268
 TRACE_PATCH ?=
 TRACE_DIR ?= $(SIM_DIR)/trace
 
-# $(2): the bench files, $(3): events to record
+# $(2): the bench files, $(3): events to record, $(4): the design description that names the runs
 define trace_side
 	python3 scripts/port_trace.py recorder --top $(TOP) --output $(1)/port_trace.sv $(3) \
 	  $$(python3 scripts/port_trace.py sources $(1)/source)
 	{ python3 scripts/port_trace.py sources $(1)/source; \
 	  printf '%s\n' $(abspath $(or $(2),$(BENCH_FILES)) $(1)/port_trace.sv); } > $(1)/files.f
 	python3 scripts/bench_runs.py --command "$(SIM_RUN) --top $(BENCH_TOP) -f $(abspath $(1))/files.f" \
-	  --workdir $(1) --logs $(1)/logs --trace $(1)/traces --jobs $(THREADS)
+	  --workdir $(1) --logs $(1)/logs --trace $(1)/traces --jobs $(THREADS) --design $(or $(4),design.json)
 endef
 
 trace-compare:
@@ -139,8 +139,8 @@ eco-trace-compare: $(ECO_TRACE_SOURCE)/design.json
 	git archive $$(cat $(ECO_TRACE_DIR)/frozen/commit) | tar -x -C $(ECO_TRACE_DIR)/frozen/source
 	cd $(ECO_TRACE_SOURCE) && cp --parents design.json $$(python3 -c \
 	  'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(abspath $(ECO_TRACE_DIR))/eco/source/
-	$(call trace_side,$(ECO_TRACE_DIR)/frozen,$(ECO_BENCH_FILES),)
-	$(call trace_side,$(ECO_TRACE_DIR)/eco,$(ECO_BENCH_FILES),--event '$(ECO_TRACE_EVENT)')
+	$(call trace_side,$(ECO_TRACE_DIR)/frozen,$(ECO_BENCH_FILES),,$(ECO_TRACE_SOURCE)/design.json)
+	$(call trace_side,$(ECO_TRACE_DIR)/eco,$(ECO_BENCH_FILES),--event '$(ECO_TRACE_EVENT)',$(ECO_TRACE_SOURCE)/design.json)
 	@echo "frozen RTL $$(cat $(ECO_TRACE_DIR)/frozen/commit), against the ECO revision"
 	python3 scripts/port_trace.py compare --design $(ECO_TRACE_SOURCE)/design.json --after-event reserve_refusal \
 	  $(ECO_TRACE_DIR)/frozen/traces $(ECO_TRACE_DIR)/eco/traces
