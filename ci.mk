@@ -1,5 +1,5 @@
 CI_DIR = $(BUILD)/ci
-CI_CHECKS = function place equiv early floorplan floorplan-case
+CI_CHECKS = function eco-function place equiv early floorplan floorplan-case
 
 .PHONY: ci $(addprefix ci-,$(CI_CHECKS))
 
@@ -24,6 +24,11 @@ ci:
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS) \
 	  > $(CI_DIR)/function.log 2>&1; status=$$?; tail -n 25 $(CI_DIR)/function.log; test $$status -eq 0
+
+# the ECO revision's design description, bench runs and coverage on the patched copy
+ci-eco-function: eco-source
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage --out $(CI_DIR)/eco-function -j $(THREADS) \
+	  > $(CI_DIR)/eco-function.log 2>&1; status=$$?; tail -n 25 $(CI_DIR)/eco-function.log; test $$status -eq 0
 
 ci-place: place
 

@@ -171,3 +171,114 @@ message model run ``messages_today``.
        with the core.
      - ``test=core_reset`` with the credit check of the testbench, and its failing case with the memory controller
        kept over the reset
+
+ECO revision
+------------
+
+The reserve of section ECO provisions of the specification was reviewed before its patch was written. The reading
+had only the requirements and the specification's sections on accept rules, ECO provisions and protocol model results,
+and worked concrete cases through them: the reserve at four and five free entries with a release and an allocation in
+one cycle, the exempt classes and a woken request within the reserve, ``STICKY[4]`` against its clearing write, each
+reset alone, the new register's clock, scan and reset, and the loop's slack. Fifteen findings resulted. Where a finding
+rested on a document that the reading did not have, the fix column names it. The specification and the integration
+notes were changed where the fix says so. The message model passes at the final rule (``messages_eco_writeback_class``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With one ready on ``m2s_rwd``, an ordinary write refused by the reserve holds the port, and the writeback that
+       answers a BISnp, behind it on the same port, never enters.
+     - none
+     - Already handled: the port has a ready for each class, and a host may withdraw an offer or offer the other
+       class in a cycle without transfer (Snoop-filter slice interface, the ``m2s_rwd`` port). The integration notes
+       forbid holding a writeback behind an ordinary write.
+     - ``test=reserve_next_step``
+   * - E2
+     - Waiting DMA writes and refused queued writes can hold every write-buffer line, so a writeback finds no line.
+     - none
+     - Already bounded. The bound in the specification, section Pipeline, now counts the writeback queue too: at most
+       58 of the 64 lines wait for anything but memory credits.
+     - ``test=reserve_next_step``
+   * - E3
+     - The reserved opcode has no class of its own, and loaded as a read it would be refused.
+     - spec gap
+     - The class register holds the opcode (3 for the reserved one), and the refused classes are those with bit 1
+       clear, which the specification now states.
+     - ``test=reserve_edges``
+   * - E4
+     - Clean evicts and the reserved opcode can take the last four entries, and a clean evict behind a refused read
+       waits with it.
+     - spec gap
+     - The specification now says that the last four entries are kept for requests that need no snoop, which release
+       their entries at their decisions, and how a request behind a refused header waits.
+     - ``test=reserve_edges``
+   * - E5
+     - A host that waits for the Cmp of its clean evict before answering a BISnp of that line deadlocks with the
+       snooping entry, which blocks the clean evict.
+     - spec gap
+     - The integration notes now require a host to answer at once when only a clean evict of the line is in flight.
+     - ``test=reserve_edges``
+   * - E6
+     - A capacity recall that allocated an entry of its own would take entries past the reserve.
+     - none
+     - Already so in the RTL: a recall is tracked in the entry of its read. The specification now states it.
+     - ``test=fill``
+   * - E7
+     - A refusal in the cycle of a write of 1 to ``STICKY[4]`` could be lost.
+     - none
+     - Already specified for every ``STICKY`` bit: an event in the cycle of a clearing write is recorded after the
+       clear (Snoop-filter slice interface, section Register ring).
+     - ``test=reserve_sticky``
+   * - E8
+     - The text did not say whether ``STICKY[4]`` is set when a DMA write is also blocked or withheld for another
+       reason, and one reading needs the inverse of the blocking terms on the loop.
+     - spec gap
+     - ``STICKY[4]`` is set whenever the candidate is a valid DMA write and ``FREE_COUNT`` <= 4, from registers only.
+     - ``test=reserve_sticky``
+   * - E9
+     - The new ``STICKY[4]`` flop on a gated leaf could miss a refusal.
+     - spec gap
+     - The ``STICKY`` bits have no enable, and the new flop joins the leaf of ``STICKY[3]`` and its scan chain (ECO
+       run record).
+     - gate-level runs of the sign-off on the ECO netlist, scan shift through the ECO chains
+   * - E10
+     - The domain and reset of ``STICKY[4]`` and the reset value of the free count were not stated for each reset
+       alone.
+     - spec gap
+     - ``STICKY[4]`` is a core register like bits 3 to 0, and ``FREE_COUNT`` resets to the depth (Snoop-filter slice
+       interface, section Register ring).
+     - ``test=reserve_resets``
+   * - E11
+     - A ring read of the 6-bit ``FREE_COUNT`` across the clock crossing could mix two values.
+     - none
+     - Already handled: a ring read is answered from a core-side response register held until the request falls.
+     - ``test=ring``
+   * - E12
+     - The rule read as a true count predicts an accept one cycle before the registered count allows it.
+     - spec gap
+     - The specification now states the rule on ``FREE_COUNT``, with allocations counted from t+1 and releases from
+       t+2.
+     - ``test=reserve_edges``
+   * - E13
+     - Nothing bounds the wait of a DMA write or read once the reserve is left.
+     - note
+     - The specification states what bounds it (the lines that the hosts hold) and gives no bound in cycles.
+     - not tested
+   * - E14
+     - The number of loop levels that fit did not follow from the stated figures.
+     - note
+     - Derived again on one basis (31 levels, 27 with skew and derate kept).
+     - routed loop slack in the ECO run record
+   * - E15
+     - The ECO run as planned would pass an RTL that accepts ordinary writes within the reserve.
+     - note
+     - The ECO runs check that no read, ordinary write or DMA write is accepted while ``FREE_COUNT`` <= 4, and that
+       writebacks, clean evicts and the reserved opcode are.
+     - ``test=reserve_next_step``, ``test=reserve_edges``

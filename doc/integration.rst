@@ -108,20 +108,52 @@ The supply pins of the block are the M8 and M9 mesh, VDD and VSS. The static IR 
 own share, so the chip grid must deliver the supply to the mesh pins within its own share on top of it, at the feed
 pitch assumed by the block's IR check.
 
+Revisions
+---------
+
+The block comes in two revisions with the same ports, pins, outline and clock tree. The base revision suits hosts that
+answer a BISnp at once. A host of the next stepping answers a BISnp of a line that it holds dirty only after the Cmp
+of its writeback of that line, and with such hosts the base can deadlock: DMA writes to lines that one host holds dirty
+can fill every tracker entry, and the host's writebacks then find no entry. The ECO revision keeps the last four
+entries for requests that need no snoop (Snoop-filter slice specification, section ECO provisions) and must be used
+with next-stepping hosts. It works with hosts of either kind.
+
+The reserve changes nothing while more than four entries are free, which is every cycle of a workload whose requests
+need no back-invalidate. With next-stepping hosts that hold lines that DMA writes or reads snoop, it engages once 44
+entries are in use, and DMA writes, host reads and ordinary host writes are then refused until entries are released.
+Their throughput in that phase is set by the hosts' writebacks and BIRsps, each of which frees an entry, while
+writebacks, clean evicts and the reserved opcode are still accepted.
+
+Software reads ``FREE_COUNT`` to see how close the tracker is to the reserve, and ``STICKY[4]`` to learn that the
+reserve held a DMA write back at least once since the bit was last cleared by writing 1. A bit that is set again soon
+after each clear shows that DMA writes wait on the hosts, so that DMA throughput is limited by snoops, not by memory.
+Both registers read the same in the base, where ``STICKY[4]`` stays 0.
+
 Hand-off views
 --------------
 
-======== ===========================================================================================
-view     contents
-======== ===========================================================================================
-GDS      the routed block with the macros merged
-LEF      the abstract with pins, blockages up to M7 and the M8 and M9 supply mesh
-Liberty  timing model of the block at the sign-off corners
-netlist  the routed netlist with scan chains, for equivalence and simulation
-SPEF     parasitics extracted from the routed block
-SDC      the constraints by mode, ``func`` and ``shift``
-======== ===========================================================================================
+``make views`` writes the views of the base revision to ``build/views`` and ``make eco-views`` those of the ECO
+revision to ``build/eco/views``, from the final database of each.
+
+======== ============================================== =============================================================
+view     file                                           contents
+======== ============================================== =============================================================
+GDS      ``snoop_filter_slice.gds`` (in ``final``)      the routed block with the standard cells merged
+LEF      ``snoop_filter_slice.lef``                     the abstract with pins, blockages up to M7 and the M8 and M9
+                                                        supply mesh
+Liberty  ``snoop_filter_slice.slow.lib``, ``.fast.lib`` timing model at SS and FF, each written in a session with only
+                                                        that corner loaded
+netlist  ``snoop_filter_slice.v``                       the routed netlist with scan chains, without fill and taps
+SPEF     ``snoop_filter_slice.slow.spef``, ``.fast.spef`` parasitics extracted from the routed block, one file a corner
+SDC      ``snoop_filter_slice.func.sdc``, ``.shift.sdc`` the constraints by mode, as the layout reads them
+======== ============================================== =============================================================
+
+The Liberty models are written from the functional constraints without their input driver, which would otherwise be
+counted into every arc and make hold at the next level look better than it is. Both SPEF files come from the one set of
+extraction rules of the platform, so they differ only in name. The timing models hold no shift-mode arcs, and the
+tester's constraints are in the shift-mode SDC.
 
 The Liberty views of the SRAM macros are typical only and carry a 10% derate. Every timing figure through a macro,
 and so the block Liberty model and the slack reported for paths that enter or leave the macros, is an estimate. The
-macro powers in the IR check are given figures, not derived from the macro views.
+macro powers in the IR check are given figures, not derived from the macro views. The SRAM macros have no layout in the
+kit, so the GDS holds an empty cell of each macro's name, to be replaced by the memory's own layout.

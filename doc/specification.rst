@@ -620,11 +620,18 @@ goes to the first candidate in the rotation. While reads are refused no host can
 reserved opcode, a protocol error recorded in ``STICKY[3]``, the requests that can take a freed entry ahead of a DMA
 write or a read are bounded by the lines that the hosts hold. No bound in cycles is given.
 
-The testbench of the ECO revision adds a run of next-stepping hosts against the reserve. DMA writes to lines that one
-host holds dirty fill every entry but the reserve and wait for that host. An ordinary host write to a line that no
-entry waits for then heads its queue and is refused, and the host's writebacks and BIRsps must still complete every
-waiting write. The run also checks that ``STICKY[4]`` is set, that no DMA write or host read is accepted while four or
-fewer entries are free, and that the base runs are unchanged at the ports while the reserve is not reached.
+The testbench of the ECO revision, ``eco/tests.patch``, adds a test of next-stepping hosts against the reserve
+(``test=reserve_next_step``). DMA writes to lines that one host holds dirty fill every entry but the reserve and wait
+for that host. An ordinary host write and a read then head their queues and are refused, and the host's writebacks and
+BIRsps must still complete every waiting write. The test also checks that ``STICKY[4]`` is set. A checker in every run
+fails any DMA write, read or ordinary write accepted while four or fewer entries can have been free.
+``test=reserve_edges`` covers the reserve at exactly five and four free entries, the first accept after a release, a
+release and an allocation in one cycle, and a woken request. ``test=reserve_sticky`` sweeps a single refusal across
+the clearing write of ``STICKY[4]``, and ``test=reserve_resets`` resets the core alone and the ring alone with the
+reserve engaged, with an access in the first cycle after each. The new tests are chained into existing runs, so the
+revision keeps twelve. Tests that held every entry with reads (``test=occupancy``) hold all but the reserve instead.
+``make eco-trace-compare`` shows that runs in which the reserve never refuses are alike at the ports against the frozen
+RTL, and that every other run first differs at or after the first refusal.
 
 New flops join existing clock-gate leaves and scan chains. Idle buffers and inverter pairs near the ECO point may be
 reused, as the reference on ECO with existing buffers and inverters describes. The ECO is a script on the frozen
@@ -740,8 +747,10 @@ runs                                        finding testbench run
                                                     completion queue
 ``messages_no_mask``, ``pipeline_no_mask``  R3      ``test=snoop``, a read waiting in a full set
 ``pipeline_hold_refused``                   R4      ``test=next_step``, a writeback passing a refused DMA write
-``messages_eco_any_write``                  R6      ``test=next_step`` of the ECO revision, written with it
-``messages_eco``,                           R11     ``test=next_step`` of the ECO revision, written with it
+``messages_eco_any_write``                  R6      ``test=reserve_next_step`` of the ECO revision, an ordinary write
+                                                    refused within the reserve
+``messages_eco``,                           R11     ``test=reserve_next_step`` of the ECO revision, writebacks taken
+                                                    while refused headers head the other queues
 ``messages_eco_shared_queue``
 ``pipeline_single_register``                R12     ``test=workload`` and ``test=consecutive_writes``, consecutive
                                                     reads that each write the directory
