@@ -211,20 +211,21 @@ notes were changed where the fix says so. The message model passes at the final 
      - spec gap
      - The class register holds the opcode (3 for the reserved one), and the refused classes are those with bit 1
        clear, which the specification now states.
-     - ``test=reserve_edges``
+     - ``test=reserve_next_step`` (a reserved opcode accepted within the reserve)
    * - E4
      - Clean evicts and the reserved opcode can take the last four entries, and a clean evict behind a refused read
        waits with it.
      - spec gap
      - The specification now says that the last four entries are kept for requests that need no snoop, which release
        their entries at their decisions, and how a request behind a refused header waits.
-     - ``test=reserve_edges``
+     - ``test=reserve_next_step`` (a clean evict accepted within the reserve). A clean evict behind a refused read is
+       not tested.
    * - E5
      - A host that waits for the Cmp of its clean evict before answering a BISnp of that line deadlocks with the
        snooping entry, which blocks the clean evict.
      - spec gap
      - The integration notes now require a host to answer at once when only a clean evict of the line is in flight.
-     - ``test=reserve_edges``
+     - not tested: the host models of the testbench always answer at once
    * - E6
      - A capacity recall that allocated an entry of its own would take entries past the reserve.
      - none
