@@ -221,7 +221,7 @@ project-checks: check-floorplan check-floorplan-case check-clock-tree check-cloc
 SIGNOFF_REVISIONS = $(TOP) $(TOP)_eco
 SIGNOFF_CHECKS = project-checks eco-project-checks
 
-signoff: $(FINAL_DIR)/$(TOP).gds views eco-gds eco-views
+signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-gds eco-views
 	@mkdir -p $(SIGNOFF_DIR)
 	for checks in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory -k $$checks > $(SIGNOFF_DIR)/$$checks.log 2>&1; \
