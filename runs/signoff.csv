@@ -2,16 +2,35 @@ name,figure,value
 snoop_filter_slice,bench_mc_latency_max_cycles,9
 snoop_filter_slice,bench_nowrite_accepts_per_kcycle,1000
 snoop_filter_slice,bench_write_accepts_per_kcycle,500
-snoop_filter_slice,cell_area_um2,7417.82
+snoop_filter_slice,cell_area_um2,6975.61
 snoop_filter_slice,core_area_um2,69858
 snoop_filter_slice,die_area_um2,72164.7
 snoop_filter_slice,excepted_endpoints,3682
 snoop_filter_slice,exceptions,10
-snoop_filter_slice,hold_slack_ns,0.003942
+snoop_filter_slice,hold_slack_ns,0.007536
 snoop_filter_slice,max_delays_ns,11.176
 snoop_filter_slice,period_ns,1.176
-snoop_filter_slice,power_mw,52.0175
-snoop_filter_slice,setup_slack_ns,0.108267
+snoop_filter_slice,power_mw,52.0116
+snoop_filter_slice,setup_slack_ns,0.117674
 snoop_filter_slice,synth_cells,32126
 snoop_filter_slice,timed_endpoints,42886
-snoop_filter_slice,wire_length_um,572627
+snoop_filter_slice,wire_length_um,609972
+snoop_filter_slice_eco,bench_mc_latency_max_cycles,9
+snoop_filter_slice_eco,bench_nowrite_accepts_per_kcycle,1000
+snoop_filter_slice_eco,bench_write_accepts_per_kcycle,500
+snoop_filter_slice_eco,cell_area_um2,6981.28
+snoop_filter_slice_eco,core_area_um2,69858
+snoop_filter_slice_eco,die_area_um2,72164.7
+snoop_filter_slice_eco,eco_cells_added_or_moved,66
+snoop_filter_slice_eco,eco_cells_removed,7
+snoop_filter_slice_eco,eco_cells_resized,0
+snoop_filter_slice_eco,excepted_endpoints,3688
+snoop_filter_slice_eco,exceptions,10
+snoop_filter_slice_eco,hold_slack_ns,0.007505
+snoop_filter_slice_eco,max_delays_ns,11.176
+snoop_filter_slice_eco,period_ns,1.176
+snoop_filter_slice_eco,power_mw,52.0174
+snoop_filter_slice_eco,setup_slack_ns,0.111514
+snoop_filter_slice_eco,synth_cells,32231
+snoop_filter_slice_eco,timed_endpoints,42895
+snoop_filter_slice_eco,wire_length_um,611620
