@@ -18,6 +18,8 @@ full-1      c53a977 full signoff +93.9     0       +8.6  9        0     49,412 /
 full-3      ace2c63 full signoff +108.3    0       +3.9  5        0     49,405 / 7,418
 full-3b     7405c7c sign-off     +108.3    0       +3.9  5        0     49,405 / 7,418
 scan-order  84b830e partial      +117.7    0       +7.5  5        0 (1) 41,925 / 6,976
+full-4      a50f477 full signoff +117.7    0       +7.5  5        0     41,925 / 6,976
+full-4 ECO  092af0d full signoff +111.5    0       +7.5  n/a      0     41,984 / 6,981
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
@@ -32,5 +34,8 @@ Records
   full-3b on the same build (SIGNOFF PASS).
 * ``scan-order.rst`` stitches the chains by clock-tree leaf after the tree is built, which took the delay cells from
   11,627 to 4,139 (a partial sign-off run).
+* ``full-4.rst`` is the recorded ``make signoff`` of both revisions, with the accept loop and the worst paths.
+* ``eco-1.rst`` is the ECO stage and its figures, and ``trace-compare.rst`` the port traces of both revisions against
+  the frozen RTL.
 
 (1) The router's own count; the sign-off DRC deck did not finish on route-1 and was not run on scan-order.
