@@ -39,9 +39,23 @@ The RTL is frozen at commit 73ec268. The ECO revision changes it only through
 database that the ECO starts from is the base's final database built from
 commit a50f477 (run full-4). No later commit changes an input of any stage, so
 `make signoff` at any later commit builds the same two layouts.
-Nothing is listed as open in [signoff/pending](signoff/pending). Weaknesses
-that are known but not failing are listed in the run records and in the
-design review ([doc/design_review.rst](doc/design_review.rst)).
+Nothing is listed as open in [signoff/pending](signoff/pending). These
+weaknesses are known and fail no check:
+
+- At the ports, the bench cannot tell a `STICKY[4]` event kept in the cycle of
+  its clearing write from a clear one cycle later. It shows the `ERR_INJECT`
+  re-arm edge only through a ring latency fitted over a sweep, worked out for
+  the specified clock periods.
+- In the ECO revision, the fill and occupancy tests hold all but the four
+  reserve entries with waiting requests, so entries 44 to 47 are not held
+  that way.
+- A clean evict behind a refused read, and the host rule for a clean evict in
+  flight, are not tested (design review, E4 and E5). No bound in cycles is
+  given for a DMA write's wait once the reserve is left (E13).
+- The sign-off's DRC deck ran on 151 of the die's 754 windows, by its own draw.
+- The reserve gate and the list of changed registers in `flow/eco.tcl` are
+  written for this change. The equivalence checks of the ECO sign-off prove
+  the result.
 
 | target (specification) | limit | base (run full-4, a50f477) | ECO (run full-4, 092af0d) | judged by |
 |---|---|---|---|---|
