@@ -95,3 +95,17 @@ The worst hold paths at FF (func), over both clocks:
 
 Not run in this record: the antenna check (not applicable, since the kit's technology has no antenna rules), the
 levels and rebuilt checks (no hardened sub-block and no committed view), and no [[fault]] is listed.
+
+Release runs
+------------
+
+The clone was then brought to commit 0996eee, which adds the recorded figures, and ``signoff run --release`` ran on
+the same build for each configuration, one after the other, at twelve jobs. A release run takes every check and
+compares the figures with the record.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS snoop_filter_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS snoop_filter_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -34,7 +34,8 @@ Records
   full-3b on the same build (SIGNOFF PASS).
 * ``scan-order.rst`` stitches the chains by clock-tree leaf after the tree is built, which took the delay cells from
   11,627 to 4,139 (a partial sign-off run).
-* ``full-4.rst`` is the recorded ``make signoff`` of both revisions, with the accept loop and the worst paths.
+* ``full-4.rst`` is the recorded ``make signoff`` of both revisions, with the accept loop and the worst paths, and
+  the release runs of 1.0 at 0996eee (SIGNOFF PASS on both configurations).
 * ``eco-1.rst`` is the ECO stage and its figures, and ``trace-compare.rst`` the port traces of both revisions against
   the frozen RTL.
 

@@ -30,8 +30,10 @@ description, [runs/full-4.rst](runs/full-4.rst)), gave `SIGNOFF PASS
 snoop_filter_slice_eco: 29 passed`. Every own check of both passed. The
 figures are recorded in [runs/signoff.csv](runs/signoff.csv) (commit 0996eee).
 
-Release 1.0 is not made yet: the release runs (`signoff run --release`) of both
-configurations on commit 0996eee had not finished when this was written.
+**Release 1.0 is commit 0996eee.** At that commit, `signoff run --release` on
+the build of run full-4 gave `SIGNOFF PASS snoop_filter_slice: 29 passed` and
+`SIGNOFF PASS snoop_filter_slice_eco: 30 passed`, each with its figures compared with the
+record ([runs/full-4.rst](runs/full-4.rst)).
 
 The RTL is frozen at commit 73ec268. The ECO revision changes it only through
 [eco/rtl.patch](eco/rtl.patch), and its testbench through
