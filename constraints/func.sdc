@@ -1,7 +1,11 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name clk -period 1176 [get_ports clk]
+# The core period is 1176 ps unless a grade's constraints set their own first.
+if {![info exists core_period]} {
+  set core_period 1176
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
@@ -25,6 +29,6 @@ set scan_core_budget 470
 set scan_ring_budget 2000
 
 # asynchronous inputs and crossings settle within one core period
-set asynchronous_bound 1176
+set asynchronous_bound $core_period
 
 source constraints/common.sdc

@@ -39,12 +39,12 @@ $(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sha
 	touch $@
 
 # design description of the copy, with paths from the project root for the sign-off
-$(ECO_DIR)/design.json: $(ECO_SOURCE)/design.json scripts/eco_design.py
-	python3 scripts/eco_design.py --source $(ECO_SOURCE) --output $@
+$(ECO_DIR)/design.json: $(ECO_SOURCE)/design.json scripts/design_description.py
+	python3 scripts/design_description.py --source $(ECO_SOURCE) $(if $(GRADE),--clock clk=$(CORE_PERIOD_NS)) --output $@
 
 # synthesis of the patched RTL by the copy's own rules, with its stamps under $(ECO_DIR)
 $(ECO_NETLIST): $(ECO_SOURCE)/design.json FORCE
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_DIR)) THREADS=$(THREADS) synth
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_DIR)) THREADS=$(THREADS) GRADE=$(GRADE) synth
 
 # the change brought into the final database and routed
 $(STAMPS)/eco_route.sha: $(FINAL_DIR)/$(TOP).def $(ECO_NETLIST) FORCE
@@ -102,7 +102,7 @@ ECO_TRACE_CASE_DIR = $(SIM_DIR)/eco_trace_case
 
 eco-check-clock-tree: $(ECO_FINAL_DIR)/$(TOP).def
 	@mkdir -p $(ECO_CHECK_DIR)
-	$(PNR_ENV) FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def SPEF=$(ECO_FINAL_DIR)/$(TOP).spef FUNC_SDC=constraints/func.sdc \
+	$(PNR_ENV) FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def SPEF=$(ECO_FINAL_DIR)/$(TOP).spef FUNC_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl > $(ECO_CHECK_DIR)/clock_tree.log 2>&1; status=$$?; \
 	  grep -E '^(pass|fail|info) ' $(ECO_CHECK_DIR)/clock_tree.log; test $$status -eq 0
 
@@ -130,7 +130,10 @@ eco-trace-compare-case: $(ECO_SOURCE)/design.json
 	  $(ECO_TRACE_CASE_DIR)/make.log)" -eq "$$(python3 -c \
 	  'import json; print(len(json.load(open("$(ECO_SOURCE)/design.json"))["bench"]["plusargs"]))')"
 
-eco-project-checks: eco-check-clock-tree eco-check-vt-share eco-four-state eco-trace-compare eco-trace-compare-case \
+# the runs on the ECO RTL are shared by the grades and run with the 850 MHz design
+ECO_RTL_CHECKS = eco-four-state eco-trace-compare eco-trace-compare-case
+
+eco-project-checks: eco-check-clock-tree eco-check-vt-share $(if $(GRADE),,$(ECO_RTL_CHECKS)) \
   $(ECO_FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory eco-scan-shift
 	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \

@@ -21,7 +21,8 @@ set reserve [loop_slack $reserve_starts $loop_ends]
 set reserve_levels 3
 set level_ps 30.0
 set file [open $reports/accept_loop.rpt w]
-puts $file [format "accept loop: worst slack %.1f ps at SS, of a period of 1176 ps" $loop]
+puts $file [format "accept loop: worst slack %.1f ps at SS, of a period of %.0f ps" $loop \
+  [get_property [get_clocks clk] period]]
 puts $file [format "accept loop: registered terms (free entry, free count, class) to the loop ends: worst slack %.1f ps" $reserve]
 puts $file [format "accept loop: margin left for the ECO reserve term, %d levels at %.0f ps: %.1f ps" \
   $reserve_levels $level_ps [expr {$reserve - $reserve_levels * $level_ps}]]

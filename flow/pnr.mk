@@ -1,6 +1,6 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_NETLIST ?= $(SYNTH_NETLIST)
-PNR_SDC ?= constraints/func.sdc
+PNR_SDC ?= $(FUNC_SDC)
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
 FINAL_DIR = $(BUILD)/final
@@ -81,14 +81,14 @@ VIEWS_DIR = $(BUILD)/views
 SIGNOFF_DIR = $(BUILD)/signoff
 CHECK_CLOCK_TREE_DIR = $(BUILD)/check_clock_tree
 CHECK_VT_SHARE_DIR = $(BUILD)/check_vt_share
-MODE_SDC = FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc
+MODE_SDC = FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_JOBS ?= 4
 # --record writes the run's figures to runs/signoff.csv, for a run that is to be committed
 SIGNOFF_FLAGS ?=
 
 .PHONY: cts route final gds views check-clock-tree check-clock-tree-case check-vt-share check-vt-share-case \
-  project-checks signoff
+  project-checks revisions-signoff signoff
 
 cts: $(CTS_DIR)/$(TOP).odb
 
@@ -163,7 +163,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.sha
 
 # insertion delay and skew of both clock trees on extracted parasitics
 CHECK_CLOCK_TREE = $(PNR_ENV) FINAL_DEF=$(FINAL_DIR)/$(TOP).def SPEF=$(FINAL_DIR)/$(TOP).spef \
-  FUNC_SDC=constraints/func.sdc $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl
+  FUNC_SDC=$(FUNC_SDC) $(OPENROAD) -no_splash -exit scripts/check_clock_tree.tcl
 
 $(STAMPS)/check_clock_tree.sha: $(FINAL_DIR)/$(TOP).def FORCE
 	$(call content_stamp,$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef scripts/check_clock_tree.tcl $(CONSTRAINTS),)
@@ -205,23 +205,23 @@ check-vt-share-case: $(FINAL_DIR)/$(TOP).def
 	  status=$$?; grep -E '^fail ' $(CHECK_VT_SHARE_DIR)/tight.log; \
 	  test $$status -ne 0 && test "$$(grep -c '^fail ' $(CHECK_VT_SHARE_DIR)/tight.log)" -eq 1
 
-# The sign-off command reads its files from build/ unless the configuration's build
-# entry names another folder. The chains are shifted through the final netlist.
-SIGNOFF_VARS = $(if $(filter build,$(BUILD)),,-D build=$(abspath $(BUILD)))
+# The chains are shifted through the final netlist. The runs on the RTL alone are the
+# same for every grade, since the grades share the RTL, and run with the 850 MHz design.
+LAYOUT_CHECKS = check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case \
+  check-vt-share check-vt-share-case
+RTL_CHECKS = four-state four-state-case trace-compare trace-compare-case credit-case
 
-project-checks: check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case \
-  check-vt-share check-vt-share-case four-state four-state-case trace-compare trace-compare-case credit-case \
-  $(FINAL_DIR)/$(TOP).def
+project-checks: $(LAYOUT_CHECKS) $(if $(GRADE),,$(RTL_CHECKS)) $(FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_REPORT=$(CTS_DIR)/cts.log
 	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_REPORT=$(CTS_DIR)/cts.log
 
-# Both revisions are built, the ECO from the base database of the same run. The own
-# checks of each and the two sign-off runs, one after the other, all run whichever
-# fails, and the target fails if any does.
-SIGNOFF_REVISIONS = $(TOP) $(TOP)_eco
+# Both revisions of a grade are built, the ECO from the base database of the same run.
+# The own checks of each and the two sign-off runs, one after the other, all run
+# whichever fails, and the target fails if any does.
+SIGNOFF_REVISIONS = $(CONFIG) $(CONFIG)_eco
 SIGNOFF_CHECKS = project-checks eco-project-checks
 
-signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-gds eco-views
+revisions-signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-gds eco-views $(DESIGN)
 	@mkdir -p $(SIGNOFF_DIR)
 	for checks in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory -k $$checks > $(SIGNOFF_DIR)/$$checks.log 2>&1; \
@@ -242,5 +242,18 @@ signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-gds eco-views
 	  else echo "$$checks: fail"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0
+
+# All four databases: the 850 MHz design and the 1 GHz grade, each with its ECO. The
+# grade's frozen outline and pins are compared with the 850 MHz base of the same run,
+# so that base is built first; the two grades then go side by side, each writing its
+# own log under $(SIGNOFF_DIR), and the target fails if either does.
+signoff: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) --no-print-directory revisions-signoff > $(SIGNOFF_DIR)/850mhz.log 2>&1 & \
+	$(GRADE_MAKE) revisions-signoff > $(SIGNOFF_DIR)/1ghz.log 2>&1; grade=$$?; \
+	wait $$!; base=$$?; \
+	tail -n 60 $(SIGNOFF_DIR)/850mhz.log $(SIGNOFF_DIR)/1ghz.log; \
+	echo "850 MHz revisions: exit $$base, 1 GHz revisions: exit $$grade"; \
+	test $$base -eq 0 && test $$grade -eq 0
 
 -include flow/eco.mk

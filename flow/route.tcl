@@ -76,7 +76,7 @@ write_db $results/snoop_filter_slice_global.odb
 
 # A layout that misses setup by more than 5% of the period on global routes is not worth
 # a detailed route, so the run stops here.
-set setup_limit [expr {-0.05 * 1176}]
+set setup_limit [expr {-0.05 * [get_property [get_clocks clk] period]}]
 set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 if {$worst < $setup_limit} {
   error [format "setup misses by %.1f ps after global routing, more than %.0f ps" $worst [expr {-$setup_limit}]]

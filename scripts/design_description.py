@@ -16,15 +16,29 @@ def rebase(value, source):
     return value
 
 
+# A grade runs a clock at its own period, which is also the period that the bench applies.
+def set_period(description, setting):
+    port, _, period = setting.partition("=")
+    clocks = [clock for clock in description["clocks"] if clock["port"] == port]
+    if len(clocks) != 1 or not period:
+        raise SystemExit(f"clock setting {setting!r} does not name one clock of the design with a period")
+    clocks[0]["period_ns"] = float(period)
+    clocks[0]["target_ns"] = float(period)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--source", required=True, help="root of the patched copy")
+    parser.add_argument("--source", required=True, help="root of the copy, or . for the project itself")
+    parser.add_argument("--clock", action="append", default=[], help="PORT=NS, a clock period of the grade")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     with open(os.path.join(arguments.source, "design.json")) as design:
         description = json.load(design)
-    description = rebase(description, arguments.source)
+    if os.path.normpath(arguments.source) != ".":
+        description = rebase(description, arguments.source)
+    for setting in arguments.clock:
+        set_period(description, setting)
 
     with open(arguments.output, "w") as output:
         json.dump(description, output, indent=2)
