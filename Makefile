@@ -14,6 +14,11 @@ SHIFT_SDC = constraints/shift.sdc
 CONSTRAINTS = $(sort constraints/func.sdc $(FUNC_SDC)) $(SHIFT_SDC) constraints/common.sdc
 CORE_PERIOD_NS = $(if $(GRADE),1.0,1.176)
 
+# The grade clocks a gate whose enable misses setup on the built tree about 30 ps later
+# (flow/gate_skew.tcl). Its flops move with it and stay within the 50 ps of the mean
+# that the sign-off allows port registers at 1 GHz.
+GATE_SKEW = $(if $(GRADE),1,0)
+
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).synth.v
 SYNTH_SDC = $(FUNC_SDC)

@@ -270,6 +270,9 @@ proc report_stage {label} {
 report_clock_skew > $reports/clock.rpt
 report_clock_latency >> $reports/clock.rpt
 report_stage tree
+if {$::env(GATE_SKEW)} {
+  source [file dirname [info script]]/gate_skew.tcl
+}
 
 # setup at the slow corner, hold at the fast one with a margin
 set hold_margin 5

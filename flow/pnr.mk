@@ -106,11 +106,13 @@ check-vt-share: $(STAMPS)/check_vt_share.passed
 
 # clock tree, SRAM clocks on the register tree, repair in both modes at both corners
 $(STAMPS)/cts.sha: $(PLACE_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(PLACE_DIR)/$(TOP).odb flow/cts.tcl flow/scan_order.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,$(PLACE_DIR)/$(TOP).odb flow/cts.tcl flow/scan_order.tcl flow/gate_skew.tcl flow/corners.tcl \
+	  $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR) gate_skew=$(GATE_SKEW))
 
 $(CTS_DIR)/$(TOP).odb: $(STAMPS)/cts.sha
 	@mkdir -p $(CTS_DIR)
-	$(PNR_ENV) $(MODE_SDC) PLACED_DB=$(PLACE_DIR)/$(TOP).odb RESULTS=$(CTS_DIR) $(PNR) flow/cts.tcl \
+	$(PNR_ENV) $(MODE_SDC) GATE_SKEW=$(GATE_SKEW) PLACED_DB=$(PLACE_DIR)/$(TOP).odb RESULTS=$(CTS_DIR) \
+	  $(PNR) flow/cts.tcl \
 	  > $(CTS_DIR)/cts.log 2>&1 || { tail -n 30 $(CTS_DIR)/cts.log; exit 1; }
 	@grep -h '^cts: final' $(CTS_DIR)/cts.log
 

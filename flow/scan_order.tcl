@@ -21,7 +21,7 @@ proc scan_driver {net} {
     if {[string match SDF* [[$driver getMaster] getName]]} {
       return $driver
     }
-    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
       error "scan net [$net getName] is driven by [$driver getName]"
     }
     set net [[$driver findITerm A] getNet]
@@ -232,7 +232,7 @@ set removed 0
 while {$swept} {
   set swept 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
