@@ -422,7 +422,7 @@ proc scan_path {iterm} {
     return 1
   }
   set inst [$iterm getInst]
-  if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
     return 0
   }
   set net [[$inst findITerm Y] getNet]
@@ -532,7 +532,7 @@ proc chain_targets {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend targets [list $iterm $inst]
-    } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       foreach target [chain_targets [[$inst findITerm Y] getNet]] {
         lappend targets [list $iterm [lindex $target 1]]
       }
