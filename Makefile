@@ -48,6 +48,7 @@ SIGNOFF_VARS = $(if $(filter build,$(BUILD)),,-D build=$(abspath $(BUILD))) \
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1ghz BUILD=$(BUILD)/1ghz BASE_BUILD=$(BUILD)
 
 grade-%: FORCE
+	$(MAKE) --no-print-directory $(BUILD)/floorplan/$(TOP).odb
 	$(GRADE_MAKE) $*
 
 include tools/tools.mk

@@ -570,6 +570,45 @@ reload the output register through about four levels, and the valid of a data po
 its input register. Both fit in the 476 ps of the DMA budget with room for wire from the west edge. Inputs are driven
 by BUFx2_ASAP7_75t_L and outputs load 4 fF in the constraints.
 
+The 1 GHz grade
+---------------
+
+The grade is the same slice for a controller that runs the core clock at 1 GHz. It has the RTL of the frozen commit
+and the same ECO patch, the outline, pins and pin order of the 850 MHz base, and every target of section Targets
+with the core clock at 1.000 ns in the functional mode. The port budgets stay in picoseconds, because the wires to
+the neighbours do not get shorter, and take a larger share of the period. The macro powers for the IR check are the
+850 MHz figures scaled by 1000/850 and rounded up (2.36 mW a tag macro, 1.77 mW a buffer macro). Its limits are in
+``signoff/snoop_filter_slice_1ghz.limits.toml``, and its constraints, ``constraints/func_1ghz.sdc``, set the core
+period and then read the functional constraints of the base. The scan shift mode is the base's.
+
+At 1,000 ps the time inside the block after the 35 ps uncertainty, and after the 25 ps setup or 70 ps clock-to-output
+of a boundary flop, is:
+
+===================================== ======== ================== =================== ===================
+interface                             budget   inside the block   left on an input    left on an output
+                                                                  path                path
+===================================== ======== ================== =================== ===================
+host channels                         470 ps   495 ps             470 ps              425 ps
+BISnp and BIRsp                       530 ps   435 ps             410 ps              365 ps
+DMA                                   640 ps   325 ps             300 ps              255 ps
+memory controller                     420 ps   545 ps             520 ps              475 ps
+ring (of 5,000 ps)                    2,500 ps 2,465 ps           2,440 ps            2,395 ps
+===================================== ======== ================== =================== ===================
+
+The DMA inputs are the tightest. The valid of ``dma_wr`` enables the clock gate of the DMA input data register, whose
+518 flops lie along the west edge. The tree reaches that gate through the levels above its own subtree, about 165 ps
+ahead of the flops, and the gate's setup check is against that early edge. Tracker entries have the same shape, since
+the accept decides the enable of each entry's gate. In the grade, a gate whose enable misses setup once the tree is
+built takes the SLVT flavour of the ICG cell and, where that is not enough, one BUFx2 ahead of its clock pin. The gate
+and its flops are then clocked about 30 ps later. That skew is useful, because the flops behind such a gate take
+their data from the ports or the tracker registers, which have room. The flops stay within the 80 ps skew of section
+Targets and within the 50 ps of the mean arrival that the sign-off allows for port registers at 1 GHz.
+
+The accept loop keeps the levels of section Accept rules and the one-cycle loop. At 1,000 ps, (1,000 - 230) / 30 = 25
+levels fit, and 22 once 80 ps of clock skew and the 5% derate are kept, so the base's 16 levels and the ECO's 2 fit
+with 4 to spare. The reserve term of the ECO is built from registers. The routed slack of the loop, and the margin
+left for the reserve term after three levels of 30 ps, are in the run records of the grade.
+
 ECO provisions
 --------------
 

@@ -270,13 +270,14 @@ proc report_stage {label} {
 report_clock_skew > $reports/clock.rpt
 report_clock_latency >> $reports/clock.rpt
 report_stage tree
-if {$::env(GATE_SKEW)} {
-  source [file dirname [info script]]/gate_skew.tcl
-}
 
 # setup at the slow corner, hold at the fast one with a margin
 set hold_margin 5
 repair_timing -setup
+if {$::env(GATE_SKEW)} {
+  source [file dirname [info script]]/gate_skew.tcl
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 report_stage func

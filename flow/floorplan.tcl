@@ -262,7 +262,53 @@ set_io_pin_constraint -region left:* -pin_names [ports dma_*]
 set_io_pin_constraint -region right:* \
   -pin_names [concat [ports ring_*] [ports scan_*]]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+# A grade keeps the pins of the 850 MHz base, so each signal pin goes where the base's
+# floorplan put it, on the same layer and with the same shape. The pin placer would
+# otherwise place them after the grade's own netlist.
+proc copy_pins {def} {
+  global block
+  set tech [ord::get_db_tech]
+  set file [open $def]
+  set text [read $file]
+  close $file
+  if {![regexp {\nPINS \d+ ;(.*)\nEND PINS} $text -> section]} {
+    error "no PINS section in $def"
+  }
+  set copied 0
+  foreach entry [split $section ";"] {
+    if {![regexp {^\s*- (\S+) \+ NET .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N\s*$} \
+        $entry -> name layer x1 y1 x2 y2 x y]} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "port $name of $def is not in the design"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $pin setPlacementStatus PLACED
+    incr copied
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$copied != $signal_ports} {
+    error "$copied pins copied from $def for $signal_ports signal ports"
+  }
+  puts "floorplan: $copied pins placed as in $def"
+}
+
+if {$::env(PIN_DEF) ne ""} {
+  copy_pins $::env(PIN_DEF)
+} else {
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+}
 
 file mkdir $::env(RESULTS)
 write_db $::env(RESULTS)/snoop_filter_slice.odb

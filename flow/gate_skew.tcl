@@ -1,9 +1,11 @@
 # useful skew for clock gates
 # A clock gate drives its flops through a subtree of its own, so the tree clocks the gate
 # early by the delay of that subtree. An enable that comes late, from an input port or
-# from the accept loop, then misses the gate's setup check. Such a gate takes the SLVT
-# flavour of its cell and, if the enable still misses, one BUFx2 ahead of its clock pin,
-# which moves the gate and its flops about 30 ps later at SS. Timing repair follows.
+# from the accept loop, can then miss the gate's setup check. A gate that still misses
+# after setup repair takes the SLVT flavour of its cell and, if that is not enough, one
+# BUFx2 ahead of its clock pin, which moves the gate and its flops about 30 ps later at
+# SS. Every other flop keeps its clock, so the mean arrival that the port budgets count
+# from moves little. Timing repair follows.
 set skew_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set skewed 0
 set swapped 0

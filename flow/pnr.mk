@@ -20,13 +20,16 @@ picture: $(PICTURE)
 check-floorplan: $(STAMPS)/check_floorplan.passed
 
 # floorplan, scan swap, power grid and pins
-$(STAMPS)/floorplan.sha: $(PNR_NETLIST) FORCE
-	$(call content_stamp,$(PNR_NETLIST) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/pdn.tcl,\
+# a grade takes its pins from the floorplan of the 850 MHz base
+PIN_DEF = $(if $(GRADE),$(BASE_BUILD)/floorplan/$(TOP).def)
+
+$(STAMPS)/floorplan.sha: $(PNR_NETLIST) $(PIN_DEF) FORCE
+	$(call content_stamp,$(PNR_NETLIST) $(PIN_DEF) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/pdn.tcl,\
 	  $(PNR) $(PLATFORM_DIR))
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(FLOORPLAN_DIR)
-	$(PNR_ENV) NETLIST=$(PNR_NETLIST) RESULTS=$(FLOORPLAN_DIR) $(PNR) flow/floorplan.tcl \
+	$(PNR_ENV) NETLIST=$(PNR_NETLIST) PIN_DEF=$(PIN_DEF) RESULTS=$(FLOORPLAN_DIR) $(PNR) flow/floorplan.tcl \
 	  > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || { tail -n 30 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 	@grep '^floorplan:' $(FLOORPLAN_DIR)/floorplan.log
 
