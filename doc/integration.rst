@@ -8,7 +8,8 @@ ring of the controller. The ports and their cycle-level behaviour are specified 
 Clocks and resets
 -----------------
 
-``clk`` must run at 850 MHz from the tree that also clocks the transaction layer and the memory controller. The block
+``clk`` must run at 850 MHz, or at 1 GHz for the 1 GHz grade (section Grades), from the tree that also clocks the
+transaction layer and the memory controller. The block
 keeps its insertion delay within 350 ps and its skew within 80 ps, and the port budgets assume that the neighbours'
 flops see the same clock edge as the boundary flops of the slice. ``ring_clk`` runs at 200 MHz and may be asynchronous
 to ``clk``. In the ``shift`` mode both clocks run at 100 MHz.
@@ -103,10 +104,10 @@ faces their logic. ``clk`` and ``rst_n`` are near the centre of the north edge.
 Power
 -----
 
-The supply pins of the block are the M8 and M9 mesh, VDD and VSS. The static IR drop inside the block is held within
-3% of the supply on each rail, with 2.0 mW for each tag macro and 1.5 mW for each buffer macro. That 3% is the block's
-own share, so the chip grid must deliver the supply to the mesh pins within its own share on top of it, at the feed
-pitch assumed by the block's IR check.
+The supply pins of the block are the M8 and M9 mesh, VDD and VSS. The static IR drop inside the block is held within 3%
+of the supply on each rail, with 2.0 mW for each tag macro and 1.5 mW for each buffer macro (2.36 and 1.77 mW in the 1
+GHz grade). That 3% is the block's own share, so the chip grid must deliver the supply to the mesh pins within its own
+share on top of it, at the feed pitch assumed by the block's IR check.
 
 Revisions
 ---------
@@ -129,11 +130,36 @@ reserve held a DMA write back at least once since the bit was last cleared by wr
 after each clear shows that DMA writes wait on the hosts, so that DMA throughput is limited by snoops, not by memory.
 Both registers read the same in the base, where ``STICKY[4]`` stays 0.
 
+Grades
+------
+
+Each revision comes in two grades, built from the same RTL and ECO patch. The 850 MHz databases are release 1.0.
+The 1 GHz grade is for the controller product that runs the slice at 1 GHz in the same footprint.
+
+======================= ============================= ====================================
+product                 base hosts                    next-stepping hosts
+======================= ============================= ====================================
+controller at 850 MHz   base revision, 850 MHz        ECO revision, 850 MHz
+controller at 1 GHz     base revision, 1 GHz grade    ECO revision, 1 GHz grade
+======================= ============================= ====================================
+
+The grades are the same block at the chip level. Their outline, pins, pin layers and shapes, pin order, ports,
+function and cycle-level behaviour are those of the 850 MHz base, so a chip floorplan and the pin plans of the
+transaction layer and the memory controller serve both. The port budgets are the same in picoseconds, so a
+neighbour that meets them at 850 MHz meets them at 1 GHz on the same wires.
+
+They differ in their timing and power views. The SDC of the 1 GHz grade has a core period of 1,000 ps and bounds the
+reset pins and the clock crossings by 1,000 ps. Its Liberty models are written from its own layout, whose cells and
+clock tree differ from the 850 MHz layout's, so every arc of the models differs somewhat. Its workload power is higher
+with the clock, and its IR check takes the macro powers scaled by the clock ratio (2.36 mW a tag macro, 1.77 mW a
+buffer macro). A chip must read the views of the grade that it places.
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of the base revision to ``build/views`` and ``make eco-views`` those of the ECO
-revision to ``build/eco/views``, from the final database of each.
+revision to ``build/eco/views``, from the final database of each. ``make grade-views`` and ``make grade-eco-views``
+write those of the 1 GHz grade to ``build/1ghz/views`` and ``build/1ghz/eco/views``.
 
 ======== ============================================== =============================================================
 view     file                                           contents

@@ -597,12 +597,13 @@ ring (of 5,000 ps)                    2,500 ps 2,465 ps           2,440 ps      
 
 The DMA inputs are the tightest. The valid of ``dma_wr`` enables the clock gate of the DMA input data register, whose
 518 flops lie along the west edge. The tree reaches that gate through the levels above its own subtree, about 165 ps
-ahead of the flops, and the gate's setup check is against that early edge. Tracker entries have the same shape, since
-the accept decides the enable of each entry's gate. In the grade, a gate whose enable misses setup once the tree is
-built takes the SLVT flavour of the ICG cell and, where that is not enough, one BUFx2 ahead of its clock pin. The gate
-and its flops are then clocked about 30 ps later. That skew is useful, because the flops behind such a gate take
-their data from the ports or the tracker registers, which have room. The flops stay within the 80 ps skew of section
-Targets and within the 50 ps of the mean arrival that the sign-off allows for port registers at 1 GHz.
+ahead of the flops, and the gate's setup check is against that early edge. The gates of the three entries of the DMA
+header queue have the same shape on a smaller scale. In the grade, a gate whose enable still misses setup after the
+first timing repair on the built tree takes the SLVT flavour of the ICG cell and, where that is not enough, one BUFx2
+ahead of its clock pin. The gate and its flops are then clocked 30 to 40 ps later. That skew is useful because these
+flops take their data from the DMA ports, whose input paths are short. Every other flop keeps its clock, so the mean
+arrival that the port budgets count from moves little. The skew of the tree stays within the 80 ps of section
+Targets, and the port registers within the 50 ps of the mean that the sign-off allows at 1 GHz.
 
 The accept loop keeps the levels of section Accept rules and the one-cycle loop. At 1,000 ps, (1,000 - 230) / 30 = 25
 levels fit, and 22 once 80 ps of clock skew and the 5% derate are kept, so the base's 16 levels and the ECO's 2 fit
@@ -683,9 +684,11 @@ Sign-off names
 item                  name
 ===================== ================================================================================================
 level                 ``snoop_filter_slice``, the only hardened level
-limits                ``signoff/snoop_filter_slice.limits.toml``, locked
+limits                ``signoff/snoop_filter_slice.limits.toml``, and ``signoff/snoop_filter_slice_1ghz.limits.toml``
+                      for the 1 GHz grade, both locked
 configurations        ``signoff/snoop_filter_slice.toml``, and ``signoff/snoop_filter_slice_eco.toml`` with the same
-                      limits
+                      limits; ``signoff/snoop_filter_slice_1ghz.toml`` and ``signoff/snoop_filter_slice_1ghz_eco.toml``
+                      for the grade
 modes                 ``func``, ``shift``
 throughput figures    ``FIGURE nowrite_accepts_per_kcycle N`` and ``FIGURE write_accepts_per_kcycle N``, checked as
                       ``bench_nowrite_accepts_per_kcycle`` and ``bench_write_accepts_per_kcycle``

@@ -20,6 +20,11 @@ full-3b     7405c7c sign-off     +108.3    0       +3.9  5        0     49,405 /
 scan-order  84b830e partial      +117.7    0       +7.5  5        0 (1) 41,925 / 6,976
 full-4      a50f477 full signoff +117.7    0       +7.5  5        0     41,925 / 6,976
 full-4 ECO  092af0d full signoff +111.5    0       +7.5  n/a      0     41,984 / 6,981
+1ghz-1      5a76599 final stage  -16.0     -16.0   +8.4  10       0 (1) 43,812 / 7,087
+1ghz-2      4d34532 final stage  +23.4     0       +8.4  n/a      0 (1) 43,432 / 7,079
+1ghz-3      (2)     final stage  -5.5      -5.5    +5.4  n/a      0 (1) 42,385 / 6,996
+1ghz-4      (2)     final stage  +10.2     0       +7.3  n/a      0 (1) 43,025 / 7,022
+1ghz-5      158acb3 final stage  +7.4      0       +9.7  6        0 (1) 44,112 / 7,057
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
@@ -38,5 +43,11 @@ Records
   the release runs of 1.0 at 0996eee (SIGNOFF PASS on both configurations).
 * ``eco-1.rst`` is the ECO stage and its figures, and ``trace-compare.rst`` the port traces of both revisions against
   the frozen RTL.
+* ``1ghz-closure.rst`` takes the 1 GHz grade from its baseline (1ghz-1, the 1.0 floorplan and settings at 1,000 ps)
+  to closure (1ghz-5), with the path classes of the 1.0 record before and after.
 
-(1) The router's own count; the sign-off DRC deck did not finish on route-1 and was not run on scan-order.
+(1) The router's own count; the sign-off DRC deck did not finish on route-1 and was not run on scan-order or on the
+1 GHz runs 1ghz-1 to 1ghz-5.
+
+(2) The working tree of commit 730f1bc with the changes that 158acb3 then made in part: the 850 MHz pins placed by the
+pin command, with the gate skew before (1ghz-3) or after (1ghz-4) the first setup repair.
