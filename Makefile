@@ -37,7 +37,7 @@ DESIGN = $(BUILD)/design.json
 
 $(DESIGN): design.json scripts/design_description.py
 	@mkdir -p $(@D)
-	python3 scripts/design_description.py --source . --clock clk=$(CORE_PERIOD_NS) --output $@
+	python3 scripts/design_description.py --source . --clock clk=$(CORE_PERIOD_NS) --sdc $(FUNC_SDC) --output $@
 endif
 
 # the sign-off reads its files from build/ unless -D names another folder

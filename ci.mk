@@ -1,5 +1,5 @@
 CI_DIR = $(BUILD)/ci
-CI_CHECKS = function eco-function place equiv early floorplan floorplan-case
+CI_CHECKS = function eco-function place equiv early floorplan floorplan-case grade-place grade-early
 
 .PHONY: ci $(addprefix ci-,$(CI_CHECKS))
 
@@ -37,10 +37,16 @@ ci-equiv: place
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACE_DIR)/$(TOP).v EQUIV_SCAN=1
 
 # constraints and taps on the placed layout
-ci-early: place
-	signoff run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def --out $(CI_DIR)/early -j $(THREADS) \
+ci-early: place $(DESIGN)
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_VARS) --early $(PLACE_DIR)/$(TOP).def --out $(CI_DIR)/early -j $(THREADS) \
 	  > $(CI_DIR)/early.log 2>&1; status=$$?; tail -n 25 $(CI_DIR)/early.log; test $$status -eq 0
 
 ci-floorplan: check-floorplan
 
 ci-floorplan-case: check-floorplan-case
+
+# the 1 GHz grade through placement, and its constraints and taps there
+ci-grade-place: grade-place
+
+ci-grade-early: grade-ci-early

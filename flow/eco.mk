@@ -40,7 +40,7 @@ $(ECO_SOURCE)/design.json: $(STAMPS)/eco_source.sha
 
 # design description of the copy, with paths from the project root for the sign-off
 $(ECO_DIR)/design.json: $(ECO_SOURCE)/design.json scripts/design_description.py
-	python3 scripts/design_description.py --source $(ECO_SOURCE) $(if $(GRADE),--clock clk=$(CORE_PERIOD_NS)) --output $@
+	python3 scripts/design_description.py --source $(ECO_SOURCE) $(if $(GRADE),--clock clk=$(CORE_PERIOD_NS) --sdc $(FUNC_SDC)) --output $@
 
 # synthesis of the patched RTL by the copy's own rules, with its stamps under $(ECO_DIR)
 $(ECO_NETLIST): $(ECO_SOURCE)/design.json FORCE

@@ -87,8 +87,10 @@ CHECK_VT_SHARE_DIR = $(BUILD)/check_vt_share
 MODE_SDC = FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_JOBS ?= 4
-# --record writes the run's figures to runs/signoff.csv, for a run that is to be committed
+# --record writes the run's figures to runs/signoff.csv, for a run that is to be committed;
+# RECORD names the configurations that take it, so that the others are compared with the record
 SIGNOFF_FLAGS ?=
+RECORD ?=
 
 .PHONY: cts route final gds views check-clock-tree check-clock-tree-case check-vt-share check-vt-share-case \
   project-checks revisions-signoff signoff
@@ -233,7 +235,9 @@ revisions-signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-gds eco-views $(
 	  echo $$? > $(SIGNOFF_DIR)/$$checks.status; \
 	done
 	for name in $(SIGNOFF_REVISIONS); do \
-	  signoff run signoff/$$name.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$name \
+	  flags="$(SIGNOFF_FLAGS)"; \
+	  case " $(RECORD) " in *" $$name "*) flags="$$flags --record";; esac; \
+	  signoff run signoff/$$name.toml $(SIGNOFF_VARS) $$flags -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$name \
 	    > $(SIGNOFF_DIR)/$$name.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$$name.status; \
 	done
 	@failed=0; \

@@ -30,6 +30,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True, help="root of the copy, or . for the project itself")
     parser.add_argument("--clock", action="append", default=[], help="PORT=NS, a clock period of the grade")
+    parser.add_argument("--sdc", action="append", default=[], help="the grade's constraints, in place of flow.sdc")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -39,6 +40,8 @@ def main():
         description = rebase(description, arguments.source)
     for setting in arguments.clock:
         set_period(description, setting)
+    if arguments.sdc:
+        description["flow"]["sdc"] = arguments.sdc
 
     with open(arguments.output, "w") as output:
         json.dump(description, output, indent=2)
