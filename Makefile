@@ -40,9 +40,10 @@ $(DESIGN): design.json scripts/design_description.py
 	python3 scripts/design_description.py --source . --clock clk=$(CORE_PERIOD_NS) --sdc $(FUNC_SDC) --output $@
 endif
 
-# the sign-off reads its files from build/ unless -D names another folder
-SIGNOFF_VARS = $(if $(filter build,$(BUILD)),,-D build=$(abspath $(BUILD))) \
-  $(if $(GRADE),-D base=$(abspath $(BASE_BUILD)))
+# the sign-off reads its files from build/ unless -D names another folder, and the
+# grade's base configuration its frozen pins from the 850 MHz build in BASE_BUILD
+SIGNOFF_VARS = $(if $(filter build,$(BUILD)),,-D build=$(abspath $(BUILD)))
+BASE_VARS = $(if $(GRADE),-D base=$(abspath $(BASE_BUILD)))
 
 # the 1 GHz grade: make grade-TARGET makes TARGET in a build folder of its own
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1ghz BUILD=$(BUILD)/1ghz BASE_BUILD=$(BUILD)
@@ -93,6 +94,6 @@ $(STAMPS)/early.sha: $(SYNTH_NETLIST) $(DESIGN) FORCE
 # constraints and taps on the synthesized netlist
 $(STAMPS)/early.passed: $(STAMPS)/early.sha
 	rm -f $@
-	signoff run signoff/$(CONFIG).toml $(SIGNOFF_VARS) --early $(SYNTH_NETLIST) --out $(EARLY_DIR) -j $(THREADS) \
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_VARS) $(BASE_VARS) --early $(SYNTH_NETLIST) --out $(EARLY_DIR) -j $(THREADS) \
 	  > $(STAMPS)/early.log 2>&1; status=$$?; tail -n 40 $(STAMPS)/early.log; test $$status -eq 0
 	touch $@

@@ -39,7 +39,7 @@ ci-equiv: place
 # constraints and taps on the placed layout
 ci-early: place $(DESIGN)
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/$(CONFIG).toml $(SIGNOFF_VARS) --early $(PLACE_DIR)/$(TOP).def --out $(CI_DIR)/early -j $(THREADS) \
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_VARS) $(BASE_VARS) --early $(PLACE_DIR)/$(TOP).def --out $(CI_DIR)/early -j $(THREADS) \
 	  > $(CI_DIR)/early.log 2>&1; status=$$?; tail -n 25 $(CI_DIR)/early.log; test $$status -eq 0
 
 ci-floorplan: check-floorplan

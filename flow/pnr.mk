@@ -235,9 +235,10 @@ revisions-signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-gds eco-views $(
 	  echo $$? > $(SIGNOFF_DIR)/$$checks.status; \
 	done
 	for name in $(SIGNOFF_REVISIONS); do \
-	  flags="$(SIGNOFF_FLAGS)"; \
+	  flags="$(SIGNOFF_VARS) $(SIGNOFF_FLAGS)"; \
+	  if [ $$name = $(CONFIG) ]; then flags="$$flags $(BASE_VARS)"; fi; \
 	  case " $(RECORD) " in *" $$name "*) flags="$$flags --record";; esac; \
-	  signoff run signoff/$$name.toml $(SIGNOFF_VARS) $$flags -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$name \
+	  signoff run signoff/$$name.toml $$flags -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$name \
 	    > $(SIGNOFF_DIR)/$$name.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$$name.status; \
 	done
 	@failed=0; \
