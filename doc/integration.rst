@@ -145,14 +145,16 @@ controller at 1 GHz     base revision, 1 GHz grade    ECO revision, 1 GHz grade
 
 The grades are the same block at the chip level. Their outline, pins, pin layers and shapes, pin order, ports,
 function and cycle-level behaviour are those of the 850 MHz base, so a chip floorplan and the pin plans of the
-transaction layer and the memory controller serve both. The port budgets are the same in picoseconds, so a
-neighbour that meets them at 850 MHz meets them at 1 GHz on the same wires.
+transaction layer and the memory controller serve both. The port budgets are the same in picoseconds, so the
+wires between the slice and its neighbours may keep their delay.
 
 They differ in their timing and power views. The SDC of the 1 GHz grade has a core period of 1,000 ps and bounds the
 reset pins and the clock crossings by 1,000 ps. Its Liberty models are written from its own layout, whose cells and
-clock tree differ from the 850 MHz layout's, so every arc of the models differs somewhat. Its workload power is higher
-with the clock, and its IR check takes the macro powers scaled by the clock ratio (2.36 mW a tag macro, 1.77 mW a
-buffer macro). A chip must read the views of the grade that it places.
+clock tree differ from the 850 MHz layout's, so every arc of the models differs somewhat. At SS, for example, the
+grade's model asks a hold of 180 ps after the clock at ``dma_wr_valid`` and ``m2s_req_valid``, against 154 and 149 ps at
+850 MHz, and ``mc_req_valid`` rises 375 ps after the clock at the least load, against 360 ps (run full-5). Its power on
+the workload is 61.1 mW against 52.0 mW (run full-5), and its IR check takes the macro powers scaled by the clock ratio (2.36 mW a tag macro, 1.77
+mW a buffer macro). A chip must read the views of the grade that it places.
 
 Hand-off views
 --------------

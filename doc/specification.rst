@@ -610,6 +610,12 @@ levels fit, and 22 once 80 ps of clock skew and the 5% derate are kept, so the b
 with 4 to spare. The reserve term of the ECO is built from registers. The routed slack of the loop, and the margin
 left for the reserve term after three levels of 30 ps, are in the run records of the grade.
 
+The testbench runs at the grade's period too. Its sweep of the ``ERR_INJECT`` re-arm edge (``test=rearm``) waits for a
+``ring_clk`` edge that falls 0.10 to 0.19 ns after a ``clk`` edge, and relies on the phase of the two clocks drifting
+from one ring edge to the next. A 5 ns ring clock against a 1 ns core clock keeps that phase fixed, at 0.731 ns in the
+bench, so the sweep never starts and the run stops at its watchdog. The grade is therefore not signed off while the
+bench keeps that run as it is.
+
 ECO provisions
 --------------
 

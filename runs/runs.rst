@@ -25,6 +25,10 @@ full-4 ECO  092af0d full signoff +111.5    0       +7.5  n/a      0     41,984 /
 1ghz-3      (2)     final stage  -5.5      -5.5    +5.4  n/a      0 (1) 42,385 / 6,996
 1ghz-4      (2)     final stage  +10.2     0       +7.3  n/a      0 (1) 43,025 / 7,022
 1ghz-5      158acb3 final stage  +7.4      0       +9.7  6        0 (1) 44,112 / 7,057
+full-5      c4c4d7f full signoff +117.7    0       +7.5  5        0     41,925 / 6,976
+full-5 ECO  c4c4d7f full signoff +111.5    0       +7.5  n/a      0     41,984 / 6,981
+full-5 1G   c4c4d7f full signoff +6.6      0       +9.9  6        0     44,112 / 7,057
+full-5 1GE  bf8d2df full signoff +7.5      0       +9.3  n/a      0     44,167 / 7,062
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
@@ -43,6 +47,8 @@ Records
   the release runs of 1.0 at 0996eee (SIGNOFF PASS on both configurations).
 * ``eco-1.rst`` is the ECO stage and its figures, and ``trace-compare.rst`` the port traces of both revisions against
   the frozen RTL.
+* ``full-5.rst`` is the recorded ``make signoff`` of all four databases: SIGNOFF PASS on both 850 MHz configurations,
+  which did not move, and SIGNOFF OPEN on both 1 GHz configurations, open on one bench run alone.
 * ``1ghz-closure.rst`` takes the 1 GHz grade from its baseline (1ghz-1, the 1.0 floorplan and settings at 1,000 ps)
   to closure (1ghz-5), with the path classes of the 1.0 record before and after.
 

@@ -5,11 +5,12 @@ shared-memory expander controller, one slice for each DDR5 channel. It keeps an
 inclusive directory of the lines that up to four hosts may cache from its
 channel, orders host requests, host writes and peer DMA writes to that channel,
 and sends back-invalidate snoops so that DMA writes stay coherent. It is built
-for the ASAP7 kit at 850 MHz as one flat hardened block with eight 2048x39 tag
-macros and two 64x256 write-buffer macros. The specification is
+for the ASAP7 kit at 850 MHz, and as a 1 GHz grade in the same outline and pins,
+as one flat hardened block with eight 2048x39 tag macros and two 64x256
+write-buffer macros. The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the integration notes, with the
-hand-off views and the choice of revision, are in
+hand-off views and the choice of revision and grade, are in
 [doc/integration.rst](doc/integration.rst).
 
 ![routed layout of the base revision](runs/layout.png)
@@ -19,35 +20,45 @@ hand-off views and the choice of revision, are in
 There are two revisions with the same ports, pins, outline and clock tree. The
 base revision is for hosts that answer a back-invalidate snoop at once. The ECO
 revision adds the tracker reserve that next-stepping hosts need, as one
-functional ECO of 66 cells on the base's routed database
-([runs/eco-1.rst](runs/eco-1.rst)).
+functional ECO on the base's routed database. Each revision is built in two
+grades: 850 MHz and 1 GHz. That makes four databases.
 
-Both revisions are **signed off**. In run full-4, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of a50f477 gave `SIGNOFF PASS
-snoop_filter_slice: 27 passed`, and the ECO revision's sign-off, run again on
-the same build at 092af0d (which makes the target build the ECO's design
-description, [runs/full-4.rst](runs/full-4.rst)), gave `SIGNOFF PASS
-snoop_filter_slice_eco: 29 passed`. Every own check of both passed. The
-figures are recorded in [runs/signoff.csv](runs/signoff.csv) (commit 0996eee).
+**850 MHz: signed off, release 1.0 (commit 0996eee).** In run full-5, `make signoff` from a clean checkout of
+c4c4d7f rebuilt both 850 MHz databases byte for byte as in run full-4, and
+their sign-off gave `SIGNOFF PASS snoop_filter_slice: 29 passed` and
+`SIGNOFF PASS snoop_filter_slice_eco: 30 passed`, with every figure within the
+record of [runs/signoff.csv](runs/signoff.csv) and every own check passing
+([runs/full-5.rst](runs/full-5.rst)). Each ECO starts from the base's final
+database of its grade, built in the same run. No later commit changes what the
+850 MHz layouts are built from.
 
-**Release 1.0 is commit 0996eee.** At that commit, `signoff run --release` on
-the build of run full-4 gave `SIGNOFF PASS snoop_filter_slice: 29 passed` and
-`SIGNOFF PASS snoop_filter_slice_eco: 30 passed`, each with its figures compared with the
-record ([runs/full-4.rst](runs/full-4.rst)).
+**1 GHz grade: not signed off, and no release 1.1.** In the same run both
+grade configurations gave `SIGNOFF OPEN` (the ECO's sign-off again at bf8d2df
+on the same build, after a fault of the target): `snoop_filter_slice_1ghz` with 25 passed and
+`snoop_filter_slice_1ghz_eco` with 25 passed, and every own check passed. Every
+target of the grade is met, setup at SS with +6.6 ps. What stays open is one
+bench run, `test=errors,rearm`, which stops at its watchdog at 1.000 ns: its
+re-arm sweep waits for a ring edge that a 5 ns ring clock never brings against
+a 1 ns core clock. That run fails in the bench and gate-level checks, and
+coverage and mutants cannot be counted while it fails. These rows stand in
+[tb/pending](tb/pending) with their cause. The bench is locked for this job,
+so the grade is not signed off and no release 1.1 is named. Its databases,
+hand-off views and notes are built from its best routed layout, that of run
+full-5 (run 1ghz-5 of [runs/1ghz-closure.rst](runs/1ghz-closure.rst)), and
+its figures are recorded in [runs/signoff.csv](runs/signoff.csv).
 
-The RTL is frozen at commit 73ec268. The ECO revision changes it only through
-[eco/rtl.patch](eco/rtl.patch), and its testbench through
-[eco/tests.patch](eco/tests.patch); `make` applies both to a copy. The routed
-database that the ECO starts from is the base's final database built from
-commit a50f477 (run full-4). No later commit changes an input of any stage, so
-`make signoff` at any later commit builds the same two layouts.
-Nothing is listed as open in [signoff/pending](signoff/pending). These
-weaknesses are known and fail no check:
+![routed layout of the 1 GHz grade's base](runs/layout-1ghz.png)
+
+The RTL is frozen at commit 73ec268, and both grades build it. The ECO
+revisions change it only through [eco/rtl.patch](eco/rtl.patch), and their
+testbench through [eco/tests.patch](eco/tests.patch); `make` applies both to a
+copy. The open items of the grade are listed in [tb/pending](tb/pending), the
+one open-items list. These weaknesses are known and fail no check:
 
 - At the ports, the bench cannot tell a `STICKY[4]` event kept in the cycle of
   its clearing write from a clear one cycle later. It shows the `ERR_INJECT`
-  re-arm edge only through a ring latency fitted over a sweep, worked out for
-  the specified clock periods.
+  re-arm edge only through a ring latency fitted over a sweep, which works at
+  850 MHz only (the open items of the grade).
 - In the ECO revision, the fill and occupancy tests hold all but the four
   reserve entries with waiting requests, so entries 44 to 47 are not held
   that way.
@@ -58,29 +69,35 @@ weaknesses are known and fail no check:
 - The reserve gate and the list of changed registers in `flow/eco.tcl` are
   written for this change. The equivalence checks of the ECO sign-off prove
   the result.
+- The grade's tightest path, `dma_wr_valid` to the write buffer's allocation
+  flops in the north band, meets setup with a few picoseconds to spare. A region
+  for that logic nearer the west edge was not tried ([runs/1ghz-closure.rst](runs/1ghz-closure.rst)).
 
-| target (specification) | limit | base (run full-4, a50f477) | ECO (run full-4, 092af0d) | judged by |
-|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, WNS >= 0 | +117.7 ps | +111.5 ps | sign-off |
-| hold at FF, 8 ps uncertainty, both modes | >= 0 | +7.5 ps | +7.5 ps | sign-off |
-| ring clock | 5 ns | met | met | sign-off |
-| clock insertion delay and skew (clk, all sinks) | 350 ps and 80 ps | 299.6 and 49.1 ps at SS, 183.6 and 32.1 ps at FF | the same | own check |
-| no-write throughput | >= 1000 per 1000 cycles | 1000 | 1000 | sign-off, bench test=workload |
-| write throughput (lowest phase) | >= 500 per 1000 cycles | 500 | 500 | sign-off, bench test=workload |
-| latency, handshake to `mc_req_valid` | <= 9 cycles | 9 | 9 | sign-off, bench test=latency |
-| scan chains | 16, at most 800 flops | 16, longest 656 | 16, longest 657 | own check (scan shift) |
-| SLVT share | <= 35% of cells | 2.3% | 2.4% | own check |
-| outline (die) | <= 72,200 um2 | 285.55 x 252.72 um, 72,165 um2 | the same | sign-off (goal), own check |
-| pin edges | host north, memory south, DMA west, ring east | all 1,991 pins on their edge | the same pins (frozen) | own check, sign-off (frozen) |
-| signal routing | M1 to M7 | 0 router violations | 0 router violations | sign-off |
-| DRC and LVS | no class beyond a stock block's | 0 outside the stock rules, LVS 7 of 7 | 0 outside the stock rules, LVS 7 of 7 | sign-off |
-| static IR drop | <= 3% per rail | 0.70% | 0.70% | sign-off |
-| size | about 32,000 synthesized cells, ceiling 64,000 | 32,126 synthesized, 41,925 routed | 32,231 synthesized, 41,984 routed | sign-off |
-| ten SRAM macros | macro area >= 29,800 um2 | 30,208 um2 | 30,208 um2 | sign-off |
-| port behaviour | unchanged against the frozen RTL | 12 of 12 runs alike | 4 alike, 8 differ only after the first refusal by the reserve | own check ([runs/trace-compare.rst](runs/trace-compare.rst)) |
-| ECO | at most 300 cells added or moved, every target met | n/a | 66 added, 0 moved, 0 resized, 7 removed, 169 nets rerouted | sign-off |
-| coverage (lines, branches) and mutants caught | 90%, 90%; 85% and 70% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | sign-off |
-| power on the workload | none | 52.0 mW (43.3 mW in the macros) | 52.0 mW | sign-off |
+All figures are from run full-5 (commit c4c4d7f, the grade's ECO sign-off at
+bf8d2df on the same build), at SS, 0.63 V and 100 C for setup and at FF for hold.
+
+| target (specification) | limit | base, 850 MHz | ECO, 850 MHz | base, 1 GHz | ECO, 1 GHz | judged by |
+|---|---|---|---|---|---|---|
+| core clock, 5% OCV, 35 ps uncertainty | 1176 ps (1000 ps in the grade), WNS >= 0 | +117.7 ps | +111.5 ps | +6.6 ps | +7.5 ps | sign-off |
+| hold at FF, 8 ps uncertainty, both modes | >= 0 | +7.5 ps | +7.5 ps | +9.9 ps | +9.3 ps | sign-off |
+| ring clock | 5 ns | met | met | met | met | sign-off |
+| clock insertion delay and skew (clk, all sinks), SS and FF | 350 ps and 80 ps | 299.6 and 49.1 ps, 183.6 and 32.1 ps | the same | 300.8 and 56.8 ps, 184.0 and 31.3 ps | the same | own check |
+| no-write throughput | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | sign-off, bench test=workload |
+| write throughput (lowest phase) | >= 500 per 1000 cycles | 500 | 500 | 500 | 500 | sign-off, bench test=workload |
+| latency, handshake to `mc_req_valid` | <= 9 cycles | 9 | 9 | 9 | 9 | sign-off, bench test=latency |
+| scan chains | 16, at most 800 flops | 16, longest 656 | 16, longest 657 | 16, longest 669 | 16, longest 670 | own check (scan shift) |
+| SLVT share | <= 35% of cells | 2.3% | 2.4% | 6.7% | 6.7% | own check |
+| outline (die) | <= 72,200 um2 | 285.55 x 252.72 um, 72,165 um2 | the same | the same | the same | sign-off (goal, frozen), own check |
+| pin edges | host north, memory south, DMA west, ring east | all 1,991 pins on their edge | the same pins (frozen) | the same pins (frozen against the 850 MHz base) | the same pins (frozen) | own check, sign-off |
+| signal routing | M1 to M7 | 0 router violations | 0 | 0 | 0 | sign-off |
+| DRC and LVS | no class beyond a stock block's | 0 outside the stock rules, LVS 7 of 7 | the same | the same | the same | sign-off |
+| static IR drop | <= 3% per rail | 0.70% | 0.70% | 0.77% | 0.77% | sign-off |
+| size (synthesized, routed) | about 32,000 synthesized cells, ceiling 64,000 | 32,126, 41,925 | 32,231, 41,984 | 32,250, 44,112 | 32,824, 44,167 | sign-off |
+| ten SRAM macros | macro area >= 29,800 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | sign-off |
+| port behaviour | unchanged against the frozen RTL | 12 of 12 runs alike | 4 alike, 8 differ only after the first refusal by the reserve | the RTL of the 850 MHz base | the RTL of the 850 MHz ECO | own check ([runs/trace-compare.rst](runs/trace-compare.rst)) |
+| ECO | at most 300 cells added or moved, every target met | n/a | 66 added, 0 moved, 0 resized, 7 removed, 169 nets rerouted | n/a | 62 added, 0 moved, 0 resized, 7 removed, 155 nets rerouted | sign-off |
+| coverage (lines, branches) and mutants caught | 90%, 90%; 85% and 70% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | not counted (open) | not counted (open) | sign-off |
+| power on the workload | none | 52.0 mW (43.3 mW in the macros) | 52.0 mW | 61.1 mW (50.7 mW in the macros) | 61.1 mW | sign-off |
 
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates. Runs and their records are in [runs/](runs/runs.rst).
@@ -90,22 +107,22 @@ estimates. Runs and their records are in [runs/](runs/runs.rst).
 The planned size is the synthesized count at the largest tracker depth, about
 32,000 cells, with a locked ceiling of 64,000 (the requirements' 50,000 was an
 estimate that no depth reaches). Synthesis reports 32,136 cells for the base
-(9,833 registers, 116 clock gates) and 32,241 for the ECO revision, which the
-sign-off counts as 32,126 and 32,231. The routed
-base has 41,925 cells, taps and fill left out (`scripts/cell_census.tcl`,
-run full-4):
+(9,833 registers, 116 clock gates) and 32,241 for the ECO revision at 850 MHz,
+and 32,260 and 32,834 at 1 GHz, which the sign-off counts as 32,126, 32,231,
+32,250 and 32,824. The routed bases have these cells, taps and fill left out
+(`scripts/cell_census.tcl`, runs full-4 and 1ghz-5):
 
-| kind | cells | area (um2) |
-|---|---|---|
-| logic | 22,042 | 2,461 |
-| scan flops | 9,833 | 3,585 |
-| clock gates | 116 | 30 |
-| clock-tree buffers | 844 | 206 |
-| hold delay cells | 4,139 | 280 |
-| port buffers | 1,067 | 78 |
-| scan-enable tree buffers | 363 | 61 |
-| buffers and inverters added by timing and slew repair | 3,521 | 274 |
-| total | 41,925 | 6,976 |
+| kind | 850 MHz cells | area (um2) | 1 GHz cells | area (um2) |
+|---|---|---|---|---|
+| logic | 22,042 | 2,461 | 22,185 | 2,462 |
+| scan flops | 9,833 | 3,585 | 9,833 | 3,585 |
+| clock gates | 116 | 30 | 116 | 30 |
+| clock-tree buffers | 844 | 206 | 864 | 210 |
+| hold delay cells | 4,139 | 280 | 5,856 | 367 |
+| port buffers | 1,067 | 78 | 1,057 | 77 |
+| scan-enable tree buffers | 363 | 61 | 360 | 59 |
+| buffers and inverters added by timing and slew repair | 3,521 | 274 | 3,841 | 266 |
+| total | 41,925 | 6,976 | 44,112 | 7,057 |
 
 ## Tools
 
@@ -119,7 +136,10 @@ equivalence check are named, with their versions and the step each runs, in
 ## Building
 
 Everything is built under `build/` (or `BUILD=DIR`) from the committed files.
-A stage is redone when the content of its inputs changes.
+A stage is redone when the content of its inputs changes. The 1 GHz grade is
+built in `build/1ghz` by the same targets with `grade-` in front (`make
+grade-place`, `make grade-eco`, and so on), and needs the 850 MHz floorplan,
+whose pins it keeps.
 
 | command | result |
 |---|---|
@@ -130,15 +150,16 @@ A stage is redone when the content of its inputs changes.
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make cts route final gds views` | clock tree with the chains stitched again by leaf, routing, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make eco` | the ECO revision on the base's final database, to GDS and its views in `build/eco` |
-| `make signoff` | both revisions to GDS, the project's own checks on each and the two full sign-off runs |
+| `make signoff` | all four databases to GDS and their views, the project's own checks on each and the four full sign-off runs, the two grades side by side; `RECORD="NAME ..."` records those configurations' figures |
 | `make scan-shift`, `make four-state`, `make trace-compare`, `make credit-case` | the project's own simulations (`trace-compare` against the frozen RTL of 73ec268) |
 | `make eco-project-checks` | the own checks on the ECO revision, with `eco-trace-compare` |
-| `make picture` | the layout picture (`runs/layout.png` is this picture, halved by `scripts/shrink_png.py`) |
+| `make picture` | the layout picture (`runs/layout.png` is this picture, halved by `scripts/shrink_png.py`; `runs/layout-1ghz.png` is that of `make grade-picture`) |
 | `make model` | the two Murphi models, outside CI |
 | `make ci` | the test command that continuous integration runs |
 
 The test command is `make ci`. It runs `signoff run signoff/snoop_filter_slice.toml
 --only lock,design,bench,coverage,mutants`, the ECO revision's design, bench and
 coverage checks, the flow through placement, the equivalence check, `signoff run
---early` on the placed DEF and the floorplan check with its bad input, and prints
-one line of passed and failed steps.
+--early` on the placed DEF, the floorplan check with its bad input, and the 1 GHz
+grade through placement with `signoff run --early` on it, and prints one line of
+passed and failed steps.
