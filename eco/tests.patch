@@ -698,7 +698,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
    localparam int CREDITS = 16;
    localparam int INIT_CYCLES = 2048;
    // a reset takes effect at the third or fourth edge after its pin falls, and outputs are 0 after that edge
-@@ -2046,6 +2048,7 @@
+@@ -2073,6 +2075,7 @@
    // memory credits, completion back-pressure and the snoop fence (R2), full buffer (R7)
    task automatic test_backpressure();
      int held_lines;
@@ -706,7 +706,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
      longint snoops_before;
      sf_request r;
      logic [37:0] held [TRACKER_DEPTH];
-@@ -2131,19 +2134,20 @@
+@@ -2158,19 +2161,20 @@
      credit_delay_min = 2;
      credit_delay_max = 4;
  
@@ -732,7 +732,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
        clocks(1);
      for (int i = 0; i < 40; i++) begin
        void'(request(HOST_WRITE, i % 4, line_address(7, 11'h680 + i)));
-@@ -2151,13 +2155,19 @@
+@@ -2178,13 +2182,19 @@
      end
      clocks(400);
      held_lines = 0;
@@ -757,7 +757,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
        bench_fail($sformatf("with credits withheld the data ports stopped at %0d lines holding data (ready %0d %0d), expected 64",
                             held_lines, m2s_rwd_ready, dma_wr_ready));
      credit_hold = 1'b0;
-@@ -2509,14 +2519,15 @@
+@@ -2536,14 +2546,15 @@
      end
    endtask
  
@@ -776,7 +776,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
    endfunction
  
    task automatic release_in_random_order(logic [37:0] lines [$], int gap_min, int gap_max);
-@@ -2528,7 +2539,7 @@
+@@ -2555,7 +2566,7 @@
      end
    endtask
  
@@ -785,7 +785,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
    task automatic check_tracker_capacity(string what);
      int sets [$];
      logic [37:0] lines [$];
-@@ -2539,7 +2550,7 @@
+@@ -2566,7 +2577,7 @@
      free_sets(TRACKER_DEPTH + 1, 0, sets);
      if (sets.size() < TRACKER_DEPTH + 1)
        return;
@@ -794,7 +794,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
        lines.push_back(line_address(4000 + i, sets[i]));
        for (int h = 0; h < 4; h++)
          void'(request(READ_SHARED, h, lines[i]));
-@@ -2556,7 +2567,7 @@
+@@ -2583,7 +2594,7 @@
      extra = request(READ_SHARED, 1, line_address(4100, sets[TRACKER_DEPTH]));
      clocks(150);
      if (extra.cmp_seen || extra.mc_seen)
@@ -803,7 +803,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
  
      // with one entry free, every waiting entry lets a snooped host's writeback of its line pass and holds a read of it
      first = random_range(0, lines.size() - 1);
-@@ -2757,7 +2768,7 @@
+@@ -2784,7 +2795,7 @@
  
      // every entry snoops every host, with grants held in the completion channel ahead of its snoops (R2)
      free_sets(2 * TRACKER_DEPTH + 8, 0, sets);
@@ -812,7 +812,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
        lines.push_back(line_address(500 + i, sets[i]));
        for (int h = 0; h < 4; h++)
          void'(request(READ_SHARED, (h + i) % 4, lines[i]));
-@@ -2766,7 +2777,7 @@
+@@ -2793,7 +2804,7 @@
      foreach (lines[i])
        hold_line(lines[i]);
      cmp_ready_percent = 20;
@@ -821,7 +821,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
        void'(request((i % 2) ? READ_OWN : READ_SHARED, i % 4, line_address(600 + i, sets[TRACKER_DEPTH + i])));
        writes.push_back(request(DMA_WRITE, 0, lines[i]));
      end
-@@ -2793,7 +2804,7 @@
+@@ -2820,7 +2831,7 @@
      wait_idle();
      cmp_ready_percent = 60;
      bisnp_ready_percent = 60;
@@ -830,7 +830,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
        void'(add_slot(chance(15)));
      settle_slots(0, "reads that fill the tracker");
      for (int round = 0; round < 60; round++) begin
-@@ -2814,7 +2825,7 @@
+@@ -2841,7 +2852,7 @@
      // free entries a and a+2^k+1 with every other entry in use, alone and above a lower free entry, so that both
      // free-entry searches see each pair; the new requests at a and its partner recall where a full set is free
      for (int k = 0; k < 6; k++)
@@ -839,7 +839,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
          int b = a + (1 << k) + 1;
          int leave [$];
          if (a > 0)
-@@ -2868,7 +2879,7 @@
+@@ -2895,7 +2906,7 @@
      spare = line_address(1, sets[TRACKER_DEPTH + 9]);
      wait_idle();
  
@@ -848,7 +848,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
        sf_request dma = request(DMA_WRITE, 0, spare);
        sf_request read;
        int waited = 0;
-@@ -2896,7 +2907,7 @@
+@@ -2923,7 +2934,7 @@
      // free entries p < a < b = a + 2^s + 1 with every other entry waiting, and three reads accepted in consecutive
      // cycles: the free-entry search made at each accept is the one that the next accept uses
      for (int s = 0; s < 6; s++)
@@ -857,7 +857,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
          int leave [$];
          sf_request reads [$];
          leave = '{random_range(0, a - 1), a, a + (1 << s) + 1};
-@@ -3256,6 +3267,8 @@
+@@ -3283,6 +3294,8 @@
      check_all_registers();
    endtask
  
@@ -866,7 +866,7 @@ diff -ruN a/tb/snoop_filter_slice_tb.sv b/tb/snoop_filter_slice_tb.sv
    initial begin
      automatic int seed = 1;
      void'($value$plusargs("test=%s", test_name));
-@@ -3364,6 +3377,10 @@
+@@ -3391,6 +3404,10 @@
        "wake_hold": test_wake_hold();
        "rotation": test_rotation();
        "consecutive_writes": test_consecutive_writes();

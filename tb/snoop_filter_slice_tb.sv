@@ -36,8 +36,11 @@ module snoop_filter_slice_tb;
   localparam int RING_RESPONSE_CYCLES = 12;
 
   // clocks
+  // The ring clock is 0.7% slower than its 5 ns, so that its edges drift against clk at both core periods, by
+  // 36 ps a ring cycle at 1.000 ns and 332 ps at 1.176 ns. Its edges never meet a clk edge, because both periods
+  // and this one are multiples of 4 ps and the ring clock starts an odd number of picoseconds later.
   real period_ns = 1.176;
-  localparam real RING_PERIOD_NS = 5.0;
+  localparam real RING_PERIOD_NS = 5.036;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -1863,11 +1866,17 @@ module snoop_filter_slice_tb;
   localparam int REARM_WRITES = 5;
   localparam int REARM_LATE = REARM_WRITES;
 
-  // a step launches its ring write only from a ring edge that follows a clk edge by 0.10 to 0.19 ns. That window
-  // lies midway between the phases at which one of the next ring edges meets a clk edge (0, 0.29, 0.58 and
-  // 0.88 ns at 1.176 ns), so the write always lands the same number of core cycles after its launch
-  localparam real REARM_PHASE_MIN = 0.10;
-  localparam real REARM_PHASE_MAX = 0.19;
+  // The ring write of a step must land a fixed number of core cycles after its launch edge. The node takes the
+  // flit at the next ring edge, and the core's synchronizer samples its request at the first clk edge after that.
+  // With the launch edge at phase p after a clk edge and d = RING_PERIOD_NS mod period_ns, the take edge lies at
+  // p + d, so the count of clk edges up to it changes only where p = 0 or p + d = period_ns. The launch window is
+  // the middle third of the wider of the two gaps between these phases, which keeps both edges at least a third
+  // of it from a clk edge. From any start the launch phase enters it within 19 ring edges at 1.000 ns and 6 at
+  // 1.176 ns, and a ring period that is a whole number of core periods can leave it outside for good.
+  localparam int REARM_SEARCH_EDGES = 40;
+  real rearm_phase_min;
+  real rearm_phase_max;
+  bit rearm_no_launch;
 
   // the read of each set looked up again by a DMA write to another line of it: 0 clean, 1 single, 2 double
   task automatic rearm_lookup(int set, output int found);
@@ -1916,17 +1925,26 @@ module snoop_filter_slice_tb;
     model.inject_armed = 1'b0;
 
     // a ring edge four ring cycles ahead of the launch, with the launch edge in the phase window
-    forever begin
+    launch_cycle = -1;
+    for (int edges = 0; edges < REARM_SEARCH_EDGES; edges++) begin
       realtime ahead;
       realtime phase;
       @(posedge ring_clk);
       #0.01;
       ahead = $realtime - 0.01 + 4 * RING_PERIOD_NS - last_clk_time;
       phase = ahead - period_ns * $floor(ahead / period_ns);
-      if (phase >= REARM_PHASE_MIN && phase <= REARM_PHASE_MAX) begin
+      if (phase >= rearm_phase_min && phase <= rearm_phase_max) begin
         launch_cycle = cycle + longint'($floor(ahead / period_ns));
         break;
       end
+    end
+    if (launch_cycle < 0) begin
+      bench_fail($sformatf("rearm step %0d: no ring edge in the launch window %.3f to %.3f ns within %0d ring cycles",
+                           step, rearm_phase_min, rearm_phase_max, REARM_SEARCH_EDGES));
+      rearm_no_launch = 1'b1;
+      position = -1;
+      measured = offset;
+      return;
     end
 
     // the reads are queued two edges ahead of their first handshake, the write one ring edge ahead of its slot
@@ -2008,10 +2026,19 @@ module snoop_filter_slice_tb;
     int edge_offset;
     int hits = 0;
     int step = 0;
+    real drift = RING_PERIOD_NS - period_ns * $floor(RING_PERIOD_NS / period_ns);
+    real gap_start = (drift > period_ns / 2.0) ? period_ns - drift : 0.0;
+    real gap = (drift > period_ns / 2.0) ? drift : period_ns - drift;
+    rearm_phase_min = gap_start + gap / 3.0;
+    rearm_phase_max = gap_start + 2.0 * gap / 3.0;
+    rearm_no_launch = 1'b0;
+    $display("rearm: launch window %.3f to %.3f ns after a clk edge", rearm_phase_min, rearm_phase_max);
     power_on();
     for (int offset = first; offset < 40 && early < 2; offset++) begin
       int position;
       rearm_step(step++, offset, position, measured);
+      if (rearm_no_launch)
+        return;
       if (measured != offset)
         bench_fail($sformatf("rearm: step planned at offset %0d ran at %0d", offset, measured));
       positions[offset] = position;
