@@ -1,7 +1,7 @@
 CI_DIR = $(BUILD)/ci
-CI_CHECKS = function eco-function place equiv early floorplan floorplan-case grade-place grade-early
+CI_CHECKS = function eco-function place equiv early floorplan floorplan-case grade-place grade-early grade-function
 
-.PHONY: ci $(addprefix ci-,$(CI_CHECKS))
+.PHONY: ci ci-bench $(addprefix ci-,$(CI_CHECKS))
 
 # every step runs, each leaves a pass or fail mark, and the summary decides
 ci:
@@ -24,6 +24,12 @@ ci:
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(THREADS) \
 	  > $(CI_DIR)/function.log 2>&1; status=$$?; tail -n 25 $(CI_DIR)/function.log; test $$status -eq 0
+
+# every bench run at the period of this build's design description
+ci-bench: $(DESIGN)
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_VARS) --only design,bench --out $(CI_DIR)/bench -j $(THREADS) \
+	  > $(CI_DIR)/bench.log 2>&1; status=$$?; tail -n 25 $(CI_DIR)/bench.log; test $$status -eq 0
 
 # the ECO revision's design description, bench runs and coverage on the patched copy
 ci-eco-function: eco-source
@@ -50,3 +56,6 @@ ci-floorplan-case: check-floorplan-case
 ci-grade-place: grade-place
 
 ci-grade-early: grade-ci-early
+
+# the bench at the grade's 1.000 ns, where the ring clock must still drift against the core clock
+ci-grade-function: grade-ci-bench
