@@ -512,6 +512,9 @@ east    ring 100, ``ring_clk``, ``ring_rst_n``, scan 34         136   13.1 um   
 total                                                           1,991
 ======= ======================================================= ===== =============== ========================
 
+These are the block's 1,991 signal pins. The layout's DEF lists 1,993 pins, because the supply pins ``VDD`` and ``VSS``
+of the mesh are pins there too.
+
 Every edge holds its pins at a spacing of two tracks with a wide margin. Even at four tracks a pin the north edge
 would use 137 um of its 288 um. The outline is therefore set by area, not by pins, and the pins of each interface are
 spread over the part of the edge nearest their logic. The ``m2s_rwd`` data pins sit above the west group, where the
@@ -610,11 +613,7 @@ levels fit, and 22 once 80 ps of clock skew and the 5% derate are kept, so the b
 with 4 to spare. The reserve term of the ECO is built from registers. The routed slack of the loop, and the margin
 left for the reserve term after three levels of 30 ps, are in the run records of the grade.
 
-The testbench runs at the grade's period too. Its sweep of the ``ERR_INJECT`` re-arm edge (``test=rearm``) waits for a
-``ring_clk`` edge that falls 0.10 to 0.19 ns after a ``clk`` edge, and relies on the phase of the two clocks drifting
-from one ring edge to the next. A 5 ns ring clock against a 1 ns core clock keeps that phase fixed, at 0.731 ns in the
-bench, so the sweep never starts and the run stops at its watchdog. The grade is therefore not signed off while the
-bench keeps that run as it is.
+The testbench runs every run at the grade's period too, with the ring clock of section Testbench clocks.
 
 ECO provisions
 --------------
@@ -705,6 +704,40 @@ The throughput figures count accepted requests per 1,000 cycles under continuous
 back-invalidate, and the workload run of the testbench prints them. The write figure is the lowest of four phases,
 which are DMA writes alone, host writes alone, both together, and host reads that write the directory. The latency
 figure is the longest time from handshake to ``mc_req_valid`` of uncontended requests of every kind.
+
+Testbench clocks
+----------------
+
+The testbench drives ``clk`` at the period that each run is given (``+period_ns``), 1.176 ns for the 850 MHz design
+and 1.000 ns for the grade. It drives ``ring_clk`` at 5.036 ns, starting 0.731 ns after time zero. In the product the
+two clocks are asynchronous, so the ring edges must meet the core edges at every phase, not at a few fixed ones. The
+ring period is 0.7% above the 5 ns at which the ring is timed, so the ring is never clocked faster than its
+constraint.
+
+================================ ================= ================= ==================================================
+core period                      ring period less  drift of a ring   phases visited
+                                 whole core        edge against clk
+                                 periods
+================================ ================= ================= ==================================================
+1.176 ns                         5.036 - 4 x 1.176 332 ps a cycle    294, 4 ps apart, over 294 ring cycles
+1.000 ns                         5.036 - 5 x 1.000 36 ps a cycle     250, 4 ps apart, over 250 ring cycles
+================================ ================= ================= ==================================================
+
+Each ring edge therefore falls later in the core period than the one before, and every run that uses the ring sweeps
+the whole core period many times. The three periods are multiples of 4 ps and the ring clock starts an odd number of
+picoseconds after the core clock, so a ring edge never coincides with a core edge in simulation. The bench used a ring
+period of exactly 5 ns before. Against 1.000 ns that is five core periods, which held every ring edge 0.731 ns after a
+core edge.
+
+The ``ERR_INJECT`` re-arm sweep (``test=rearm``) needs each of its ring writes to land a fixed number of core cycles
+after the ring edge that launches it. The node takes the flit at the next ring edge, and the core's synchronizer
+samples the request at the first core edge after that. With the launch edge at phase p after a core edge and d the
+ring period modulo the core period, the landing cycle changes only where p is 0 or p + d is a whole core period. The
+sweep launches only in the middle third of the wider gap between those two phases, which it works out from the two
+periods at run time: 0.281 to 0.563 ns at 1.176 ns and 0.321 to 0.643 ns at 1.000 ns. From any start the launch
+phase enters that window within 6 and 19 ring cycles. The search gives up after 40 ring cycles with a named bench
+failure. With a ring period of five core periods the phase stays where it starts, which at 1.000 ns is outside the
+window, and the run fails at its first step.
 
 Protocol model results
 ----------------------

@@ -60,7 +60,8 @@ Run 1ghz-5
 ----------
 
 Commit 158acb3 writes each copied pin shape into the database as the 850 MHz floorplan has it, and all 1,993 pins
-match the 1.0 base. The same four gates are delayed by 36 to 41 ps at the estimate of the clock-tree stage.
+match the 1.0 base. The pin counts of this record are those of the DEF, which lists the block's 1,991 signal pins and
+the two supply pins ``VDD`` and ``VSS``. The same four gates are delayed by 36 to 41 ps at the estimate of the clock-tree stage.
 
 ========================================= ========== ========== ========== ========== ==========
 figure                                    1ghz-1     1ghz-2     1ghz-3     1ghz-4     1ghz-5

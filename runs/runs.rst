@@ -49,6 +49,8 @@ Records
   the frozen RTL.
 * ``full-5.rst`` is the recorded ``make signoff`` of all four databases: SIGNOFF PASS on both 850 MHz configurations,
   which did not move, and SIGNOFF OPEN on both 1 GHz configurations, open on one bench run alone.
+* ``ring-clock.rst`` is the bench's drifting ring clock, with its bench runs at both periods in all four
+  configurations and the re-arm search failing on a ring period of five core periods.
 * ``1ghz-closure.rst`` takes the 1 GHz grade from its baseline (1ghz-1, the 1.0 floorplan and settings at 1,000 ps)
   to closure (1ghz-5), with the path classes of the 1.0 record before and after.
 
