@@ -29,6 +29,10 @@ full-5      c4c4d7f full signoff +117.7    0       +7.5  5        0     41,925 /
 full-5 ECO  c4c4d7f full signoff +111.5    0       +7.5  n/a      0     41,984 / 6,981
 full-5 1G   c4c4d7f full signoff +6.6      0       +9.9  6        0     44,112 / 7,057
 full-5 1GE  bf8d2df full signoff +7.5      0       +9.3  n/a      0     44,167 / 7,062
+full-6      874c5cf full signoff +117.7    0       +7.5  5        0     41,925 / 6,976
+full-6 ECO  874c5cf full signoff +111.5    0       +7.5  n/a      0     41,984 / 6,981
+full-6 1G   874c5cf full signoff +6.6      0       +9.9  6        0     44,112 / 7,057
+full-6 1GE  874c5cf full signoff +7.5      0       +9.3  n/a      0     44,167 / 7,062
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
@@ -49,6 +53,8 @@ Records
   the frozen RTL.
 * ``full-5.rst`` is the recorded ``make signoff`` of all four databases: SIGNOFF PASS on both 850 MHz configurations,
   which did not move, and SIGNOFF OPEN on both 1 GHz configurations, open on one bench run alone.
+* ``full-6.rst`` is ``make signoff`` of all four databases with the bench's drifting ring clock: SIGNOFF PASS on
+  all four configurations, with layouts equal to those of full-5.
 * ``ring-clock.rst`` is the bench's drifting ring clock, with its bench runs at both periods in all four
   configurations and the re-arm search failing on a ring period of five core periods.
 * ``1ghz-closure.rst`` takes the 1 GHz grade from its baseline (1ghz-1, the 1.0 floorplan and settings at 1,000 ps)
