@@ -133,7 +133,8 @@ Both registers read the same in the base, where ``STICKY[4]`` stays 0.
 Grades
 ------
 
-Each revision comes in two grades, built from the same RTL and ECO patch. The 850 MHz databases are release 1.0.
+Each revision comes in two grades, built from the same RTL and ECO patch. The 850 MHz databases are release 1.0, and
+release 1.1 adds the 1 GHz databases, with the 850 MHz ones unchanged.
 The 1 GHz grade is for the controller product that runs the slice at 1 GHz in the same footprint.
 
 ======================= ============================= ====================================

@@ -36,6 +36,24 @@ figure of the four configurations lay within the record of ``runs/signoff.csv`` 
 workload, by 0.02% at most, since the ring side is clocked 0.7% slower. The grade's configurations passed the frozen
 check against the 850 MHz base of the same run (4 of 4 items) and against the grade's base (6 of 6).
 
+Release runs
+------------
+
+The clone was then brought to commit 7d7de8a, which changes only documents and records after 874c5cf, and
+``signoff run --release`` ran on the same build for each configuration, two at a time at seven jobs each (the two
+bases, then the two ECO revisions), with the grade's base given the 850 MHz build of the same run. A release run
+takes every check, fails on any open item and compares the figures with the record. The four took 110 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS snoop_filter_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter_slice_1ghz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each release run gave the figures of the table below, which are those of the sign-off runs of ``make signoff``.
+Commit 7d7de8a is release 1.1.
+
 Figures
 -------
 

@@ -54,7 +54,8 @@ Records
 * ``full-5.rst`` is the recorded ``make signoff`` of all four databases: SIGNOFF PASS on both 850 MHz configurations,
   which did not move, and SIGNOFF OPEN on both 1 GHz configurations, open on one bench run alone.
 * ``full-6.rst`` is ``make signoff`` of all four databases with the bench's drifting ring clock: SIGNOFF PASS on
-  all four configurations, with layouts equal to those of full-5.
+  all four configurations, with layouts equal to those of full-5, and the release runs of 1.1 at 7d7de8a (SIGNOFF
+  PASS on all four).
 * ``ring-clock.rst`` is the bench's drifting ring clock, with its bench runs at both periods in all four
   configurations and the re-arm search failing on a ring period of five core periods.
 * ``1ghz-closure.rst`` takes the 1 GHz grade from its baseline (1ghz-1, the 1.0 floorplan and settings at 1,000 ps)

@@ -23,42 +23,44 @@ revision adds the tracker reserve that next-stepping hosts need, as one
 functional ECO on the base's routed database. Each revision is built in two
 grades: 850 MHz and 1 GHz. That makes four databases.
 
-**850 MHz: signed off, release 1.0 (commit 0996eee).** In run full-5, `make signoff` from a clean checkout of
-c4c4d7f rebuilt both 850 MHz databases byte for byte as in run full-4, and
-their sign-off gave `SIGNOFF PASS snoop_filter_slice: 29 passed` and
-`SIGNOFF PASS snoop_filter_slice_eco: 30 passed`, with every figure within the
-record of [runs/signoff.csv](runs/signoff.csv) and every own check passing
-([runs/full-5.rst](runs/full-5.rst)). Each ECO starts from the base's final
+**850 MHz: signed off, release 1.0 (commit 0996eee).** In run full-6, `make
+signoff` from a clean checkout of 874c5cf rebuilt both 850 MHz databases byte
+for byte as in runs full-4 and full-5, and their sign-off gave `SIGNOFF PASS
+snoop_filter_slice: 29 passed` and `SIGNOFF PASS snoop_filter_slice_eco: 30
+passed`, with every figure within the record of
+[runs/signoff.csv](runs/signoff.csv) and every own check passing
+([runs/full-6.rst](runs/full-6.rst)). Each ECO starts from the base's final
 database of its grade, built in the same run. No later commit changes what the
 850 MHz layouts are built from.
 
-**1 GHz grade: not signed off, and no release 1.1.** In the same run both
-grade configurations gave `SIGNOFF OPEN` (the ECO's sign-off again at bf8d2df
-on the same build, after a fault of the target): `snoop_filter_slice_1ghz` with 25 passed and
-`snoop_filter_slice_1ghz_eco` with 25 passed, and every own check passed. Every
-target of the grade is met, setup at SS with +6.6 ps. What stays open is one
-bench run, `test=errors,rearm`, which stops at its watchdog at 1.000 ns: its
-re-arm sweep waits for a ring edge that a 5 ns ring clock never brings against
-a 1 ns core clock. That run fails in the bench and gate-level checks, and
-coverage and mutants cannot be counted while it fails. These rows stand in
-[tb/pending](tb/pending) with their cause. The bench is locked for this job,
-so the grade is not signed off and no release 1.1 is named. Its databases,
-hand-off views and notes are built from its best routed layout, that of run
-full-5 (run 1ghz-5 of [runs/1ghz-closure.rst](runs/1ghz-closure.rst)), and
-its figures are recorded in [runs/signoff.csv](runs/signoff.csv).
+**1 GHz grade: signed off, release 1.1 (commit 7d7de8a).** In the same run
+both grade configurations gave SIGNOFF PASS, `snoop_filter_slice_1ghz` and
+`snoop_filter_slice_1ghz_eco` with 30 passed each, and every own check passed.
+Their databases equal those of run full-5 byte for byte. The re-arm run that
+had stopped at its watchdog at 1.000 ns now passes, because the bench's ring
+clock drifts against the core clock at both core periods
+([runs/ring-clock.rst](runs/ring-clock.rst)), and the grade's coverage and
+mutants are counted for the first time. `signoff run --release` then gave
+SIGNOFF PASS on all four configurations at commit 7d7de8a, on the same build
+([runs/full-6.rst](runs/full-6.rst)). Release 1.1 adds the grade, and its
+850 MHz databases are those of release 1.0. The grade's closure is recorded in
+[runs/1ghz-closure.rst](runs/1ghz-closure.rst).
 
 ![routed layout of the 1 GHz grade's base](runs/layout-1ghz.png)
 
 The RTL is frozen at commit 73ec268, and both grades build it. The ECO
 revisions change it only through [eco/rtl.patch](eco/rtl.patch), and their
 testbench through [eco/tests.patch](eco/tests.patch); `make` applies both to a
-copy. The open items of the grade are listed in [tb/pending](tb/pending), the
-one open-items list. These weaknesses are known and fail no check:
+copy. The one open-items list, [tb/pending](tb/pending), is empty. These
+weaknesses are known and fail no check:
 
 - At the ports, the bench cannot tell a `STICKY[4]` event kept in the cycle of
   its clearing write from a clear one cycle later. It shows the `ERR_INJECT`
-  re-arm edge only through a ring latency fitted over a sweep, which works at
-  850 MHz only (the open items of the grade).
+  re-arm edge only through a sweep of ring writes against reads, which infers
+  the crossing's latency in core cycles from the sweep itself. Each ring write
+  is launched in a phase window worked out from the two clock periods, so the
+  sweep runs at 1.176 and 1.000 ns alike (specification, section Testbench
+  clocks), but it is not a check of the crossing at every phase.
 - In the ECO revision, the fill and occupancy tests hold all but the four
   reserve entries with waiting requests, so entries 44 to 47 are not held
   that way.
@@ -73,8 +75,9 @@ one open-items list. These weaknesses are known and fail no check:
   flops in the north band, meets setup with a few picoseconds to spare. A region
   for that logic nearer the west edge was not tried ([runs/1ghz-closure.rst](runs/1ghz-closure.rst)).
 
-All figures are from run full-5 (commit c4c4d7f, the grade's ECO sign-off at
-bf8d2df on the same build), at SS, 0.63 V and 100 C for setup and at FF for hold.
+The sign-off's figures are from the release runs of 1.1 at commit 7d7de8a, on
+the build of run full-6 (commit 874c5cf), and those of the own checks from run
+full-6. Setup is at SS, 0.63 V and 100 C, and hold at FF.
 
 | target (specification) | limit | base, 850 MHz | ECO, 850 MHz | base, 1 GHz | ECO, 1 GHz | judged by |
 |---|---|---|---|---|---|---|
@@ -88,7 +91,7 @@ bf8d2df on the same build), at SS, 0.63 V and 100 C for setup and at FF for hold
 | scan chains | 16, at most 800 flops | 16, longest 656 | 16, longest 657 | 16, longest 669 | 16, longest 670 | own check (scan shift) |
 | SLVT share | <= 35% of cells | 2.3% | 2.4% | 6.7% | 6.7% | own check |
 | outline (die) | <= 72,200 um2 | 285.55 x 252.72 um, 72,165 um2 | the same | the same | the same | sign-off (goal, frozen), own check |
-| pin edges | host north, memory south, DMA west, ring east | all 1,991 pins on their edge | the same pins (frozen) | the same pins (frozen against the 850 MHz base) | the same pins (frozen) | own check, sign-off |
+| pin edges | host north, memory south, DMA west, ring east | all 1,991 signal pins on their edge (1,993 DEF pins with VDD and VSS) | the same pins (frozen) | the same pins (frozen against the 850 MHz base) | the same pins (frozen) | own check, sign-off |
 | signal routing | M1 to M7 | 0 router violations | 0 | 0 | 0 | sign-off |
 | DRC and LVS | no class beyond a stock block's | 0 outside the stock rules, LVS 7 of 7 | the same | the same | the same | sign-off |
 | static IR drop | <= 3% per rail | 0.70% | 0.70% | 0.77% | 0.77% | sign-off |
@@ -96,7 +99,7 @@ bf8d2df on the same build), at SS, 0.63 V and 100 C for setup and at FF for hold
 | ten SRAM macros | macro area >= 29,800 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | sign-off |
 | port behaviour | unchanged against the frozen RTL | 12 of 12 runs alike | 4 alike, 8 differ only after the first refusal by the reserve | the RTL of the 850 MHz base | the RTL of the 850 MHz ECO | own check ([runs/trace-compare.rst](runs/trace-compare.rst)) |
 | ECO | at most 300 cells added or moved, every target met | n/a | 66 added, 0 moved, 0 resized, 7 removed, 169 nets rerouted | n/a | 62 added, 0 moved, 0 resized, 7 removed, 155 nets rerouted | sign-off |
-| coverage (lines, branches) and mutants caught | 90%, 90%; 85% and 70% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | not counted (open) | not counted (open) | sign-off |
+| coverage (lines, branches) and mutants caught | 90%, 90%; 85% and 70% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | sign-off |
 | power on the workload | none | 52.0 mW (43.3 mW in the macros) | 52.0 mW | 61.1 mW (50.7 mW in the macros) | 61.1 mW | sign-off |
 
 Figures through the SRAMs rest on their typical-only timing views and are
@@ -161,5 +164,5 @@ The test command is `make ci`. It runs `signoff run signoff/snoop_filter_slice.t
 --only lock,design,bench,coverage,mutants`, the ECO revision's design, bench and
 coverage checks, the flow through placement, the equivalence check, `signoff run
 --early` on the placed DEF, the floorplan check with its bad input, and the 1 GHz
-grade through placement with `signoff run --early` on it, and prints one line of
-passed and failed steps.
+grade through placement with `signoff run --early` on it and every bench run at
+the grade's 1.000 ns, and prints one line of passed and failed steps.
