@@ -12,6 +12,14 @@ read_liberty {*}$arg(libraries)
 set_dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 unset_dont_use ICGx1_ASAP7_75t_L
 
+# With a cell list, gates map onto those kinds alone, as the spare cells of a
+# metal-only change offer them. Registers and clock gates map as usual.
+if {[info exists arg(cells)] && $arg(cells) ne ""} {
+    set_dont_use {*_ASAP7_75t_*}
+    unset_dont_use {DFFHQNx1_ASAP7_75t_L ICGx1_ASAP7_75t_L}
+    unset_dont_use $arg(cells)
+}
+
 # registers pair one to one with the RTL
 set_design_rules -same_polarity
 set_register_policy keep

@@ -24,13 +24,15 @@ SDC_HELPERS = /opt/signoff
 
 # synthesis
 SYNTH_EFFORT ?= high
+# a list of cells, when set, is all that gates may map onto
+SYNTH_CELLS ?=
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) tools/synth.tcl out $(SYNTH_DIR) threads $(THREADS) effort $(SYNTH_EFFORT) \
 	  sdc $(SYNTH_SDC) sdc_dir $(SDC_HELPERS) \
-	  libraries "$(SYNTH_LIBERTY)" parameters "$(SYNTH_PARAMETERS)" files "$(RTL_FILES)" \
+	  libraries "$(SYNTH_LIBERTY)" parameters "$(SYNTH_PARAMETERS)" files "$(RTL_FILES)" cells "$(SYNTH_CELLS)" \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
 	@grep -h 'FLOW-040]' $(SYNTH_DIR)/synth.log
