@@ -34,9 +34,10 @@ if {[llength $unmatched] > 0} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# first placement, scan stitch by location, then placement with the chains
+# first placement, spare cells, scan stitch by location, then placement with the chains
 set density 0.6
 global_placement -timing_driven -density $density
+source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $density
 

@@ -35,7 +35,7 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(STAMPS)/floorplan.sha
 
 # timing-driven placement with the scan chains, repair and reports
 $(STAMPS)/place.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(FLOORPLAN_DIR)/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl $(CONSTRAINTS),\
+	$(call content_stamp,$(FLOORPLAN_DIR)/$(TOP).odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/libraries.tcl $(CONSTRAINTS),\
 	  $(PNR) $(PLATFORM_DIR) $(PNR_SDC))
 
 $(PLACE_DIR)/$(TOP).odb: $(STAMPS)/place.sha
@@ -76,6 +76,18 @@ check-floorplan-case: $(PLACE_DIR)/$(TOP).odb
 	  status=$$?; grep -E '^fail ' $(CHECK_FLOORPLAN_DIR)/wrong_pin_edge.log; \
 	  test $$status -ne 0 && grep -q '^fail pin_edges: .*m2s_req_valid on south' $(CHECK_FLOORPLAN_DIR)/wrong_pin_edge.log \
 	  && test "$$(grep -c '^fail ' $(CHECK_FLOORPLAN_DIR)/wrong_pin_edge.log)" -eq 1
+
+# the spare stage must stop on a cluster register that matches nothing
+SPARE_CASE_DIR = $(BUILD)/spare_case
+
+.PHONY: spare-case
+
+spare-case: $(PLACE_DIR)/$(TOP).odb
+	@mkdir -p $(SPARE_CASE_DIR)
+	$(PNR_ENV) PLACED_DB=$(PLACE_DIR)/$(TOP).odb $(PNR) tests/cases/missing_spare_register.tcl \
+	  > $(SPARE_CASE_DIR)/missing_register.log 2>&1; status=$$?; grep -h 'spares: ' $(SPARE_CASE_DIR)/missing_register.log; \
+	  test $$status -ne 0 && grep -q 'spares: 0 cells match the register u_ring_node.u_registers.sticky_missing, not one' \
+	  $(SPARE_CASE_DIR)/missing_register.log
 
 # clock tree, routing, fill and the hand-off
 CTS_DIR = $(BUILD)/cts
@@ -214,7 +226,7 @@ check-vt-share-case: $(FINAL_DIR)/$(TOP).def
 
 # The chains are shifted through the final netlist. The runs on the RTL alone are the
 # same for every grade, since the grades share the RTL, and run with the 850 MHz design.
-LAYOUT_CHECKS = check-floorplan check-floorplan-case check-clock-tree check-clock-tree-case \
+LAYOUT_CHECKS = check-floorplan check-floorplan-case spare-case check-clock-tree check-clock-tree-case \
   check-vt-share check-vt-share-case
 RTL_CHECKS = four-state four-state-case trace-compare trace-compare-case credit-case
 
@@ -228,7 +240,7 @@ project-checks: $(LAYOUT_CHECKS) $(if $(GRADE),,$(RTL_CHECKS)) $(FINAL_DIR)/$(TO
 SIGNOFF_REVISIONS = $(CONFIG) $(CONFIG)_eco
 SIGNOFF_CHECKS = project-checks eco-project-checks
 
-revisions-signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-gds eco-views $(DESIGN)
+revisions-signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-synth eco-gds eco-views $(DESIGN)
 	@mkdir -p $(SIGNOFF_DIR)
 	for checks in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory -k $$checks > $(SIGNOFF_DIR)/$$checks.log 2>&1; \
