@@ -1,24 +1,74 @@
 CI_DIR = $(BUILD)/ci
 CI_CHECKS = function eco-function place equiv early floorplan floorplan-case grade-place grade-early grade-function
 
-.PHONY: ci ci-bench $(addprefix ci-,$(CI_CHECKS))
+.PHONY: ci ci-bench ci-marks ci-grade-description $(addprefix ci-,$(CI_CHECKS))
 
-# every step runs, each leaves a pass or fail mark, and the summary decides
+# every step runs, each leaves a pass or fail mark and its log, and the summary decides
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -k -j 5 ci-marks || true
 	@for check in $(CI_CHECKS); do \
-	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory ci-$$check; then echo pass > $(CI_DIR)/$$check.result; \
-	  else echo fail > $(CI_DIR)/$$check.result; fi; \
+	  echo "== $$check"; cat $(CI_DIR)/$$check.make.log 2>/dev/null; \
 	done
 	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
-	  result=$$(cat $(CI_DIR)/$$check.result); echo "$$result $$check"; \
+	  result=$$(cat $(CI_DIR)/$$check.result 2>/dev/null || echo fail); echo "$$result $$check"; \
 	  if [ "$$result" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The checks run in five lanes side by side, with about 15 threads in all:
+#   function                                              5
+#   eco-function                                          3
+#   grade-function                                        2
+#   place, then equiv, early, floorplan, floorplan-case   4, then 2
+#   grade-place, grade-early, after place                 3
+# Each bench spends most of its time compiling one large file of the model, so
+# these lanes gain little from more threads.
+# The 850 MHz stamps (synth, floorplan, place) are rewritten by every make that
+# reaches them, so the checks that reach them share one lane. The grade checks
+# take the base floorplan as built (-o) for the same reason, and fail unrun when
+# place has failed, since that floorplan is then missing or stale.
+CI_THREADS_function = 5
+CI_THREADS_eco-function = 3
+CI_THREADS_grade-function = 2
+CI_THREADS_place = 4
+CI_THREADS_equiv = 2
+CI_THREADS_early = 2
+CI_THREADS_floorplan = 2
+CI_THREADS_floorplan-case = 2
+CI_THREADS_grade-place = 3
+CI_THREADS_grade-early = 3
+CI_FLAGS_grade-place = -o $(FLOORPLAN_DIR)/$(TOP).odb
+CI_FLAGS_grade-early = -o $(FLOORPLAN_DIR)/$(TOP).odb
+CI_NEEDS_grade-place = place
+CI_NEEDS_grade-early = place
+
+ci-marks: $(foreach check,$(CI_CHECKS),$(CI_DIR)/$(check).result)
+
+$(CI_DIR)/%.result:
+	@start=$$(date +%s); \
+	if [ -n "$(CI_NEEDS_$*)" ] && [ "$$(cat $(CI_DIR)/$(CI_NEEDS_$*).result)" != pass ]; then \
+	  echo "not run: $(CI_NEEDS_$*) failed" > $(CI_DIR)/$*.make.log; result=fail; \
+	elif $(MAKE) --no-print-directory ci-$* THREADS=$(CI_THREADS_$*) $(CI_FLAGS_$*) > $(CI_DIR)/$*.make.log 2>&1; \
+	then result=pass; else result=fail; fi; \
+	echo $$result > $@; echo "$*: $$result, $$(( $$(date +%s) - start )) s"
+
+# lanes
+$(CI_DIR)/grade-function.result: | ci-grade-description
+$(CI_DIR)/equiv.result: | $(CI_DIR)/place.result
+$(CI_DIR)/early.result: | $(CI_DIR)/equiv.result
+$(CI_DIR)/floorplan.result: | $(CI_DIR)/early.result
+$(CI_DIR)/floorplan-case.result: | $(CI_DIR)/floorplan.result
+$(CI_DIR)/grade-place.result: | $(CI_DIR)/place.result
+$(CI_DIR)/grade-early.result: | $(CI_DIR)/grade-place.result ci-grade-description
+
+# The grade's design description is made once, before the two grade checks that
+# read it and may overlap. Were it to fail, each of them fails on it again.
+ci-grade-description:
+	-@$(GRADE_MAKE) description > $(CI_DIR)/grade-description.make.log 2>&1
 
 # lock, design description, bench runs, coverage and mutants on the RTL
 ci-function:
@@ -53,9 +103,12 @@ ci-floorplan: check-floorplan
 ci-floorplan-case: check-floorplan-case
 
 # the 1 GHz grade through placement, and its constraints and taps there
-ci-grade-place: grade-place
+ci-grade-place: $(FLOORPLAN_DIR)/$(TOP).odb
+	$(GRADE_MAKE) place
 
-ci-grade-early: grade-ci-early
+ci-grade-early: $(FLOORPLAN_DIR)/$(TOP).odb
+	$(GRADE_MAKE) ci-early
 
 # the bench at the grade's 1.000 ns, where the ring clock must still drift against the core clock
-ci-grade-function: grade-ci-bench
+ci-grade-function:
+	$(GRADE_MAKE) ci-bench
