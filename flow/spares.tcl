@@ -10,6 +10,9 @@ if {![info exists spare_accept_register]} {
 if {![info exists spare_ring_register]} {
   set spare_ring_register {u_ring_node.u_registers.sticky[3]}
 }
+set count_registers {u_tracker.free_entries[0] u_tracker.free_entries[1] u_tracker.free_entries[2]
+  u_tracker.free_entries[3] u_tracker.free_entries[4] u_tracker.free_entries[5]}
+set class_registers {u_ingress.candidate_kind[0] u_ingress.candidate_kind[1] u_ingress.candidate_kind[2]}
 set cluster_reach 10.0
 set channel_pitch 40.0
 set grid_pitch 40.0
@@ -20,7 +23,7 @@ set grid_pitch 40.0
 # STICKY[4] with its set, hold and clear terms, each with about half again in hand.
 set small_group {
   NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1
-  AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 INVx1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 INVx1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2
   HB1xp67_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
 }
 set reserve_cluster {
@@ -28,6 +31,10 @@ set reserve_cluster {
   AOI21x1_ASAP7_75t_L 6 OAI21x1_ASAP7_75t_L 3 AOI22x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 2
   INVx1_ASAP7_75t_L 6 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 3 HB1xp67_ASAP7_75t_L 3 SDFHx1_ASAP7_75t_L 2
 }
+# The reserve term reads the free count and the class from 60 to 90 um away, so each
+# of those registers gets a buffer beside it to feed the term, and a spare one more.
+set count_feed {BUFx2_ASAP7_75t_L 8 INVx1_ASAP7_75t_L 2}
+set class_feed {BUFx2_ASAP7_75t_L 4 INVx1_ASAP7_75t_L 2}
 set ring_cluster {
   NAND2x1_ASAP7_75t_L 42 NAND3x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 24 NOR3x1_ASAP7_75t_L 6
   AOI21x1_ASAP7_75t_L 10 OAI21x1_ASAP7_75t_L 10 AOI22x1_ASAP7_75t_L 4 OAI22x1_ASAP7_75t_L 8
@@ -35,6 +42,17 @@ set ring_cluster {
 }
 
 # a register by its RTL name, without escapes and mapping suffix
+proc mean_place {registers} {
+  set xs {}
+  set ys {}
+  foreach register $registers {
+    lassign [[register_place $register] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 proc register_place {register} {
   global block
   set found {}
@@ -72,6 +90,8 @@ set ring_place [$ring_register getLocation]
 set groups {}
 lappend groups [list reserve {*}$accept_load $reserve_cluster $spare_accept_register $cluster_reach]
 lappend groups [list ring {*}$ring_place $ring_cluster $spare_ring_register $cluster_reach]
+lappend groups [list count {*}[mean_place $count_registers] $count_feed "the free-count registers" $cluster_reach]
+lappend groups [list class {*}[mean_place $class_registers] $class_feed "the class registers" $cluster_reach]
 
 # One group every 40 um along each channel between a mirrored way and the way that
 # faces it. A small group may spread over half the pitch, a channel group within its channel.
@@ -125,9 +145,15 @@ proc inside_macro {x y} {
   return ""
 }
 
+# The top row of the grid runs along the middle of the band above the tag ways, where
+# most of the control logic lies, and the rows below follow at the pitch.
 set core [$block getCoreArea]
 set edge [expr {3 * $dbu}]
-for {set y [expr {[$core yMin] + $grid_pitch / 2 * $dbu}]} {$y < [$core yMax]} {set y [expr {$y + $grid_pitch * $dbu}]} {
+set band_bottom [$core yMin]
+foreach box $macro_boxes {
+  set band_bottom [expr {max($band_bottom, [$box yMax])}]
+}
+for {set y [expr {($band_bottom + [$core yMax]) / 2}]} {$y > [$core yMin]} {set y [expr {$y - $grid_pitch * $dbu}]} {
   for {set x [expr {[$core xMin] + $grid_pitch / 2 * $dbu}]} {$x < [$core xMax]} {set x [expr {$x + $grid_pitch * $dbu}]} {
     set place_x $x
     set box [inside_macro $x $y]
@@ -290,7 +316,10 @@ foreach entry $spare_cells {
   }
   dict incr count_by_group $name
 }
-set cluster_count [expr {[dict get $count_by_group reserve] + [dict get $count_by_group ring]}]
+set cluster_count 0
+foreach name {reserve ring count class} {
+  incr cluster_count [dict get $count_by_group $name]
+}
 set channel_groups [llength [lsearch -all -glob [dict keys $count_by_group] channel*]]
-puts [format "spares: %d cells in %d groups, %d in the two clusters, %d groups along %d channels, cluster cells at most %.1f um from their register or load" \
+puts [format "spares: %d cells in %d groups, %d in the clusters and feeds, %d groups along %d channels, cluster cells at most %.1f um from their register or load" \
   [llength $spare_cells] [llength $groups] $cluster_count $channel_groups $channel $worst]
