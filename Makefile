@@ -81,7 +81,7 @@ FORCE:
 
 $(STAMPS)/synth.sha: FORCE
 	$(call content_stamp,design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(SYNTH_LIBERTY),\
-	  $(SYNTH_VERSION) effort=$(SYNTH_EFFORT) parameters=$(SYNTH_PARAMETERS))
+	  $(SYNTH_VERSION) effort=$(SYNTH_EFFORT) parameters=$(SYNTH_PARAMETERS) $(if $(SYNTH_CELLS),cells=$(SYNTH_CELLS)))
 
 $(STAMPS)/equiv.sha: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(EQUIV_NETLIST) $(SYNTH_DIR)/reference.v tools/tools.mk tools/unport.tcl,\

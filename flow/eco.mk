@@ -4,18 +4,23 @@ ECO_SOURCE = $(ECO_DIR)/source
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED = $(shell git ls-files Makefile '*.mk' design.json rtl tb tools flow constraints scripts signoff tests)
 ECO_NETLIST = $(ECO_DIR)/synth/$(TOP).synth.v
+ECO_SPARE_NETLIST = $(ECO_DIR)/spare/synth/$(TOP).synth.v
+ECO_WIRING = python3 scripts/eco_wiring.py
 ECO_ROUTE_DIR = $(ECO_DIR)/route
 ECO_FINAL_DIR = $(ECO_DIR)/final
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 ECO_SCAN_DIR = $(SIM_DIR)/eco_scan_shift
 
-.PHONY: eco eco-source eco-synth eco-route eco-final eco-gds eco-views eco-scan-shift
+.PHONY: eco eco-source eco-synth eco-spare-synth eco-route eco-final eco-gds eco-views eco-scan-shift eco-check-wiring \
+  eco-check-wiring-case
 
-eco: eco-gds eco-views
+eco: eco-synth eco-gds eco-views
 
 eco-source: $(ECO_DIR)/design.json
 
 eco-synth: $(ECO_NETLIST)
+
+eco-spare-synth: $(ECO_SPARE_NETLIST)
 
 eco-route: $(ECO_ROUTE_DIR)/$(TOP).odb
 
@@ -46,16 +51,47 @@ $(ECO_DIR)/design.json: $(ECO_SOURCE)/design.json scripts/design_description.py
 $(ECO_NETLIST): $(ECO_SOURCE)/design.json FORCE
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_DIR)) THREADS=$(THREADS) GRADE=$(GRADE) synth
 
-# the change brought into the final database and routed
-$(STAMPS)/eco_route.sha: $(FINAL_DIR)/$(TOP).def $(ECO_NETLIST) FORCE
-	$(call content_stamp,$(FINAL_DIR)/$(TOP).odb $(ECO_NETLIST) flow/eco.tcl flow/corners.tcl $(CONSTRAINTS),\
+# The patched RTL mapped onto the kinds of spare cell alone, whose changed cones the
+# ECO stage binds to the spares of the base.
+SPARE_KINDS = $(addsuffix _ASAP7_75t_L,INVx1 INVx2 BUFx2 NAND2x1 NAND3x1 NOR2x1 NOR3x1 AOI21x1 AOI22x1 OAI21x1 \
+  OAI22x1 TIEHIx1 TIELOx1)
+
+$(ECO_SPARE_NETLIST): $(ECO_SOURCE)/design.json FORCE
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) BUILD=$(abspath $(ECO_DIR))/spare THREADS=$(THREADS) GRADE=$(GRADE) \
+	  SYNTH_CELLS="$(SPARE_KINDS)" synth
+
+# the change bound to spares of the final database, with the wiring of the nets whose pins changed taken off
+$(STAMPS)/eco_bind.sha: $(FINAL_DIR)/$(TOP).def $(ECO_SPARE_NETLIST) FORCE
+	$(call content_stamp,$(FINAL_DIR)/$(TOP).odb $(ECO_SPARE_NETLIST) flow/eco.tcl,\
+	  $(PNR) $(PLATFORM_DIR) threads=$(THREADS))
+
+$(ECO_ROUTE_DIR)/eco.def: $(STAMPS)/eco_bind.sha
+	@mkdir -p $(ECO_ROUTE_DIR)
+	$(PNR_ENV) FINAL_DB=$(FINAL_DIR)/$(TOP).odb ECO_NETLIST=$(ECO_SPARE_NETLIST) RESULTS=$(ECO_ROUTE_DIR) \
+	  $(PNR) flow/eco.tcl > $(ECO_ROUTE_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_ROUTE_DIR)/eco.log; exit 1; }
+	@grep -h '^eco: ' $(ECO_ROUTE_DIR)/eco.log
+
+# The changed nets are routed alone, every other net held as special wiring, and their
+# wiring is spliced into the bound layout. Nothing else may differ from the base.
+$(STAMPS)/eco_route.sha: $(ECO_ROUTE_DIR)/eco.def FORCE
+	$(call content_stamp,$(ECO_ROUTE_DIR)/eco.def $(ECO_ROUTE_DIR)/changed_nets.txt $(FINAL_DIR)/$(TOP).def \
+	  scripts/eco_wiring.py flow/eco_route.tcl flow/eco_load.tcl flow/libraries.tcl flow/corners.tcl $(CONSTRAINTS),\
 	  $(PNR) $(PLATFORM_DIR) threads=$(THREADS))
 
 $(ECO_ROUTE_DIR)/$(TOP).odb: $(STAMPS)/eco_route.sha
-	@mkdir -p $(ECO_ROUTE_DIR)
-	$(PNR_ENV) $(MODE_SDC) FINAL_DB=$(FINAL_DIR)/$(TOP).odb ECO_NETLIST=$(ECO_NETLIST) RESULTS=$(ECO_ROUTE_DIR) \
-	  $(PNR) flow/eco.tcl > $(ECO_ROUTE_DIR)/eco.log 2>&1 || { tail -n 30 $(ECO_ROUTE_DIR)/eco.log; exit 1; }
-	@grep -h '^eco: ' $(ECO_ROUTE_DIR)/eco.log
+	$(PNR_ENV) $(ECO_WIRING) hold --def $(ECO_ROUTE_DIR)/eco.def --changed $(ECO_ROUTE_DIR)/changed_nets.txt \
+	  --out $(ECO_ROUTE_DIR)/scratch.def
+	$(PNR_ENV) $(MODE_SDC) SCRATCH_DEF=$(ECO_ROUTE_DIR)/scratch.def RESULTS=$(ECO_ROUTE_DIR)/scratch $(PNR) flow/eco_route.tcl \
+	  > $(ECO_ROUTE_DIR)/eco_route.log 2>&1 || { tail -n 30 $(ECO_ROUTE_DIR)/eco_route.log; exit 1; }
+	@grep -h '^eco_route: ' $(ECO_ROUTE_DIR)/eco_route.log
+	$(ECO_WIRING) splice --def $(ECO_ROUTE_DIR)/eco.def --routed $(ECO_ROUTE_DIR)/scratch/routed.def \
+	  --changed $(ECO_ROUTE_DIR)/changed_nets.txt --out $(ECO_ROUTE_DIR)/spliced.def
+	$(ECO_WIRING) check --base $(FINAL_DIR)/$(TOP).def --def $(ECO_ROUTE_DIR)/spliced.def \
+	  --changed $(ECO_ROUTE_DIR)/changed_nets.txt
+	$(PNR_ENV) $(MODE_SDC) SPLICED_DEF=$(ECO_ROUTE_DIR)/spliced.def SPARES_REPORT=$(ECO_ROUTE_DIR)/reports/spares.rpt \
+	  RESULTS=$(ECO_ROUTE_DIR) $(PNR) flow/eco_load.tcl \
+	  > $(ECO_ROUTE_DIR)/eco_load.log 2>&1 || { tail -n 30 $(ECO_ROUTE_DIR)/eco_load.log; exit 1; }
+	@grep -h '^eco: ' $(ECO_ROUTE_DIR)/eco_load.log
 
 # fill, final database and extracted timing, as for the base
 $(STAMPS)/eco_final.sha: $(ECO_ROUTE_DIR)/$(TOP).odb FORCE
@@ -88,6 +124,26 @@ $(STAMPS)/eco_views.done: $(STAMPS)/eco_views.sha
 	done
 	@ls $(ECO_VIEWS_DIR) | grep -v '\.log$$'
 	touch $@
+
+# the final layout's wiring against the base's, the changed nets aside
+eco-check-wiring: $(ECO_FINAL_DIR)/$(TOP).def
+	$(ECO_WIRING) check --base $(FINAL_DIR)/$(TOP).def --def $(ECO_FINAL_DIR)/$(TOP).def \
+	  --changed $(ECO_ROUTE_DIR)/changed_nets.txt
+
+# The check must fail on a copy of the final layout with one M2 segment of a held net
+# moved up one track, and name that net.
+ECO_WIRING_CASE_DIR = $(ECO_DIR)/wiring_case
+
+eco-check-wiring-case: $(ECO_FINAL_DIR)/$(TOP).def
+	@mkdir -p $(ECO_WIRING_CASE_DIR)
+	python3 tests/cases/shifted_held_wire.py $(ECO_FINAL_DIR)/$(TOP).def $(ECO_WIRING_CASE_DIR)/shifted.def \
+	  $(ECO_ROUTE_DIR)/changed_nets.txt > $(ECO_WIRING_CASE_DIR)/check.log
+	! $(ECO_WIRING) check --base $(FINAL_DIR)/$(TOP).def --def $(ECO_WIRING_CASE_DIR)/shifted.def \
+	  --changed $(ECO_ROUTE_DIR)/changed_nets.txt >> $(ECO_WIRING_CASE_DIR)/check.log 2>&1
+	grep -E '^(shifted|wiring|differ): ' $(ECO_WIRING_CASE_DIR)/check.log
+	net=$$(sed -n 's/^shifted: //p' $(ECO_WIRING_CASE_DIR)/check.log); \
+	  test -n "$$net" && grep -qF "differ: $$net: " $(ECO_WIRING_CASE_DIR)/check.log
+	rm -f $(ECO_WIRING_CASE_DIR)/shifted.def
 
 # scan shift through the chains of the ECO netlist, with the lengths that the ECO stage reports
 eco-scan-shift: $(ECO_FINAL_DIR)/$(TOP).def
@@ -133,7 +189,7 @@ eco-trace-compare-case: $(ECO_SOURCE)/design.json
 # the runs on the ECO RTL are shared by the grades and run with the 850 MHz design
 ECO_RTL_CHECKS = eco-four-state eco-trace-compare eco-trace-compare-case
 
-eco-project-checks: eco-check-clock-tree eco-check-vt-share $(if $(GRADE),,$(ECO_RTL_CHECKS)) \
+eco-project-checks: eco-check-wiring eco-check-wiring-case eco-check-clock-tree eco-check-vt-share $(if $(GRADE),,$(ECO_RTL_CHECKS)) \
   $(ECO_FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory eco-scan-shift
 	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \

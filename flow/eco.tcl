@@ -1,25 +1,9 @@
-set platform_dir $::env(PLATFORM_DIR)
 set results $::env(RESULTS)
 set reports $results/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
-source [file dirname [info script]]/corners.tcl
-
 read_db $::env(FINAL_DB)
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
-set_wire_rc -clock -layer M5
-set func_sdc $::env(FUNC_SDC)
-set shift_sdc $::env(SHIFT_SDC)
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -341,11 +325,61 @@ proc new_pin_net {inst pin} {
   error "no pin $pin on $inst in the new netlist"
 }
 
-global_route -start_incremental
+# spare cells of the base by kind, each taken once
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match TIE* [[$inst getMaster] getName]]} {
+    dict lappend free_spares [[$inst getMaster] getName] $inst
+  }
+}
+set spare_distances {}
+
+# The nearest free spare of a kind to a point gives up its tied inputs, D alone for a flop.
+proc take_spare {master x y {group spare_*}} {
+  global free_spares spare_distances
+  if {![dict exists $free_spares $master] || [llength [dict get $free_spares $master]] == 0} {
+    error "eco: no free spare $master is left"
+  }
+  set best ""
+  set best_distance 1e18
+  foreach inst [dict get $free_spares $master] {
+    if {![string match $group [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare $master is left in $group"
+  }
+  dict set free_spares $master [lsearch -all -inline -exact -not [dict get $free_spares $master] $best]
+  lappend spare_distances [list [$best getName] $master $best_distance]
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    set tie [$iterm getNet]
+    touch $tie
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch 1
+  }
+  return $best
+}
 
 # new registers
-# Each joins the clock leaf, the scan enable and the chain of the register of the
-# base that shares its clock net in the new netlist and most of its name.
+# Each is the spare flop of its unit's cluster nearest to the register of the base that
+# shares its clock net in the new netlist and most of its name. The spare keeps its leaf
+# and chain place.
+set register_clusters {u_tracker.* spare_reserve_* u_ring_node.* spare_ring_*}
 set new_flops {}
 foreach name [lsort [array names new_register]] {
   if {[info exists database_register($name)]} {
@@ -375,17 +409,26 @@ foreach name [lsort [array names new_register]] {
   if {$neighbour eq ""} {
     error "no register of the base shares the clock of $name"
   }
-  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $new_master($inst) -> drive flavour]} {
-    error "register $name is a $new_master($inst), which has no scan twin"
+  if {![regexp {^DFFHQNx1_ASAP7_75t_L$} $new_master($inst)]} {
+    error "register $name is a $new_master($inst), which no spare flop serves"
   }
-  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] [database_name $inst]]
-  lappend added $flop
   set base $database_register($neighbour)
-  attach [$flop findITerm CLK] [[$base findITerm CLK] getNet]
-  attach [$flop findITerm SE] [[$base findITerm SE] getNet]
+  set cluster ""
+  foreach {unit group} $register_clusters {
+    if {[string match $unit $name]} {
+      set cluster $group
+    }
+  }
+  if {$cluster eq ""} {
+    error "no spare cluster serves the register $name"
+  }
+  set flop [take_spare SDFHx1_ASAP7_75t_L {*}[$base getLocation] $cluster]
+  if {[[$flop findITerm CLK] getNet] eq "NULL" || [[$flop findITerm SE] getNet] eq "NULL"} {
+    error "spare flop [$flop getName] has no clock or scan enable"
+  }
   set database_register($name) $flop
   lappend new_flops [list $flop $base $inst]
-  puts "eco: new register $name beside $neighbour"
+  puts "eco: new register $name on [$flop getName], [format %.1f [expr {[lindex $spare_distances end 2] / 1000.0}]] um from $neighbour"
 }
 
 # next states of the new and the changed registers, from the new netlist
@@ -417,6 +460,14 @@ proc register_output {name} {
   return [output_net $database_register($name) QN]
 }
 
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 proc scan_path {iterm} {
   if {[[$iterm getMTerm] getName] eq "SI"} {
     return 1
@@ -435,90 +486,38 @@ proc scan_path {iterm} {
 }
 
 set available [register_output u_tracker.free_available]
-set count_low [new_cell AO21x1_ASAP7_75t_L]
-attach [$count_low findITerm A1] [register_output {u_tracker.free_entries[1]}]
-attach [$count_low findITerm A2] [register_output {u_tracker.free_entries[0]}]
-attach [$count_low findITerm B] [register_output {u_tracker.free_entries[2]}]
-set reserve [new_cell AND5x1_ASAP7_75t_L]
-attach [$reserve findITerm A] [register_output {u_ingress.candidate_kind[1]}]
-attach [$reserve findITerm B] [register_output {u_tracker.free_entries[5]}]
-attach [$reserve findITerm C] [register_output {u_tracker.free_entries[4]}]
-attach [$reserve findITerm D] [register_output {u_tracker.free_entries[3]}]
-attach [$reserve findITerm E] [output_net $count_low Y]
-set gate [new_cell OR2x2_ASAP7_75t_L]
-set gated [output_net $gate Y]
+set count_over [new_cell AOI21x1_ASAP7_75t_L]
+attach [$count_over findITerm A1] [register_output {u_tracker.free_entries[1]}]
+attach [$count_over findITerm A2] [register_output {u_tracker.free_entries[0]}]
+attach [$count_over findITerm B] [register_output {u_tracker.free_entries[2]}]
+set class_high [new_cell NAND3x1_ASAP7_75t_L]
+attach [$class_high findITerm A] [register_output {u_ingress.candidate_kind[1]}]
+attach [$class_high findITerm B] [register_output {u_tracker.free_entries[5]}]
+attach [$class_high findITerm C] [register_output {u_tracker.free_entries[4]}]
+set refuse_low [new_cell NOR2x1_ASAP7_75t_L]
+attach [$refuse_low findITerm A] [output_net $class_high Y]
+attach [$refuse_low findITerm B] [output_net $count_over Y]
+set gate [new_cell AOI21x1_ASAP7_75t_L]
+set gate_output [new_cell INVx2_ASAP7_75t_L]
+attach [$gate_output findITerm A] [output_net $gate Y]
+set gated [output_net $gate_output Y]
 set moved 0
+set reserve_loads {}
 foreach load [$available getITerms] {
   if {[$load isOutputSignal] || [scan_path $load]} {
     continue
   }
+  lappend reserve_loads [pin_place $load]
   attach $load $gated
   incr moved
 }
-attach [$gate findITerm A] $available
-attach [$gate findITerm B] [output_net $reserve Y]
+attach [$gate findITerm A1] [output_net $refuse_low Y]
+attach [$gate findITerm A2] [register_output {u_tracker.free_entries[3]}]
+attach [$gate findITerm B] $available
+set reserve_cells [list $count_over $class_high $refuse_low $gate $gate_output]
 puts "eco: reserve gate on u_tracker.free_available, $moved loads moved"
 
-# sweep of dead gates
-proc live {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc sweep {net} {
-  global removed
-  if {[live $net]} {
-    return
-  }
-  set inputs {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[boundary $master] || [$inst isDoNotTouch]} {
-      continue
-    }
-    set dead 1
-    foreach pin [$inst getITerms] {
-      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ne $net && [live [$pin getNet]]} {
-        set dead 0
-      }
-    }
-    if {!$dead} {
-      continue
-    }
-    foreach pin [$inst getITerms] {
-      set pin_net [$pin getNet]
-      if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {![$pin isOutputSignal]} {
-        lappend inputs $pin_net
-      }
-      touch $pin_net
-    }
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    dict unset ::touched [$net getName]
-    odb::dbNet_destroy $net
-  }
-  foreach input [lsort -unique $inputs] {
-    sweep $input
-  }
-}
-
-foreach net $old_inputs {
-  sweep $net
-}
-puts "eco: [llength $added] cells added, $matched gates of the base used again, $removed removed"
+puts "eco: [llength $added] cells to bind to spares, $matched gates of the base used again"
 
 # scan chains
 # The next link of a chain is a scan input or a scan output port, on the net or
@@ -552,22 +551,6 @@ proc chain_link {net} {
     error "net [$net getName] leads to [llength $targets] scan links"
   }
   return [lindex $targets 0]
-}
-
-foreach entry $new_flops {
-  lassign $entry flop base
-  set link [output_net $base QN]
-  lassign [chain_link $link] next
-  set own [output_net $flop QN]
-  if {[string match *ITerm* $next]} {
-    attach $next $own
-  } else {
-    touch $link
-    $next disconnect
-    $next connect $own
-    touch $own
-  }
-  attach [$flop findITerm SI] $link
 }
 
 proc trace_chains {} {
@@ -607,26 +590,23 @@ proc trace_chains {} {
 
 trace_chains
 
-# placement
-# A new cell aims at the drivers of its inputs and the loads of its outputs,
-# a new register at its neighbour, and takes the nearest run of fill cells wide
-# enough for it. Everything else is locked while the placer checks the result.
-proc pin_place {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
-}
-
+# binding to spares
+# A new cell aims at the drivers of its inputs and the loads of its outputs, and the
+# reserve gate at the load of the accept term. Each takes the nearest free spare of
+# its kind, which inherits its connections.
 set aim [dict create]
-foreach entry $new_flops {
-  lassign $entry flop base
-  dict set aim [$flop getName] [list [[$base getBBox] xMin] [[$base getBBox] yMin]]
+set xs {}
+set ys {}
+foreach place $reserve_loads {
+  lappend xs [lindex $place 0]
+  lappend ys [lindex $place 1]
+}
+foreach inst $reserve_cells {
+  dict set aim [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $added {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[lsearch -exact $reserve_cells $inst] >= 0} {
       continue
     }
     set xs {}
@@ -659,89 +639,29 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 
-set rows [dict create]
-foreach row [$block getRows] {
-  dict set rows [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set runs [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lassign [$inst getLocation] x y
-    dict lappend runs $y [list $x [[$inst getMaster] getWidth] $inst]
-  }
-}
-foreach y [dict keys $runs] {
-  dict set runs $y [lsort -integer -index 0 [dict get $runs $y]]
-}
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
 
-proc place_cell {inst aim_x aim_y} {
-  global runs rows row_height fill_removed
-  set width [[$inst getMaster] getWidth]
-  set best ""
-  set best_cost 1e18
-  foreach y [dict keys $runs] {
-    set distance_y [expr {abs($y - $aim_y)}]
-    if {$distance_y > 40 * $row_height || $distance_y >= $best_cost} {
+proc bind_spare {inst x y} {
+  set spare [take_spare [[$inst getMaster] getName] $x $y]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
       continue
     }
-    set items [dict get $runs $y]
-    set count [llength $items]
-    for {set first 0} {$first < $count} {incr first} {
-      set start [lindex $items $first 0]
-      set cost [expr {abs($start - $aim_x) + $distance_y}]
-      if {$cost >= $best_cost} {
-        continue
-      }
-      set end $start
-      set last $first
-      while {$last < $count} {
-        lassign [lindex $items $last] x w
-        if {$x != $end} {
-          break
-        }
-        set end [expr {$x + $w}]
-        if {$end - $start >= $width} {
-          break
-        }
-        incr last
-      }
-      if {$end - $start >= $width && $last < $count} {
-        set best [list $y $first $last $start $end]
-        set best_cost $cost
-      }
-    }
+    $iterm disconnect
+    [$spare findITerm [[$iterm getMTerm] getName]] connect $net
   }
-  if {$best eq ""} {
-    error "no room near the aim of [$inst getName]"
-  }
-  lassign $best y first last start end
-  set items [dict get $runs $y]
-  foreach item [lrange $items $first $last] {
-    set fill [lindex $item 2]
-    if {$fill ne ""} {
-      odb::dbInst_destroy $fill
-      incr fill_removed
-    }
-  }
-  set rest {}
-  if {$end > $start + $width} {
-    set rest [list [list [expr {$start + $width}] [expr {$end - $start - $width}] ""]]
-  }
-  dict set runs $y [concat [lrange $items 0 [expr {$first - 1}]] $rest [lrange $items [expr {$last + 1}] end]]
-  $inst setOrient [dict get $rows $y]
-  $inst setLocation $start $y
-  $inst setPlacementStatus PLACED
+  odb::dbInst_destroy $inst
+  return $spare
 }
 
-set fill_removed 0
+set bound {}
 foreach inst $added {
   if {![dict exists $aim [$inst getName]]} {
     error "no place to aim [$inst getName] at"
   }
-  place_cell $inst {*}[dict get $aim [$inst getName]]
+  lappend bound [bind_spare $inst {*}[dict get $aim [$inst getName]]]
 }
+set added $bound
 
 # Inputs of the new gates are taken from the nearest net of the same polarity in
 # the buffer and inverter tree of their driver, as the reference "ECO reusing
@@ -830,40 +750,52 @@ foreach inst $added {
     }
   }
 }
+set buffered 0
 foreach name [lsort [dict keys $far_loads]] {
   set net [$block findNet $name]
-  set buffer [new_cell BUFx2_ASAP7_75t_L]
+  lassign [driver_place $net] driver_x driver_y
+  set nearest 1e18
+  foreach spare [dict get $free_spares BUFx2_ASAP7_75t_L] {
+    lassign [$spare getLocation] spare_x spare_y
+    set nearest [expr {min($nearest, abs($spare_x - $driver_x) + abs($spare_y - $driver_y))}]
+  }
+  set farthest 0
+  foreach iterm [dict get $far_loads $name] {
+    lassign [pin_place $iterm] load_x load_y
+    set farthest [expr {max($farthest, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
+  }
+  puts [format "eco: far net %s, %d loads up to %.1f um, spare buffer %.1f um from the driver" $name \
+    [llength [dict get $far_loads $name]] [expr {$farthest / 1000.0}] [expr {$nearest / 1000.0}]]
+  if {$nearest > $far} {
+    continue
+  }
+  set buffer [take_spare BUFx2_ASAP7_75t_L $driver_x $driver_y]
   set fed [output_net $buffer Y]
   foreach iterm [dict get $far_loads $name] {
     attach $iterm $fed
   }
   attach [$buffer findITerm A] $net
-  place_cell $buffer {*}[driver_place $net]
+  lappend added $buffer
+  incr buffered
 }
-puts "eco: [dict size $far_loads] far loads fed through a buffer"
-puts "eco: $fill_removed fill cells taken out, [llength $added] cells added in all"
+puts "eco: [dict size $far_loads] far loads, $buffered fed through a spare buffer beside the driver"
 
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0} {
-    dict set status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
+# spares taken, by kind, with their distance from the aim
+set report [open $reports/spares.rpt w]
+foreach entry $spare_distances {
+  lassign $entry name master distance
+  puts $report [format "%-28s %-24s %6.1f um" $name $master [expr {$distance / 1000.0}]]
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $status [$inst getName]]} {
-    $inst setPlacementStatus [dict get $status [$inst getName]]
-  }
+close $report
+set kinds [dict create]
+foreach entry $spare_distances {
+  dict incr kinds [lindex $entry 1]
 }
-check_placement
+puts "eco: spares taken: [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]"
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-
-# routing of the nets whose pins changed
-set rerouted 0
-foreach name [dict keys $touched] {
+# The nets whose pins changed lose their wiring, and are routed in a session of their own.
+set changed [open $results/changed_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
@@ -872,57 +804,9 @@ foreach name [dict keys $touched] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  puts $changed $name
 }
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-puts "eco: $rerouted nets rerouted"
+close $changed
+puts "eco: [dict size $touched] nets whose pins changed"
 
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-set antenna_faults [check_antennas -report_file $reports/antenna.rpt]
-puts "eco: $antenna_faults antenna violations"
-
-# timing on extracted wires, in both modes
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/snoop_filter_slice.spef
-read_spef $results/snoop_filter_slice.spef
-
-proc report_mode {mode} {
-  global reports worst
-  set file [open $reports/timing_$mode.rpt w]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} check {setup hold} {
-      set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
-      set worst [expr {min($worst, $slack)}]
-      set line [format "%s %s %s: worst slack %.1f ps, tns %.1f ps" $mode $corner $check $slack \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-      puts $file $line
-      puts "eco: $line"
-    }
-  }
-  close $file
-  report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 >> $reports/timing_$mode.rpt
-  report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 >> $reports/timing_$mode.rpt
-}
-
-foreach inst $added {
-  if {[string match eco_cell_* [$inst getName]]} {
-    report_checks -through [get_pins [$inst getName]/Y] -path_delay max -corner slow -digits 1 \
-      -format end >> $reports/new_cells.rpt
-  }
-}
-set worst 1e9
-report_mode func
-read_sdc $shift_sdc
-report_mode shift
-read_sdc $func_sdc
-
-# The stage has no repair of its own, so a change that misses timing stops here.
-if {$worst < 0} {
-  error [format "the change misses timing by %.1f ps" [expr {-$worst}]]
-}
-
-write_db $results/snoop_filter_slice.odb
-write_def $results/snoop_filter_slice.def
+write_def $results/eco.def

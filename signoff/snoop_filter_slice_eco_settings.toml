@@ -1,11 +1,10 @@
 # the frozen layout and the goals of the ECO, the same for the ECO of every grade
 
-# the base layout of the same grade is the start, and only the two new registers join its clock tree
+# The base layout of the same grade is the start. The change is bound to spare cells of
+# the base and routed in metal alone, so base layers, placement and the clock tree stay.
 [frozen]
 start = "$build/final/snoop_filter_slice.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_ring_node.u_registers.sticky[4]*", "u_tracker.ev_dma_reserve_refuse*"]
-reason = "STICKY[4] and its event register are new flops, and each joins the clock leaf of a neighbouring register"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 # cells added or moved by the change, and the figures recorded with them
 [[goal]]
