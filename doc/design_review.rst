@@ -283,3 +283,102 @@ notes were changed where the fix says so. The message model passes at the final 
      - The ECO runs check that no read, ordinary write or DMA write is accepted while ``FREE_COUNT`` <= 4, and that
        writebacks, clean evicts and the reserved opcode are.
      - ``test=reserve_next_step``, ``test=reserve_edges``
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The plan for spare cells and a metal-only ECO revision (release 1.2) was reviewed in two readings. The first had the
+requirements, the plan and the sign-off command's notes on frozen checks and ECOs, and gave S1 to S6. The second had
+only the requirements and the specification's section Spare cells and the metal-only ECO, as first written, and gave
+N1 to N6. Each worked concrete cases through the text. The specification describes the design after the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spares added once the functional cells are legal, all dont_touch, come before the clock tree in this flow, and
+       the tree builder stops on a dont_touch flop. Before the tree there is no leaf to clock a spare flop from.
+     - serious
+     - Spares are added after the first global placement. Only gates, delay cells and ties are dont_touch. Spare flops
+       hang on the core clock's root net, so the tree builder balances them, and the scan stitching chains them.
+     - both bases through routing in run full-7, with the own clock-tree and scan-shift checks on each
+   * - S2
+     - One flop site both within 10 um of ``STICKY[3]`` and beside the tracker's registers, about 220 um apart, puts
+       about 220 um of clock wire on one sink (about 90 ps late, past the 80 ps skew limit).
+     - serious
+     - Two flop sites: two spare flops in the reserve cluster for the event register and four in the ring cluster
+       for ``STICKY[4]``. A new register takes a flop of its unit's cluster.
+     - the ECO run record (distance of each new register from its neighbour), the own clock-tree check on each ECO
+       database
+   * - S3
+     - Moving both new flops onto the leaf of ``STICKY[3]`` changes a signed-off leaf's load and skew, and the event
+       register belongs beside ``ev_accept``.
+     - serious
+     - A new register is a spare flop that keeps its own leaf and chain place. Only its D changes, and the hold and
+       clear terms of ``STICKY[4]`` are built into D from spare gates. [frozen] keeps the whole clock tree.
+     - the ECO sign-off's frozen check with ``clock_tree`` and no flop exception, its equiv check, and the ECO bench's
+       ``test=reserve_sticky`` and ``test=reserve_edges``
+   * - S4
+     - A router pass confined to the changed nets still moves neighbours and clock trunks, which can cost a few
+       picoseconds on a path the ECO never touched, and the 1 GHz base had +6.6 ps of setup.
+     - serious
+     - The changed nets are routed in a scratch layout with every other net held as special wiring, and their wiring
+       is spliced into the bound layout. The stage compares every other net's wiring with the base and stops on a
+       difference.
+     - the ECO stage's wiring check (``make eco-check-wiring``) and its bad input (``make eco-check-wiring-case``),
+       nets rerouted against nets whose pins changed in the ECO run record
+   * - S5
+     - A 40 um grid over a 285.55 um die lands in only one or two of the four tag channels, so most pairs would have
+       their nearest spare across a macro, where M1 to M4 are blocked.
+     - minor
+     - Groups every 40 um along each tag channel, 16 in all.
+     - the base run record (spares by region)
+   * - S6
+     - One tie cell a group gives one constant, so a three-input gate used for two inputs costs an inverter.
+     - note
+     - Every group holds one TIEHI and one TIELO.
+     - specification, section Spare cells and the metal-only ECO
+   * - N1
+     - The binding named only the new registers and bit 4 of the ring's response data as changed. The accept also
+       changes the next state of every entry, the free count and the ingress queues, so the reserve term belonged to
+       no copied cone, or else the copy would take the write-enable logic of every entry.
+     - serious
+     - The reserve term enters at one cut point, the input of the gate that reads ``free_available``. The registers
+       behind the accept change through that input alone. The stage already worked so; the specification now says
+       it.
+     - the ECO sign-off's equiv check against the patched RTL, the ECO bench's reserve tests
+   * - N2
+     - The section gave 42 spare flops, where its groups hold 46.
+     - minor
+     - Counted again after the feeds were added and the grid moved: 45.
+     - the own floorplan check's scan count on each base
+   * - N3
+     - The requirements ask new flops to join existing clock-gate leaves, and spare flops sit on ungated leaves.
+     - minor
+     - ``STICKY[3]`` and ``ev_accept`` have no enable and sit on ungated leaves, so the new registers join leaves of
+       the kind that their neighbours have. The specification says so.
+     - the own clock-tree check and the frozen ``clock_tree`` check on each ECO database
+   * - N4
+     - The delay cells are listed for hold on new paths, but no step binds one, so a hold miss stops the stage.
+     - minor
+     - Not fixed. The stage stops on any negative slack at its own extraction, and a delay cell would be bound by
+       a change of the stage. No new path missed hold in the runs.
+     - hold at the fast corner in the ECO run record
+   * - N5
+     - A new gate whose neighbours are all new has no place to aim at.
+     - minor
+     - A new neighbour counts at its own aim, and the aims are settled in four passes in the order of the copy. The
+       stage reports each spare taken and its distance from its aim.
+     - the ECO stage's spare report in the ECO run record
+   * - N6
+     - The reserve cluster was centred on the mean of several loads and checked only at placement.
+     - note
+     - ``free_available`` has one functional load, on which the cluster is centred. The routed distance of the
+       reserve gate from that load is not checked again.
+     - the ECO run record (distance of each spare taken from its aim)

@@ -678,9 +678,149 @@ revision keeps twelve. Tests that held every entry with reads (``test=occupancy`
 ``make eco-trace-compare`` shows that runs in which the reserve never refuses are alike at the ports against the frozen
 RTL, and that every other run first differs at or after the first refusal.
 
-New flops join existing clock-gate leaves and scan chains. Idle buffers and inverter pairs near the ECO point may be
-reused, as the reference on ECO with existing buffers and inverters describes. The ECO is a script on the frozen
-database, with its RTL and test change as a patch, and it has its own sign-off configuration with the same limits.
+New flops are spare flops of the base, on its clock leaves and in its scan chains, and the logic is bound to spare
+gates (section Spare cells and the metal-only ECO). Idle buffers and inverter pairs near the ECO point may be reused,
+as the reference on ECO with existing buffers and inverters describes. The ECO is a script on the frozen database,
+with its RTL and test change as a patch, and it has its own sign-off configuration with the same limits.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+Both revisions ship, so the ECO revision shares every base layer with the base and differs from it in metal and via
+layers alone. A lot can then be split into either revision late, and a fault found after tapeout can be mended the
+same way. For this the base of each grade carries spare cells, and the ECO revision binds its new logic to them.
+
+Kinds
+~~~~~
+
+The kinds are those that the reserve change needs once its cones are mapped onto a small set of cells. The patched
+RTL, mapped onto the gates below alone, gives the cones that the ECO copies (section ECO binding). On the 850 MHz
+base of run full-7 they took 90 gates (28 NAND2, 17 NOR2, 4 NOR3, 3 NAND3, 8 AOI21, 7 OAI21, 5 OAI22, 10 INVx1, 4
+INVx2 and 4 BUFx2) and two flops. The reserve term is 5 of these gates, the next state of the event register a few
+more, and the read-back of ``STICKY[4]`` through the ring's read multiplexer the rest, because that multiplexer's bit
+4 is built again from the registers that it selects. Another 14 buffers feed loads far from their drivers.
+
+============ =================================== ===================================================================
+kind         cell                                use
+============ =================================== ===================================================================
+NAND, NOR    NAND2x1, NAND3x1, NOR2x1, NOR3x1    any function, with inverters
+AOI, OAI     AOI21x1, AOI22x1, OAI21x1, OAI22x1  two levels in one cell, such as the reserve term and the read
+                                                 multiplexer
+inverter     INVx1, INVx2                        polarity, and the drive of the accept term
+buffer       BUFx2                               a far load fed beside its driver
+delay        HB1xp67                             hold on a new path
+flop         SDFHx1                              a new register, of the kind that scan insertion uses
+tie          TIEHIx1, TIELOx1                    one of each in every group, so that a three-input gate can serve
+                                                 two inputs without an inverter
+============ =================================== ===================================================================
+
+All are LVT. Spares take no part in the function of the base.
+
+Groups
+~~~~~~
+
+================ ================================================== ====== =============================================
+group            place                                              cells  content
+================ ================================================== ====== =============================================
+reserve cluster  within 10 um of the load of ``free_available``     49     the reserve term three times over, the event
+                 in the tracker, where the accept term is formed           register's next state, and two flops
+ring cluster     within 10 um of ``STICKY[3]``                      142    the read-back cone of ``STICKY[4]`` with half
+                                                                           again in hand, its set, hold and clear terms,
+                                                                           and four flops
+count feed       within 10 um of the mean place of the six          12     8 BUFx2, 2 INVx1, TIEHIx1, TIELOx1
+                 free-count registers
+class feed       within 10 um of the mean place of the three class  8      4 BUFx2, 2 INVx1, TIEHIx1, TIELOx1
+                 registers
+channel groups   every 40 um along each of the four tag channels,   16     2 NAND2, 2 NOR2, AOI21, OAI21, AOI22, OAI22,
+                 16 in all, inside the channel                             2 INVx1, 2 BUFx2, HB1xp67, SDFHx1, TIEHIx1,
+                                                                           TIELOx1
+grid groups      one every 40 um over the rest of the standard-cell 16     as a channel group
+                 area, in rows from the middle of the band above
+                 the tag ways downward, moved out of the macros
+                 along its row and left out within 20 um of
+                 another group, 23 in all
+================ ================================================== ====== =============================================
+
+The reserve term reads the free count and the class from 60 to 90 um away, so the two feeds give each of those
+registers a buffer beside it, as the ECO feeds a far load (section ECO binding). The groups hold 835 cells, 1.9% of
+the routed cells of the 850 MHz base, and 45 of them are flops. Each channel group
+lies between a mirrored way and the way that faces it, so the read registers, decode and compare of every pair have
+spares on their own side of the macros, where M1 to M4 are blocked. The two clusters are 80 um apart, so each new
+register has a site of its own beside the register that it joins (design review, S2).
+
+Insertion
+~~~~~~~~~
+
+The spare stage runs in the placement step, after the first global placement and before the scan chains are
+stitched. It finds each cluster's register by its RTL name and stops with an error when the name matches no cell,
+or more than one. The reserve cluster is centred on the functional load of ``free_available`` (it has one, the gate
+that forms the accept term), and the ring cluster on ``STICKY[3]``. Channels are found from the tag macros' orientation and place, and the grid
+from the core. Each group is packed on legal sites in a block of rows around its centre, a site apart, clear of
+the macros and the tap cells, and its cells are then held (FIRM) while the rest of the placement makes way. The
+stage stops with an error when a cluster cell lies more than 10 um from its centre, a small group's cell more than
+20 um, or a channel group's cell outside its channel.
+
+Gates, delay cells and tie cells are dont_touch, with every input on the group's TIELO net and the output open. The
+tie nets are dont_touch too, so that no repair buffers them. Spare flops are not dont_touch, because the tree
+builder stops on a dont_touch flop (design review, S1). Their D is on the TIELO net, their clock pin on the core
+clock's root net and their scan enable on ``scan_en``. The tree builder then balances them as sinks of ungated
+leaves, and the scan stitching puts them into the core chains like any other flop, so the design stays full scan
+and no spare is an unclocked endpoint. They add 45 flops to the 15 core chains, which then hold at most 652 flops.
+``STICKY[3]`` and ``ev_accept`` have no enable and sit on ungated leaves too, so a new register on a spare flop
+joins an existing leaf of the kind that its neighbour has.
+
+ECO binding
+~~~~~~~~~~~
+
+The ECO synthesizes the patched RTL as before, and maps it a second time onto the gate kinds of the spares alone.
+The change has two parts. The reserve term enters the accept term at one cut point, the input of the gate that reads
+``free_available``, through the five gates in the table below. Every register whose next state follows from the
+accept (the entries, the free count, the ingress queues) then changes through that one input, so none of their cones
+is copied. The other part is the registers that the patched RTL adds and the one register of the base whose next
+state changes apart from the accept (bit 4 of the ring's response data). Their cones are copied from the second
+mapping, from the register back to registers, ports and equal gates of the base, which are used again. The
+equivalence of the ECO netlist with the patched RTL, in the ECO's sign-off, proves that the cut and the copies
+together give the patched function.
+
+- Each new gate aims at the mean place of the drivers of its inputs and the loads of its output, and is bound to the
+  nearest free spare of its kind. A neighbour that is itself new counts at its own aim, and the aims are settled in
+  four passes over the new gates, in the order in which the copy made them (drivers first). The reserve term aims at
+  the load of ``free_available``. The stage reports each spare taken and its distance from its aim.
+- A new register is the spare flop of its unit's cluster (the tracker's reserve cluster, the ring's ring cluster)
+  nearest to the register beside which it is named. It keeps the clock leaf and the chain place that it has, and
+  only its D is connected, from a tie to the copied cone. ``STICKY[4]`` builds its set, hold and clear terms into
+  that D from spare gates.
+- Inputs are taken from the nearest net of the same polarity in the buffer and inverter tree of their driver, as
+  the reference on ECO with existing buffers and inverters describes. A load more than 20 um from its driver is
+  fed through a spare buffer when one lies within 20 um of the driver, and is connected directly otherwise.
+- The cells of the old cone stay in place and connected, their output without loads, because a metal-only change
+  removes nothing.
+
+The reserve term on the QN outputs of the registers is, with ``f`` the free count and ``k`` the class:
+
+================ ===================================== =============================================
+gate             inputs                                output
+================ ===================================== =============================================
+AOI21            ``!f[1]``, ``!f[0]``; ``!f[2]``        high when ``f[2:0]`` is above 4
+NAND3            ``!k[1]``, ``!f[5]``, ``!f[4]``        low when the class is refused and ``f[5:4]`` is 0
+NOR2             the two above                         refused class and ``f`` <= 4 apart from ``f[3]``
+AOI21            NOR2 and ``!f[3]``; ``!free_available`` high when the accept may go on
+INVx2            AOI21                                 the accept term's load, in place of ``!free_available``
+================ ===================================== =============================================
+
+The loop gains the AOI21 and the inverter, two gate levels, as section ECO provisions keeps in the loop's slack.
+
+Only the nets whose pins change are routed again. Every other net is held: the bound layout is written as DEF, a
+scratch copy makes each other net a special net with its wiring as special wiring, the router routes the changed
+nets alone in that copy, and their wiring is spliced into the bound layout. The stage then compares the wiring of
+every other net, special nets included, and every cell with its place, against the base, and stops on any
+difference. Nothing is added to or taken from the base layers, fill included. The ECO's sign-off configuration keeps
+``base_layers``, ``placement`` and the whole ``clock_tree`` with no exception, beside ``ports``, ``pins``,
+``pin_order`` and ``outline``. Its goal of at most 300 cells added or moved stays, and is met with none.
+
+The stage has no timing repair. A spare delay cell or an existing buffer is all that a hold miss on a new path could
+take, and a metal-only change cannot resize or buffer a path that it does not touch, so the stage stops when its own
+extraction shows a negative slack in either mode at either corner.
 
 Sign-off names
 --------------
