@@ -15,6 +15,9 @@ proc kind {inst} {
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     return "tap or fill"
   }
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {[regexp {^SDF} $master]} {
     return "scan flop"
   }
@@ -56,7 +59,7 @@ foreach inst [$block getInsts] {
 set total 0
 set total_area 0.0
 foreach what {logic "scan flop" "clock gate" "clock tree buffer" "hold delay cell" "port buffer" \
-    "scan enable tree" "repair buffer" macro "tap or fill"} {
+    "scan enable tree" "repair buffer" spare macro "tap or fill"} {
   set count [expr {[dict exists $counts $what] ? [dict get $counts $what] : 0}]
   set area [expr {[dict exists $areas $what] ? [dict get $areas $what] : 0.0}]
   puts [format "census: cells %-18s %6d %9.1f um2" $what $count $area]
@@ -66,6 +69,72 @@ foreach what {logic "scan flop" "clock gate" "clock tree buffer" "hold delay cel
   }
 }
 puts [format "census: cells %-18s %6d %9.1f um2" "total" $total $total_area]
+
+# Spare cells by region and kind, with their leakage at the slow corner. A spare is
+# free while its inputs (D alone for a flop) are on its group's tie net.
+proc spare_free {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL" || ![string match spare_*_tie_* [[$iterm getNet] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set spares {}
+set regions [dict create]
+set spare_kinds [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  lappend spares $name
+  regexp {^spare_([a-z]+)} $name -> region
+  set master [$inst getMaster]
+  set free [spare_free $inst]
+  dict incr spare_kinds "[$master getName] $region" $free
+  dict lappend regions $region [list [expr {[$master getWidth] * [$master getHeight] / 1.0e6}] $free]
+}
+foreach region [lsort [dict keys $regions]] {
+  set cells [dict get $regions $region]
+  set area [tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 0}]]
+  set free [tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 1}]]
+  puts [format "census: spares %-8s %4d cells %7.1f um2, %4d free" $region [llength $cells] $area $free]
+}
+foreach key [lsort [dict keys $spare_kinds]] {
+  puts [format "census: spare kind %-22s %-8s %4d free" {*}$key [dict get $spare_kinds $key]]
+}
+if {[llength $spares] > 0} {
+  set power_file [file tempfile power_path]
+  close $power_file
+  report_power -instances [get_cells $spares] -corner slow -digits 12 > $power_path
+  set leakage 0.0
+  set counted 0
+  set power_file [open $power_path]
+  foreach line [split [read $power_file] \n] {
+    if {[llength $line] == 5 && [string match spare_* [lindex $line 4]]} {
+      set leakage [expr {$leakage + [lindex $line 2]}]
+      incr counted
+    }
+  }
+  close $power_file
+  file delete $power_path
+  if {$counted != [llength $spares]} {
+    error "leakage read for $counted of [llength $spares] spares"
+  }
+  puts [format "census: spare leakage %.3f uW at the slow corner" [expr {$leakage * 1e6}]]
+}
 
 # delay cells by the kind of pin that they pad
 proc sinks {net} {
