@@ -112,7 +112,10 @@ share on top of it, at the feed pitch assumed by the block's IR check.
 Revisions
 ---------
 
-The block comes in two revisions with the same ports, pins, outline and clock tree. The base revision suits hosts that
+The block comes in two revisions with the same ports, pins, outline and clock tree. From release 1.2 the two
+revisions of a grade also share every base layer: the ECO revision is the base with its change bound to spare cells
+of the base and routed in metal and via layers alone, so a lot can be split into either revision after the base
+layers. The base revision suits hosts that
 answer a BISnp at once. A host of the next stepping answers a BISnp of a line that it holds dirty only after the Cmp
 of its writeback of that line, and with such hosts the base can deadlock: DMA writes to lines that one host holds dirty
 can fill every tracker entry, and the host's writebacks then find no entry. The ECO revision keeps the last four
@@ -134,7 +137,9 @@ Grades
 ------
 
 Each revision comes in two grades, built from the same RTL and ECO patch. The 850 MHz databases are release 1.0, and
-release 1.1 adds the 1 GHz databases, with the 850 MHz ones unchanged.
+release 1.1 adds the 1 GHz databases, with the 850 MHz ones unchanged. Release 1.2 builds all four again, each base
+with spare cells and each ECO revision in metal only. Its bases are placed and routed anew around the spares, so their
+layouts differ from those of releases 1.0 and 1.1, though their ports, pins, outline and function do not.
 The 1 GHz grade is for the controller product that runs the slice at 1 GHz in the same footprint.
 
 ======================= ============================= ====================================
@@ -156,6 +161,48 @@ grade's model asks a hold of 180 ps after the clock at ``dma_wr_valid`` and ``m2
 850 MHz, and ``mc_req_valid`` rises 375 ps after the clock at the least load, against 360 ps (run full-5). Its power on
 the workload is 61.1 mW against 52.0 mW (run full-5), and its IR check takes the macro powers scaled by the clock ratio (2.36 mW a tag macro, 1.77
 mW a buffer macro). A chip must read the views of the grade that it places.
+
+Spare cells and later fixes
+---------------------------
+
+Each base carries spare gates, buffers, delay cells, scan flops and tie cells in groups: two clusters beside the
+accept logic and ``STICKY[3]``, two feeds beside the free-count and class registers, a group every 40 um along each
+tag channel, and a grid over the rest (Snoop-filter slice specification, section Spare cells and the metal-only ECO).
+In the base revision every spare is free. The ECO revision takes some of them, and the rest serve a later fix of
+either revision. The census of the final stage (``scripts/cell_census.tcl``, run on any final database) lists the
+spares of each region with how many are free, and each kind by region.
+
+A later fix is made as the ECO revision is made. Its RTL change is a patch in ``eco/``, applied with the others in
+name order, and the ECO stage maps the patched RTL onto the spare kinds, binds the changed cones to the nearest free
+spares and routes the nets whose pins change with every other net held. The stage has been run from a base database
+only. A fix of the base revision starts there as it is. A fix of the ECO revision whose masks are already made must
+keep the ECO's own metal, so the stage must then start from the ECO revision's final database, with the ECO's spares
+taken, which it does not do yet.
+
+These spares are free in the ECO revisions of release 1.2 (census of the final databases of run full-7):
+
+============================== =========== =========== ===========
+region                         in the base free, 850   free, 1 GHz
+                                           MHz ECO     ECO
+============================== =========== =========== ===========
+reserve cluster (accept logic) 49          39          40
+ring cluster (``STICKY[3]``)   142         68          72
+count feed (free-count regs)   12          5           5
+class feed (class registers)   8           4           8
+tag channels, 16 groups        256         253         247
+grid, 23 or 24 groups          368 or 384  360         373
+============================== =========== =========== ===========
+
+The grid has 23 groups in the 850 MHz base and 24 in the 1 GHz base, because a grid point within 20 um of a cluster
+is left out and the clusters follow their registers. Every group holds two spare tie cells, which stay free. A fix
+has these limits:
+
+- Only the kinds of the spares are available (NAND2, NAND3, NOR2, NOR3, AOI21, AOI22, OAI21, OAI22, INVx1, INVx2,
+  BUFx2, HB1xp67 and SDFHx1), all LVT. No cell can be resized or moved.
+- A new register is a spare flop on an ungated leaf of the core clock. A register on ``ring_clk`` or behind a clock
+  gate has no spare, and would need the gate's enable built into its D.
+- The stage repairs no timing. A new path that misses hold stops it, and a delay cell must then be bound by a change
+  of the stage.
 
 Hand-off views
 --------------

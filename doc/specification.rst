@@ -738,15 +738,16 @@ grid groups      one every 40 um over the rest of the standard-cell 16     as a 
                  area, in rows from the middle of the band above
                  the tag ways downward, moved out of the macros
                  along its row and left out within 20 um of
-                 another group, 23 in all
+                 another group, 23 or 24
 ================ ================================================== ====== =============================================
 
 The reserve term reads the free count and the class from 60 to 90 um away, so the two feeds give each of those
-registers a buffer beside it, as the ECO feeds a far load (section ECO binding). The groups hold 835 cells, 1.9% of
-the routed cells of the 850 MHz base, and 45 of them are flops. Each channel group
-lies between a mirrored way and the way that faces it, so the read registers, decode and compare of every pair have
-spares on their own side of the macros, where M1 to M4 are blocked. The two clusters are 80 um apart, so each new
-register has a site of its own beside the register that it joins (design review, S2).
+registers a buffer beside it, as the ECO feeds a far load (section ECO binding). The groups hold 835 cells in the
+850 MHz base (84.1 um2, 1.9% of its routed cells), 45 of them flops, and 851 in the 1 GHz base, whose grid has one
+group more because its clusters, which follow their registers, lie elsewhere. Each channel group lies between a
+mirrored way and the way that faces it, so the read registers, decode and compare of every pair have spares on their
+own side of the macros, where M1 to M4 are blocked. The two clusters are 80 um apart in the 850 MHz base and 94 um in
+the 1 GHz base, so each new register has a site of its own beside the register that it joins (design review, S2).
 
 Insertion
 ~~~~~~~~~
@@ -765,7 +766,8 @@ tie nets are dont_touch too, so that no repair buffers them. Spare flops are not
 builder stops on a dont_touch flop (design review, S1). Their D is on the TIELO net, their clock pin on the core
 clock's root net and their scan enable on ``scan_en``. The tree builder then balances them as sinks of ungated
 leaves, and the scan stitching puts them into the core chains like any other flop, so the design stays full scan
-and no spare is an unclocked endpoint. They add 45 flops to the 15 core chains, which then hold at most 652 flops.
+and no spare is an unclocked endpoint. They add 45 or 46 flops to the 15 core chains, which then hold at most 652
+flops.
 ``STICKY[3]`` and ``ev_accept`` have no enable and sit on ungated leaves too, so a new register on a spare flop
 joins an existing leaf of the kind that its neighbour has.
 
