@@ -211,18 +211,18 @@ Hand-off views
 revision to ``build/eco/views``, from the final database of each. ``make grade-views`` and ``make grade-eco-views``
 write those of the 1 GHz grade to ``build/1ghz/views`` and ``build/1ghz/eco/views``.
 
-======== ============================================== =============================================================
-view     file                                           contents
-======== ============================================== =============================================================
-GDS      ``snoop_filter_slice.gds`` (in ``final``)      the routed block with the standard cells merged
-LEF      ``snoop_filter_slice.lef``                     the abstract with pins, blockages up to M7 and the M8 and M9
-                                                        supply mesh
-Liberty  ``snoop_filter_slice.slow.lib``, ``.fast.lib`` timing model at SS and FF, each written in a session with only
-                                                        that corner loaded
-netlist  ``snoop_filter_slice.v``                       the routed netlist with scan chains, without fill and taps
-SPEF     ``snoop_filter_slice.slow.spef``, ``.fast.spef`` parasitics extracted from the routed block, one file a corner
-SDC      ``snoop_filter_slice.func.sdc``, ``.shift.sdc`` the constraints by mode, as the layout reads them
-======== ============================================== =============================================================
+======== ================================================== =============================================================
+view     file                                               contents
+======== ================================================== =============================================================
+GDS      ``snoop_filter_slice.gds`` (in ``final``)          the routed block with the standard cells merged
+LEF      ``snoop_filter_slice.lef``                         the abstract with pins, blockages up to M7 and the M8 and M9
+                                                            supply mesh
+Liberty  ``snoop_filter_slice.slow.lib``, ``.fast.lib``     timing model at SS and FF, each written in a session with only
+                                                            that corner loaded
+netlist  ``snoop_filter_slice.v``                           the routed netlist with scan chains, without fill and taps
+SPEF     ``snoop_filter_slice.slow.spef``, ``.fast.spef``   parasitics extracted from the routed block, one file a corner
+SDC      ``snoop_filter_slice.func.sdc``, ``.shift.sdc``    the constraints by mode, as the layout reads them
+======== ================================================== =============================================================
 
 The Liberty models are written from the functional constraints without their input driver, which would otherwise be
 counted into every arc and make hold at the next level look better than it is. Both SPEF files come from the one set of

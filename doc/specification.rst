@@ -800,15 +800,15 @@ together give the patched function.
 
 The reserve term on the QN outputs of the registers is, with ``f`` the free count and ``k`` the class:
 
-================ ===================================== =============================================
-gate             inputs                                output
-================ ===================================== =============================================
-AOI21            ``!f[1]``, ``!f[0]``; ``!f[2]``        high when ``f[2:0]`` is above 4
-NAND3            ``!k[1]``, ``!f[5]``, ``!f[4]``        low when the class is refused and ``f[5:4]`` is 0
-NOR2             the two above                         refused class and ``f`` <= 4 apart from ``f[3]``
-AOI21            NOR2 and ``!f[3]``; ``!free_available`` high when the accept may go on
-INVx2            AOI21                                 the accept term's load, in place of ``!free_available``
-================ ===================================== =============================================
+======== ========================================= =======================================================
+gate     inputs                                    output
+======== ========================================= =======================================================
+AOI21    ``!f[1]``, ``!f[0]``; ``!f[2]``           high when ``f[2:0]`` is above 4
+NAND3    ``!k[1]``, ``!f[5]``, ``!f[4]``           low when the class is refused and ``f[5:4]`` is 0
+NOR2     the two above                             refused class and ``f`` <= 4 apart from ``f[3]``
+AOI21    NOR2 and ``!f[3]``; ``!free_available``   high when the accept may go on
+INVx2    AOI21                                     the accept term's load, in place of ``!free_available``
+======== ========================================= =======================================================
 
 The loop gains the AOI21 and the inverter, two gate levels, as section ECO provisions keeps in the loop's slack.
 
