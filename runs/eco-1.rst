@@ -49,13 +49,13 @@ setup at SS, func (sign-off)                    +117.7 ps         +111.5 ps
 hold at FF, func and shift (sign-off)           +7.5 ps          +7.5 ps
 accept loop at SS, worst path                   +175.1 ps        +174.9 ps
 accept loop from the registered terms           +279.0 ps        +242.5 ps
-clk insertion and skew at SS (sign-off)         299.6 and 49.1 ps           299.6 and 49.1 ps
+clk insertion and skew at SS (sign-off)         299.6, 49.1 ps   299.6, 49.1 ps
 routed cells                                    41,925           41,984
 cell area                                       6,976 um2        6,981 um2
 scan chains, longest                            16, 656          16, 657
 coverage, lines and branches (sign-off)         99.2%, 98.0%     98.9%, 97.7%
 mutants caught, all and control (sign-off)      100%, 100%       100%, 100%
-power (sign-off, workload)                      52.0 mW         52.0 mW
+power (sign-off, workload)                      52.0 mW          52.0 mW
 =============================================== ================ ================
 
 The worst path through the reserve term starts at bit 1 of the candidate class and passes the three new cells before

@@ -88,6 +88,15 @@ clock-gate enable of a tracker entry, with 124.9 ps. No new path comes near a ho
 needed. The ECO stage's setup at 1 GHz (16.7 ps) is its extraction of the spliced DEF, and the final stage's
 (25.9 ps) that of the database written from it. The sign-off's figures are in ``full-7.rst``.
 
+Trace comparison
+----------------
+
+``make eco-trace-compare`` in run full-7 gave the result of release 1.1: 4 of 12 runs alike at the ports against the
+frozen RTL, and 8 differing only from their first refusal by the reserve on. Its bad input (BIRsp ready one cycle
+late) failed all 12 before any refusal. The comparison runs on the RTL, so the binding to spares does not enter it.
+The ECO netlist itself is run in the bench by the sign-off's gatesim check, and proved against the patched RTL by its
+equiv check (``full-7.rst``).
+
 What failed on the way
 ----------------------
 
