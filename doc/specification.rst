@@ -766,8 +766,8 @@ tie nets are dont_touch too, so that no repair buffers them. Spare flops are not
 builder stops on a dont_touch flop (design review, S1). Their D is on the TIELO net, their clock pin on the core
 clock's root net and their scan enable on ``scan_en``. The tree builder then balances them as sinks of ungated
 leaves, and the scan stitching puts them into the core chains like any other flop, so the design stays full scan
-and no spare is an unclocked endpoint. They add 45 or 46 flops to the 15 core chains, which then hold at most 652
-flops.
+and no spare is an unclocked endpoint. They add 45 or 46 flops to the 15 core chains, which hold at most 652 flops
+when stitched at placement and 667 once linked again by clock leaf (run full-7).
 ``STICKY[3]`` and ``ev_accept`` have no enable and sit on ungated leaves too, so a new register on a spare flop
 joins an existing leaf of the kind that its neighbour has.
 

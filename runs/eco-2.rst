@@ -6,7 +6,7 @@ in metal and via layers alone (Snoop-filter slice specification, section Spare c
 ``make eco`` applies ``eco/rtl.patch`` and ``eco/tests.patch`` to a copy, synthesizes the patched RTL as before and
 maps it a second time onto the spare kinds, binds the change to spares of the base's final database, routes the nets
 whose pins changed with every other net held, and checks the wiring against the base. The figures below are from run
-full-7 (commit b8c7bca).
+full-7 (commit 6eab919, whose flow is that of b8c7bca).
 
 The stage
 ---------

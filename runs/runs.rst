@@ -33,6 +33,13 @@ full-6      874c5cf full signoff +117.7    0       +7.5  5        0     41,925 /
 full-6 ECO  874c5cf full signoff +111.5    0       +7.5  n/a      0     41,984 / 6,981
 full-6 1G   874c5cf full signoff +6.6      0       +9.9  6        0     44,112 / 7,057
 full-6 1GE  874c5cf full signoff +7.5      0       +9.3  n/a      0     44,167 / 7,062
+spares-a    af2853b final stage  +116.8    0       +5.2  (4)      (4)   42,502 / 7,034
+eco-2a      (3)     final stage  +74.2     0       (4)   n/a      (4)   42,502 / 7,034
+full-7a     7f651ad signoff FAIL +147.4    0       +9.1  5        0     43,462 / 7,124
+full-7      6eab919 full signoff +143.3    0       +9.2  5        0     43,463 / 7,124
+full-7 ECO  6eab919 full signoff +128.1    0       +9.4  n/a      0     43,463 / 7,124
+full-7 1G   6eab919 full signoff +27.8     0       +6.7  8        0     43,466 / 7,085
+full-7 1GE  6eab919 full signoff +26.9     0       +6.0  n/a      0     43,466 / 7,085
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
@@ -60,9 +67,20 @@ Records
   configurations and the re-arm search failing on a ring period of five core periods.
 * ``1ghz-closure.rst`` takes the 1 GHz grade from its baseline (1ghz-1, the 1.0 floorplan and settings at 1,000 ps)
   to closure (1ghz-5), with the path classes of the 1.0 record before and after.
+* ``spares-1.rst`` gives each base its spare cells: the spares by region and kind, their cost, the bases against
+  release 1.1, the first form of the stage (spares-a) and the port buffers that run full-7a lacked.
+* ``eco-2.rst`` makes each ECO revision a metal-only change bound to those spares: the spares taken, the nets
+  rerouted, the loop's slack and the trace comparison, with the first binding (eco-2a) that lost 42 ps.
+* ``full-7.rst`` is ``make signoff`` of all four databases with spares and metal-only ECO revisions, and the release
+  runs of 1.2.
 
 (1) The router's own count; the sign-off DRC deck did not finish on route-1 and was not run on scan-order or on the
 1 GHz runs 1ghz-1 to 1ghz-5.
 
 (2) The working tree of commit 730f1bc with the changes that 158acb3 then made in part: the 850 MHz pins placed by the
 pin command, with the gate skew before (1ghz-3) or after (1ghz-4) the first setup repair.
+
+(3) The spare stage of af2853b with the metal-only ECO stage as it stood before commit 75d32a6, in a working tree.
+
+(4) Not kept: the run's build folder is gone, and its record (``spares-1.rst``, ``eco-2.rst``) gives setup, the
+slew violations and the cells alone.

@@ -3,7 +3,8 @@ Spare cells in the bases
 
 Release 1.2 gives each base spare cells, so that its ECO revision can be made in metal and via layers alone
 (Snoop-filter slice specification, section Spare cells and the metal-only ECO). The spare stage runs in the placement
-step after the first global placement. The figures below are from run full-7 (commit b8c7bca).
+step after the first global placement. The figures below are from run full-7 (commit 6eab919, whose flow is that
+of b8c7bca).
 
 Spares by region and kind
 -------------------------
