@@ -158,9 +158,10 @@ They differ in their timing and power views. The SDC of the 1 GHz grade has a co
 reset pins and the clock crossings by 1,000 ps. Its Liberty models are written from its own layout, whose cells and
 clock tree differ from the 850 MHz layout's, so every arc of the models differs somewhat. At SS, for example, the
 grade's model asks a hold of 180 ps after the clock at ``dma_wr_valid`` and ``m2s_req_valid``, against 154 and 149 ps at
-850 MHz, and ``mc_req_valid`` rises 375 ps after the clock at the least load, against 360 ps (run full-5). Its power on
-the workload is 61.1 mW against 52.0 mW (run full-5), and its IR check takes the macro powers scaled by the clock ratio (2.36 mW a tag macro, 1.77
-mW a buffer macro). A chip must read the views of the grade that it places.
+850 MHz, and ``mc_req_valid`` rises 375 ps after the clock at the least load, against 360 ps (run full-5, the views of
+release 1.1; those of release 1.2 are written from its new layouts and differ again). Its power on the workload is
+61.0 mW against 52.2 mW (run full-7), and its IR check takes the macro powers scaled by the clock ratio (2.36 mW a tag
+macro, 1.77 mW a buffer macro). A chip must read the views of the grade and release that it places.
 
 Spare cells and later fixes
 ---------------------------
