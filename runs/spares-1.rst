@@ -46,7 +46,8 @@ INVx2           6         2 reserve, 4 ring
 
 The 1 GHz base has one grid group more (16 cells of the small group's kinds). The spares take 84.1 um2 of the
 7,124.3 um2 of standard cells in the 850 MHz base (1.2%), and leak 5.5 uW at the slow corner (SS, 0.63 V, 100 C),
-0.9% of the 0.61 mW that all standard cells leak there (``report_power`` on the final database). Their inputs are
+0.9% of the 0.61 mW that all standard cells leak there (``report_power`` on the final database). The census gives
+5.6 uW for the spares of the 1 GHz base. Their inputs are
 tied, so they draw no switching power.
 
 The base against release 1.1
