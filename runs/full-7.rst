@@ -77,8 +77,19 @@ compared byte for byte with those of run full-6, which are gone.
 Release runs
 ------------
 
-``signoff run --release`` on all four configurations is run at the commit that lands this record, on the same
-build, and its results are added here when it has finished.
+``signoff run --release -j 7`` ran on all four configurations at commit 6e31180, the commit that lands this record,
+on the build of run full-7 (the grade with ``-D build`` and ``-D base`` as ``make signoff`` gives them), two at a
+time, from 13:20 to 15:14 UTC. Each compared its figures with the record of ``runs/signoff.csv`` and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS snoop_filter_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter_slice_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS snoop_filter_slice_1ghz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed (21 of 21 on the two ECO configurations)
+
+Their figures equal those of the table below. Commit 6e31180 is release 1.2.
 
 Figures
 -------

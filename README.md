@@ -21,32 +21,34 @@ There are two revisions with the same ports, pins, outline and clock tree. The
 base revision is for hosts that answer a back-invalidate snoop at once. The ECO
 revision adds the tracker reserve that next-stepping hosts need, as one
 functional ECO on the base's routed database. Each revision is built in two
-grades: 850 MHz and 1 GHz. That makes four databases.
+grades: 850 MHz and 1 GHz. That makes four databases. From release 1.2 each
+base carries spare cells, and each ECO revision is bound to those spares and
+routed in metal and via layers alone, so the two revisions of a grade share
+every base layer.
 
-**850 MHz: signed off, release 1.0 (commit 0996eee).** In run full-6, `make
-signoff` from a clean checkout of 874c5cf rebuilt both 850 MHz databases byte
-for byte as in runs full-4 and full-5, and their sign-off gave `SIGNOFF PASS
-snoop_filter_slice: 29 passed` and `SIGNOFF PASS snoop_filter_slice_eco: 30
-passed`, with every figure within the record of
-[runs/signoff.csv](runs/signoff.csv) and every own check passing
-([runs/full-6.rst](runs/full-6.rst)). Each ECO starts from the base's final
-database of its grade, built in the same run. No later commit changes what the
-850 MHz layouts are built from.
+**Release 1.2 (commit 6e31180): all four signed off.** In run full-7, `make
+signoff` from a clean checkout of 6eab919 built all four databases with the
+spares and gave SIGNOFF PASS on each configuration, with every own check
+passing ([runs/full-7.rst](runs/full-7.rst)). `signoff run --release` then gave
+SIGNOFF PASS on all four at commit 6e31180, on the same build. Each ECO revision
+keeps the base's placement, base layers and whole clock tree (the sign-off's
+frozen check), with 0 cells added or moved and only the nets whose pins
+changed routed again ([runs/eco-2.rst](runs/eco-2.rst)). The spares, their cost
+and the bases against release 1.1 are in [runs/spares-1.rst](runs/spares-1.rst).
 
-**1 GHz grade: signed off, release 1.1 (commit 7d7de8a).** In the same run
-both grade configurations gave SIGNOFF PASS, `snoop_filter_slice_1ghz` and
-`snoop_filter_slice_1ghz_eco` with 30 passed each, and every own check passed.
-Their databases equal those of run full-5 byte for byte. The re-arm run that
-had stopped at its watchdog at 1.000 ns now passes, because the bench's ring
-clock drifts against the core clock at both core periods
-([runs/ring-clock.rst](runs/ring-clock.rst)), and the grade's coverage and
-mutants are counted for the first time. `signoff run --release` then gave
-SIGNOFF PASS on all four configurations at commit 7d7de8a, on the same build
-([runs/full-6.rst](runs/full-6.rst)). Release 1.1 adds the grade, and its
-850 MHz databases are those of release 1.0. The grade's closure is recorded in
-[runs/1ghz-closure.rst](runs/1ghz-closure.rst).
+**Releases 1.0 (commit 0996eee) and 1.1 (commit 7d7de8a)** stay named as they
+were: the 850 MHz databases, and then the 1 GHz grade beside them, with
+placement ECOs that add cells. Their databases have no spares, and are built
+from their own commits on main (`git checkout 7d7de8a`, then `make signoff`),
+since the flow of later commits adds spares. Beside run full-7, a fresh clone
+of 7d7de8a rebuilt all four release 1.1 databases to the final stage with the
+cells and area of run full-6 ([runs/full-7.rst](runs/full-7.rst)). The two
+revisions of a grade share base layers from release 1.2 on; the 850 MHz and
+1 GHz grades have placements of their own and share none.
 
 ![routed layout of the 1 GHz grade's base](runs/layout-1ghz.png)
+
+The spare cells are highlighted in both pictures.
 
 The RTL is frozen at commit 73ec268, and both grades build it. The ECO
 revisions change it only through [eco/rtl.patch](eco/rtl.patch), and their
@@ -67,40 +69,53 @@ weaknesses are known and fail no check:
 - A clean evict behind a refused read, and the host rule for a clean evict in
   flight, are not tested (design review, E4 and E5). No bound in cycles is
   given for a DMA write's wait once the reserve is left (E13).
-- The sign-off's DRC deck ran on 151 of the die's 754 windows, by its own draw.
+- The sign-off's DRC deck ran on a sample of the die's windows, by its own draw.
 - The reserve gate and the list of changed registers in `flow/eco.tcl` are
   written for this change. The equivalence checks of the ECO sign-off prove
   the result.
+- The ECO stage repairs no timing. It would stop on a hold miss of a new path,
+  since no step binds a spare delay cell (design review, N4); none missed.
+  Of about 30 far loads of the ECO in each grade, 19 and 18 found no spare
+  buffer within 20 um of their driver and are connected directly, one of them
+  97.5 um from a port buffer at 850 MHz ([runs/eco-2.rst](runs/eco-2.rst)).
+- At 1 GHz the event register of the ECO is a spare flop of the reserve
+  cluster 93.4 um from `ev_accept`, which the placer put near the ring
+  registers. It is a sink of its own leaf, so no clock arrival moves.
+- The ECO stage has been run from a base database only. A second metal fix of
+  an ECO revision whose masks are made would have to start from that
+  revision's database, which the stage does not do yet.
+- The wiring check of the metal-only ECO compares the DEF text of each held
+  net, so a held net written in another but equal form would count as
+  changed. It reads via names, not their LEF geometry.
 - The grade's tightest path, `dma_wr_valid` to the write buffer's allocation
-  flops in the north band, meets setup with a few picoseconds to spare. A region
-  for that logic nearer the west edge was not tried ([runs/1ghz-closure.rst](runs/1ghz-closure.rst)).
+  flops in the north band, is the worst setup path at 1 GHz.
 
-The sign-off's figures are from the release runs of 1.1 at commit 7d7de8a, on
-the build of run full-6 (commit 874c5cf), and those of the own checks from run
-full-6. Setup is at SS, 0.63 V and 100 C, and hold at FF.
+The sign-off's figures are from the release runs of 1.2 at commit 6e31180, on
+the build of run full-7 (commit 6eab919), and those of the own checks from run
+full-7. Setup is at SS, 0.63 V and 100 C, and hold at FF.
 
 | target (specification) | limit | base, 850 MHz | ECO, 850 MHz | base, 1 GHz | ECO, 1 GHz | judged by |
 |---|---|---|---|---|---|---|
-| core clock, 5% OCV, 35 ps uncertainty | 1176 ps (1000 ps in the grade), WNS >= 0 | +117.7 ps | +111.5 ps | +6.6 ps | +7.5 ps | sign-off |
-| hold at FF, 8 ps uncertainty, both modes | >= 0 | +7.5 ps | +7.5 ps | +9.9 ps | +9.3 ps | sign-off |
+| core clock, 5% OCV, 35 ps uncertainty | 1176 ps (1000 ps in the grade), WNS >= 0 | +143.3 ps | +128.1 ps | +27.8 ps | +26.9 ps | sign-off |
+| hold at FF, 8 ps uncertainty, both modes | >= 0 | +9.2 ps | +9.4 ps | +6.7 ps | +6.0 ps | sign-off |
 | ring clock | 5 ns | met | met | met | met | sign-off |
-| clock insertion delay and skew (clk, all sinks), SS and FF | 350 ps and 80 ps | 299.6 and 49.1 ps, 183.6 and 32.1 ps | the same | 300.8 and 56.8 ps, 184.0 and 31.3 ps | the same | own check |
+| clock insertion delay and skew (clk, all sinks), SS and FF | 350 ps and 80 ps | 289.8 and 72.1 ps, 180.4 and 44.8 ps | 289.9 and 72.1 ps, 180.4 and 44.8 ps | 288.3 and 52.7 ps, 179.3 and 38.0 ps | 288.3 and 52.7 ps, 179.4 and 38.0 ps | own check |
 | no-write throughput | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | sign-off, bench test=workload |
 | write throughput (lowest phase) | >= 500 per 1000 cycles | 500 | 500 | 500 | 500 | sign-off, bench test=workload |
 | latency, handshake to `mc_req_valid` | <= 9 cycles | 9 | 9 | 9 | 9 | sign-off, bench test=latency |
-| scan chains | 16, at most 800 flops | 16, longest 656 | 16, longest 657 | 16, longest 669 | 16, longest 670 | own check (scan shift) |
-| SLVT share | <= 35% of cells | 2.3% | 2.4% | 6.7% | 6.7% | own check |
+| scan chains | 16, at most 800 flops | 16, longest 666 (45 spare flops among 9,878) | 16, longest 666 | 16, longest 667 (46 spare flops among 9,879) | 16, longest 667 | own check (scan shift) |
+| SLVT share | <= 35% of cells | 2.6% | 2.6% | 6.5% | 6.5% | own check |
 | outline (die) | <= 72,200 um2 | 285.55 x 252.72 um, 72,165 um2 | the same | the same | the same | sign-off (goal, frozen), own check |
 | pin edges | host north, memory south, DMA west, ring east | all 1,991 signal pins on their edge (1,993 DEF pins with VDD and VSS) | the same pins (frozen) | the same pins (frozen against the 850 MHz base) | the same pins (frozen) | own check, sign-off |
 | signal routing | M1 to M7 | 0 router violations | 0 | 0 | 0 | sign-off |
 | DRC and LVS | no class beyond a stock block's | 0 outside the stock rules, LVS 7 of 7 | the same | the same | the same | sign-off |
-| static IR drop | <= 3% per rail | 0.70% | 0.70% | 0.77% | 0.77% | sign-off |
-| size (synthesized, routed) | about 32,000 synthesized cells, ceiling 64,000 | 32,126, 41,925 | 32,231, 41,984 | 32,250, 44,112 | 32,824, 44,167 | sign-off |
+| static IR drop | <= 3% per rail | 0.81% | 0.81% | 0.87% | 0.87% | sign-off |
+| size (synthesized, routed) | about 32,000 synthesized cells, ceiling 64,000 | 32,126, 43,463 | 32,231, 43,463 | 32,250, 43,466 | 32,824, 43,466 | sign-off |
 | ten SRAM macros | macro area >= 29,800 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | sign-off |
 | port behaviour | unchanged against the frozen RTL | 12 of 12 runs alike | 4 alike, 8 differ only after the first refusal by the reserve | the RTL of the 850 MHz base | the RTL of the 850 MHz ECO | own check ([runs/trace-compare.rst](runs/trace-compare.rst)) |
-| ECO | at most 300 cells added or moved, every target met | n/a | 66 added, 0 moved, 0 resized, 7 removed, 169 nets rerouted | n/a | 62 added, 0 moved, 0 resized, 7 removed, 155 nets rerouted | sign-off |
+| ECO | at most 300 cells added or moved, every target met; base layers, placement and clock tree kept (release 1.2) | n/a | 0 added or moved, 0 resized, 0 removed; 106 spares bound, 163 nets rerouted, frozen 7 of 7 | n/a | 0 added or moved, 0 resized, 0 removed; 106 spares bound, 160 nets rerouted, frozen 7 of 7 | sign-off (frozen, eco figures), own check (wiring) |
 | coverage (lines, branches) and mutants caught | 90%, 90%; 85% and 70% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | sign-off |
-| power on the workload | none | 52.0 mW (43.3 mW in the macros) | 52.0 mW | 61.1 mW (50.7 mW in the macros) | 61.1 mW | sign-off |
+| power on the workload | none | 52.2 mW (43.3 mW in the macros) | 52.2 mW (43.3 mW in the macros) | 61.0 mW (50.7 mW in the macros) | 61.0 mW (50.7 mW in the macros) | sign-off |
 
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates. Runs and their records are in [runs/](runs/runs.rst).
@@ -111,21 +126,30 @@ The planned size is the synthesized count at the largest tracker depth, about
 32,000 cells, with a locked ceiling of 64,000 (the requirements' 50,000 was an
 estimate that no depth reaches). Synthesis reports 32,136 cells for the base
 (9,833 registers, 116 clock gates) and 32,241 for the ECO revision at 850 MHz,
-and 32,260 and 32,834 at 1 GHz, which the sign-off counts as 32,126, 32,231,
-32,250 and 32,824. The routed bases have these cells, taps and fill left out
-(`scripts/cell_census.tcl`, runs full-4 and 1ghz-5):
+and 32,260 and 32,834 at 1 GHz. The spares are added in the layout, not in
+synthesis. The routed bases have these cells, taps and fill left out
+(`scripts/cell_census.tcl` on the final databases of run full-7):
 
 | kind | 850 MHz cells | area (um2) | 1 GHz cells | area (um2) |
 |---|---|---|---|---|
-| logic | 22,042 | 2,461 | 22,185 | 2,462 |
+| logic | 22,057 | 2,465 | 22,153 | 2,460 |
 | scan flops | 9,833 | 3,585 | 9,833 | 3,585 |
 | clock gates | 116 | 30 | 116 | 30 |
-| clock-tree buffers | 844 | 206 | 864 | 210 |
-| hold delay cells | 4,139 | 280 | 5,856 | 367 |
-| port buffers | 1,067 | 78 | 1,057 | 77 |
-| scan-enable tree buffers | 363 | 61 | 360 | 59 |
-| buffers and inverters added by timing and slew repair | 3,521 | 274 | 3,841 | 266 |
-| total | 41,925 | 6,976 | 44,112 | 7,057 |
+| clock-tree buffers | 851 | 208 | 840 | 205 |
+| hold delay cells | 4,974 | 343 | 4,451 | 313 |
+| port buffers | 1,065 | 78 | 1,070 | 78 |
+| scan-enable tree buffers | 369 | 58 | 359 | 59 |
+| buffers and inverters added by timing and slew repair | 3,363 | 274 | 3,793 | 269 |
+| spare cells (45 and 46 of them scan flops) | 835 | 84 | 851 | 86 |
+| total | 43,463 | 7,124 | 43,466 | 7,085 |
+
+The spares cost 1.9% and 2.0% of the routed cells and 1.2% of the
+standard-cell area in the two grades, and leak 5.5 and 5.6 uW at the slow
+corner (the census of the final databases of run full-7). In the 850 MHz base
+that is 0.9% of the standard cells' leakage there
+([runs/spares-1.rst](runs/spares-1.rst)).
+The ECO revisions have the same cells in the same places, and take 106 of the
+spares in each grade.
 
 ## Tools
 
@@ -152,7 +176,9 @@ whose pins it keeps.
 | `make place` | fixed floorplan, power grid, scan swap, placement with stitched chains |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make cts route final gds views` | clock tree with the chains stitched again by leaf, routing, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make eco` | the ECO revision on the base's final database, to GDS and its views in `build/eco` |
+| `make spare-case` | the spare stage stopped on its bad input, a cluster register that matches nothing |
+| `make eco` | the ECO revision bound to the spares of the base's final database and routed in metal only, to GDS and its views in `build/eco` |
+| `make eco-check-wiring`, `make eco-check-wiring-case` | every net but the changed ones and every cell of the ECO layout against the base, and the same check failing on a copy with one held wire moved |
 | `make signoff` | all four databases to GDS and their views, the project's own checks on each and the four full sign-off runs, the two grades side by side; `RECORD="NAME ..."` records those configurations' figures |
 | `make scan-shift`, `make four-state`, `make trace-compare`, `make credit-case` | the project's own simulations (`trace-compare` against the frozen RTL of 73ec268) |
 | `make eco-project-checks` | the own checks on the ECO revision, with `eco-trace-compare` |
@@ -165,4 +191,7 @@ The test command is `make ci`. It runs `signoff run signoff/snoop_filter_slice.t
 coverage checks, the flow through placement, the equivalence check, `signoff run
 --early` on the placed DEF, the floorplan check with its bad input, and the 1 GHz
 grade through placement with `signoff run --early` on it and every bench run at
-the grade's 1.000 ns, and prints one line of passed and failed steps.
+the grade's 1.000 ns, and prints one line of passed and failed steps. The steps
+run in five lanes side by side within 15 threads. From a fresh clone of
+3a5ac1a with an empty home folder, `.ci/run` passed 10 of 10 in 11 min 48 s,
+with two sign-off runs beside it (41 min one step after another before).
