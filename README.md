@@ -89,6 +89,9 @@ weaknesses are known and fail no check:
   changed. It reads via names, not their LEF geometry.
 - The grade's tightest path, `dma_wr_valid` to the write buffer's allocation
   flops in the north band, is the worst setup path at 1 GHz.
+- In the 850 MHz base the clock skew at SS is 72.1 ps against the 80 ps
+  target (own check, run full-7): the way-0 tag macro's clock pin arrives
+  first. It was 49.1 ps in release 1.1.
 
 The sign-off's figures are from the release runs of 1.2 at commit 6e31180, on
 the build of run full-7 (commit 6eab919), and those of the own checks from run
@@ -193,5 +196,6 @@ coverage checks, the flow through placement, the equivalence check, `signoff run
 grade through placement with `signoff run --early` on it and every bench run at
 the grade's 1.000 ns, and prints one line of passed and failed steps. The steps
 run in five lanes side by side within 15 threads. From a fresh clone of
-3a5ac1a with an empty home folder, `.ci/run` passed 10 of 10 in 11 min 48 s,
-with two sign-off runs beside it (41 min one step after another before).
+04729f2 with an empty home folder and nothing else running, `.ci/run` passed
+10 of 10 in 7 min 43 s; on 3a5ac1a, with two sign-off runs beside it, it took
+11 min 48 s (41 min one step after another before).
