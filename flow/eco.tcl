@@ -3,26 +3,18 @@ set reports $results/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
-read_db $::env(FINAL_DB)
+read_db $::env(START_DB)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
 set chain_limit 800
 
+set log_prefix eco
+source [file dirname [file normalize [info script]]]/eco_common.tcl
+
 # changed registers of the base
 set changed_registers {u_ring_node.core_response_data[4]}
-
-# names without the mapping suffix
-proc register_name {name} {
-  set name [string map {\\ {}} $name]
-  regsub {\$_[A-Za-z0-9_]+$} $name {} name
-  return $name
-}
-
-proc database_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
 
 proc boundary {master} {
   global db
@@ -121,65 +113,6 @@ set matched 0
 set removed 0
 set serial 0
 
-proc touch {net} {
-  global touched
-  if {$net ne "NULL"} {
-    dict set touched [$net getName] 1
-  }
-}
-
-proc attach {iterm net} {
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    touch $old
-    $iterm disconnect
-  }
-  $iterm connect $net
-  touch $net
-}
-
-proc new_net {} {
-  global block serial
-  incr serial
-  return [odb::dbNet_create $block eco_net_$serial]
-}
-
-proc new_cell {master} {
-  global block db serial added
-  incr serial
-  set inst [odb::dbInst_create $block [$db findMaster $master] eco_cell_$serial]
-  if {$inst eq "NULL"} {
-    error "no cell of $master could be made"
-  }
-  lappend added $inst
-  return $inst
-}
-
-proc output_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [new_net]
-    attach $iterm $net
-  }
-  return $net
-}
-
-# Input ports are taken after their port buffer, which every port has.
-proc port_net {port} {
-  global block
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "no port $port in the database"
-  }
-  set net [$bterm getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [output_net [[lindex $loads 0] getInst] Y]
-  }
-  return $net
-}
-
 proc leaf_net {inst pin} {
   global block new_master database_register
   set name [register_name $inst]
@@ -247,21 +180,6 @@ proc copy_net {net} {
 proc function_key {master} {
   regsub {x[0-9p]+f?_ASAP7_75t_\w+$} $master {} key
   return $key
-}
-
-proc net_root {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
-  }
 }
 
 proc buffered_nets {net} {
@@ -333,47 +251,6 @@ foreach inst [$block getInsts] {
   }
 }
 set spare_distances {}
-
-# The nearest free spare of a kind to a point gives up its tied inputs, D alone for a flop.
-proc take_spare {master x y {group spare_*}} {
-  global free_spares spare_distances
-  if {![dict exists $free_spares $master] || [llength [dict get $free_spares $master]] == 0} {
-    error "eco: no free spare $master is left"
-  }
-  set best ""
-  set best_distance 1e18
-  foreach inst [dict get $free_spares $master] {
-    if {![string match $group [$inst getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "eco: no free spare $master is left in $group"
-  }
-  dict set free_spares $master [lsearch -all -inline -exact -not [dict get $free_spares $master] $best]
-  lappend spare_distances [list [$best getName] $master $best_distance]
-  $best setDoNotTouch 0
-  foreach iterm [$best getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal]} {
-      continue
-    }
-    if {[string match SDF* $master] && [[$iterm getMTerm] getName] ne "D"} {
-      continue
-    }
-    set tie [$iterm getNet]
-    touch $tie
-    $tie setDoNotTouch 0
-    $iterm disconnect
-    $tie setDoNotTouch 1
-  }
-  return $best
-}
 
 # new registers
 # Each is the spare flop of its unit's cluster nearest to the register of the base that
@@ -452,38 +329,6 @@ foreach name $changed_registers {
 # free_available & !reserve_refuse instead. The flops give QN, so each input
 # arrives inverted: the gated term is !free_available | reserve_refuse, with
 # reserve_refuse = !kind[1] & free_entries <= 4.
-proc register_output {name} {
-  global database_register
-  if {![info exists database_register($name)]} {
-    error "no register $name in the database"
-  }
-  return [output_net $database_register($name) QN]
-}
-
-proc pin_place {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
-}
-
-proc scan_path {iterm} {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    return 1
-  }
-  set inst [$iterm getInst]
-  if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set net [[$inst findITerm Y] getNet]
-  foreach load [$net getITerms] {
-    if {![$load isOutputSignal] && ![scan_path $load]} {
-      return 0
-    }
-  }
-  return 1
-}
 
 set available [register_output u_tracker.free_available]
 set count_over [new_cell AOI21x1_ASAP7_75t_L]
@@ -520,73 +365,6 @@ puts "eco: reserve gate on u_tracker.free_available, $moved loads moved"
 puts "eco: [llength $added] cells to bind to spares, $matched gates of the base used again"
 
 # scan chains
-# The next link of a chain is a scan input or a scan output port, on the net or
-# behind its buffers and inverters. The link on the net itself is returned with it.
-proc chain_targets {net} {
-  set targets {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend targets [list $iterm $inst]
-    } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-      foreach target [chain_targets [[$inst findITerm Y] getNet]] {
-        lappend targets [list $iterm [lindex $target 1]]
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend targets [list $bterm $bterm]
-    }
-  }
-  return $targets
-}
-
-proc chain_link {net} {
-  set targets [chain_targets $net]
-  if {[llength $targets] != 1} {
-    error "net [$net getName] leads to [llength $targets] scan links"
-  }
-  return [lindex $targets 0]
-}
-
-proc trace_chains {} {
-  global block chain_count chain_limit
-  set total 0
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set net [port_net "scan_in\[$chain\]"]
-    set flops {}
-    while {1} {
-      lassign [chain_link $net] link inst
-      if {[string match *dbBTerm* $inst]} {
-        if {[$inst getName] ne "scan_out\[$chain\]"} {
-          error "scan chain $chain ends at [$inst getName]"
-        }
-        break
-      }
-      lappend flops $inst
-      if {[llength $flops] > $chain_limit} {
-        error "scan chain $chain holds more than $chain_limit flops"
-      }
-      set net [[$inst findITerm QN] getNet]
-    }
-    puts [format "scan chain %2d: %4d flops, from %s to %s" $chain [llength $flops] \
-      [[lindex $flops 0] getName] [[lindex $flops end] getName]]
-    incr total [llength $flops]
-  }
-  set scan_flops 0
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      incr scan_flops
-    }
-  }
-  if {$total != $scan_flops} {
-    error "the chains hold $total of $scan_flops scan flops"
-  }
-}
 
 trace_chains
 
@@ -604,55 +382,7 @@ foreach place $reserve_loads {
 foreach inst $reserve_cells {
   dict set aim [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
-for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $added {
-    if {[lsearch -exact $reserve_cells $inst] >= 0} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} {
-          continue
-        }
-        set other_name [[$other getInst] getName]
-        if {[dict exists $aim $other_name]} {
-          lassign [dict get $aim $other_name] x y
-        } elseif {[[$other getInst] getPlacementStatus] ne "NONE" && [lsearch -exact $added [$other getInst]] < 0} {
-          lassign [pin_place $other] x y
-        } else {
-          continue
-        }
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {[llength $xs] > 0} {
-      dict set aim [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    }
-  }
-}
-
-
-proc bind_spare {inst x y} {
-  set spare [take_spare [[$inst getMaster] getName] $x $y]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    $iterm disconnect
-    [$spare findITerm [[$iterm getMTerm] getName]] connect $net
-  }
-  odb::dbInst_destroy $inst
-  return $spare
-}
+set aim [settle_aims $added $reserve_cells $aim]
 
 set bound {}
 foreach inst $added {
@@ -667,146 +397,18 @@ set added $bound
 # the buffer and inverter tree of their driver, as the reference "ECO reusing
 # existing buffers and inverters" describes, so that a register that feeds a
 # wide tree gets no load at its own output. Delay cells and scan paths are left out.
-proc tree_points {net parity} {
-  global added
-  set points {}
-  if {!$parity} {
-    lappend points $net
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} $master] || [lsearch -exact $added $inst] >= 0 ||
-        [scan_path $iterm]} {
-      continue
-    }
-    lappend points {*}[tree_points [[$inst findITerm Y] getNet] [expr {$parity ^ [string match INV* $master]}]]
-  }
-  return $points
-}
-
-proc driver_place {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [pin_place $iterm]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [$box xMin] [$box yMin]]
-  }
-  return ""
-}
-
-set reused 0
-foreach inst $added {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL" || [string match eco_net_* [$net getName]]} {
-      continue
-    }
-    set best $net
-    set best_distance 1e18
-    foreach point [tree_points $net 0] {
-      set place [driver_place $point]
-      if {$place eq ""} {
-        continue
-      }
-      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-      if {$distance < $best_distance} {
-        set best $point
-        set best_distance $distance
-      }
-    }
-    if {$best ne $net} {
-      attach $iterm $best
-      incr reused
-    }
-  }
-}
+set reused [reuse_tree_inputs]
 puts "eco: $reused inputs taken from existing buffers and inverters"
 
 # A new load far from its driver is fed through a buffer beside the driver, so
 # that the paths of the base on that net keep their timing.
-set far [expr {20 * [$block getDefUnits]}]
-set far_loads [dict create]
-foreach inst $added {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL" || [string match eco_net_* [$net getName]]} {
-      continue
-    }
-    set place [driver_place $net]
-    if {$place ne "" && abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) > $far} {
-      dict lappend far_loads [$net getName] $iterm
-    }
-  }
-}
-set buffered 0
-foreach name [lsort [dict keys $far_loads]] {
-  set net [$block findNet $name]
-  lassign [driver_place $net] driver_x driver_y
-  set nearest 1e18
-  foreach spare [dict get $free_spares BUFx2_ASAP7_75t_L] {
-    lassign [$spare getLocation] spare_x spare_y
-    set nearest [expr {min($nearest, abs($spare_x - $driver_x) + abs($spare_y - $driver_y))}]
-  }
-  set farthest 0
-  foreach iterm [dict get $far_loads $name] {
-    lassign [pin_place $iterm] load_x load_y
-    set farthest [expr {max($farthest, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
-  }
-  puts [format "eco: far net %s, %d loads up to %.1f um, spare buffer %.1f um from the driver" $name \
-    [llength [dict get $far_loads $name]] [expr {$farthest / 1000.0}] [expr {$nearest / 1000.0}]]
-  if {$nearest > $far} {
-    continue
-  }
-  set buffer [take_spare BUFx2_ASAP7_75t_L $driver_x $driver_y]
-  set fed [output_net $buffer Y]
-  foreach iterm [dict get $far_loads $name] {
-    attach $iterm $fed
-  }
-  attach [$buffer findITerm A] $net
-  lappend added $buffer
-  incr buffered
-}
-puts "eco: [dict size $far_loads] far loads, $buffered fed through a spare buffer beside the driver"
+lassign [feed_far_loads] far_count buffered
+puts "eco: $far_count far loads, $buffered fed through a spare buffer beside the driver"
 
 # spares taken, by kind, with their distance from the aim
-set report [open $reports/spares.rpt w]
-foreach entry $spare_distances {
-  lassign $entry name master distance
-  puts $report [format "%-28s %-24s %6.1f um" $name $master [expr {$distance / 1000.0}]]
-}
-close $report
-set kinds [dict create]
-foreach entry $spare_distances {
-  dict incr kinds [lindex $entry 1]
-}
-puts "eco: spares taken: [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]"
+write_spare_report $reports/spares.rpt
 
 # The nets whose pins changed lose their wiring, and are routed in a session of their own.
-set changed [open $results/changed_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts $changed $name
-}
-close $changed
-puts "eco: [dict size $touched] nets whose pins changed"
+release_changed_nets $results/changed_nets.txt
 
 write_def $results/eco.def
