@@ -63,6 +63,9 @@ def write_recorder(arguments):
     text.append("    if (file == 0)")
     text.append('      $fatal(1, "cannot write %s", path);')
     text.append("  end")
+    for force in arguments.force:
+        signal, value = force.split("=", 1)
+        text.append(f"  initial force {signal} = {value};")
     for index, (group, clock) in enumerate((("c", arguments.clock), ("r", arguments.ring_clock))):
         text.append("")
         text.append(f"  always @(posedge {clock}) begin")
@@ -94,7 +97,17 @@ def write_recorder(arguments):
     print(f"port trace: {len(groups['c'])} ports on {arguments.clock}, {len(groups['r'])} on {arguments.ring_clock}")
 
 
-def read_trace(path):
+# A response of the ring node to an access of an ignored register address is taken with
+# its error bit and read data cleared, so that only the answer to that access may differ.
+def response_mask(value, ignored):
+    flit = int(value, 16)
+    if (flit >> 46) & 1 and ((flit >> 32) & 0xFF) in ignored:
+        flit &= ~((1 << 40) | 0xFFFFFFFF)
+        return f"{flit:012x}"
+    return value
+
+
+def read_trace(path, ignored=()):
     changes = {"c": {}, "r": {}}
     ends = None
     with open(path) as trace:
@@ -109,6 +122,8 @@ def read_trace(path):
             edge = int(words[1])
             for word in words[2:]:
                 name, value = word.split("=", 1)
+                if ignored and name == "ring_out_flit" and "x" not in value.lower() and "z" not in value.lower():
+                    value = response_mask(value, ignored)
                 changes[words[0]].setdefault(name, []).append((edge, value))
     return changes, ends
 
@@ -163,7 +178,8 @@ def compare(arguments):
             print(f"{run}: no trace {', '.join(missing)}")
             failed += 1
             continue
-        (frozen, frozen_ends), (current, current_ends) = read_trace(traces[0]), read_trace(traces[1])
+        ignored = [int(address, 16) for address in arguments.ignore_response_address]
+        (frozen, frozen_ends), (current, current_ends) = read_trace(traces[0], ignored), read_trace(traces[1], ignored)
         if frozen_ends is None or current_ends is None:
             print(f"{run}: a trace has no end, so its run did not finish")
             failed += 1
@@ -206,12 +222,16 @@ def main():
     recorder.add_argument("--output", required=True)
     recorder.add_argument("--event", action="append", default=[],
                           help="NAME=SIGNAL: the first clk edge at which SIGNAL of the top is 1 is recorded")
+    recorder.add_argument("--force", action="append", default=[],
+                          help="SIGNAL=VALUE: a signal of the top held at VALUE from time zero")
     recorder.add_argument("files", nargs="+")
     sources = commands.add_parser("sources", help="list the RTL files of a source folder")
     sources.add_argument("folder")
     comparison = commands.add_parser("compare", help="compare the traces of every bench run")
     comparison.add_argument("--design", default="design.json")
     comparison.add_argument("--after-event", help="a run may differ, from the edge of this event of the current trace on")
+    comparison.add_argument("--ignore-response-address", action="append", default=[],
+                            help="register address (hex) whose ring responses may differ in error and data")
     comparison.add_argument("frozen")
     comparison.add_argument("current")
     arguments = parser.parse_args()
