@@ -4,14 +4,14 @@ BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json")
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 .PHONY: scan-shift scan-shift-case four-state four-state-case trace-compare trace-compare-case credit-case \
-  eco-trace-compare
+  eco-trace-compare fix-trace-compare fix-trace-compare-case
 
-# a copy of the RTL in folder $(1), with patch $(2) applied when one is given
+# a copy of the RTL in folder $(1), with the patches $(2) applied in turn
 define rtl_copy
 	rm -rf $(1)
 	mkdir -p $(1)
 	cp --parents design.json $(RTL_FILES) $(1)/
-	$(if $(2),patch -p1 --batch --no-backup-if-mismatch -d $(1) < $(2))
+	$(foreach patch,$(2),patch -p1 --batch --no-backup-if-mismatch -d $(1) < $(patch) &&) true
 endef
 
 # scan shift through every chain of a stitched netlist
@@ -144,3 +144,55 @@ eco-trace-compare: $(ECO_TRACE_SOURCE)/design.json
 	@echo "frozen RTL $$(cat $(ECO_TRACE_DIR)/frozen/commit), against the ECO revision"
 	python3 scripts/port_trace.py compare --design $(ECO_TRACE_SOURCE)/design.json --after-event reserve_refusal \
 	  $(ECO_TRACE_DIR)/frozen/traces $(ECO_TRACE_DIR)/eco/traces
+
+# The fixed revision against the ECO revision on the ECO bench, with RESERVE_CONTROL at 0,
+# and against the frozen RTL on the base bench, with the register forced to 1 from time
+# zero, so before the first request and through every reset. Both must be alike apart
+# from the responses to ring accesses of 0x09.
+FIX_TRACE_DIR ?= $(SIM_DIR)/fix_trace
+FIX_TRACE_SOURCE ?= $(BUILD)/eco_fix/source
+FIX_TRACE_FORCE = u_ring_node.u_registers.reserve_control=1'b1
+FIX_TRACE_COMPARE = python3 scripts/port_trace.py compare --ignore-response-address 09
+
+define copy_rtl_of
+	cd $(1) && cp --parents design.json $$(python3 -c \
+	  'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(abspath $(2))/
+endef
+
+fix-trace-compare: $(ECO_TRACE_SOURCE)/design.json $(FIX_TRACE_SOURCE)/design.json
+	rm -rf $(FIX_TRACE_DIR)
+	mkdir -p $(addprefix $(FIX_TRACE_DIR)/,eco/source fix/source frozen/source fix_set/source)
+	git rev-parse --verify '$(FROZEN_COMMIT)^{commit}' > $(FIX_TRACE_DIR)/frozen/commit
+	git archive $$(cat $(FIX_TRACE_DIR)/frozen/commit) | tar -x -C $(FIX_TRACE_DIR)/frozen/source
+	$(call copy_rtl_of,$(ECO_TRACE_SOURCE),$(FIX_TRACE_DIR)/eco/source)
+	$(call copy_rtl_of,$(FIX_TRACE_SOURCE),$(FIX_TRACE_DIR)/fix/source)
+	$(call copy_rtl_of,$(FIX_TRACE_SOURCE),$(FIX_TRACE_DIR)/fix_set/source)
+	$(call trace_side,$(FIX_TRACE_DIR)/eco,$(ECO_BENCH_FILES),,$(ECO_TRACE_SOURCE)/design.json)
+	$(call trace_side,$(FIX_TRACE_DIR)/fix,$(ECO_BENCH_FILES),,$(ECO_TRACE_SOURCE)/design.json)
+	$(call trace_side,$(FIX_TRACE_DIR)/frozen)
+	$(call trace_side,$(FIX_TRACE_DIR)/fix_set,,--force "$(FIX_TRACE_FORCE)")
+	@status=0; \
+	echo "ECO revision against the fixed revision with the bit at 0, on the ECO bench"; \
+	$(FIX_TRACE_COMPARE) --design $(ECO_TRACE_SOURCE)/design.json $(FIX_TRACE_DIR)/eco/traces $(FIX_TRACE_DIR)/fix/traces \
+	  || status=1; \
+	echo "frozen RTL $$(cat $(FIX_TRACE_DIR)/frozen/commit) against the fixed revision with the bit at 1, on the base bench"; \
+	$(FIX_TRACE_COMPARE) --design design.json $(FIX_TRACE_DIR)/frozen/traces $(FIX_TRACE_DIR)/fix_set/traces || status=1; \
+	exit $$status
+
+# Both comparisons must fail, in every run, on a copy of the fixed revision whose BIRsp
+# ready rises one cycle late.
+FIX_TRACE_CASE_DIR = $(SIM_DIR)/fix_trace_case
+
+fix-trace-compare-case: $(FIX_TRACE_SOURCE)/design.json
+	rm -rf $(FIX_TRACE_CASE_DIR)
+	mkdir -p $(FIX_TRACE_CASE_DIR)/source
+	cp -r $(FIX_TRACE_SOURCE)/. $(FIX_TRACE_CASE_DIR)/source/
+	patch -p1 --batch --no-backup-if-mismatch -d $(FIX_TRACE_CASE_DIR)/source < tests/cases/late_birsp_ready.patch
+	! $(MAKE) --no-print-directory fix-trace-compare FIX_TRACE_SOURCE=$(FIX_TRACE_CASE_DIR)/source \
+	  FIX_TRACE_DIR=$(FIX_TRACE_CASE_DIR)/trace > $(FIX_TRACE_CASE_DIR)/make.log 2>&1
+	grep -E '^(test=.*first difference|[0-9]+ of)' $(FIX_TRACE_CASE_DIR)/make.log
+	runs=$$(python3 -c 'import json; print(len(json.load(open("$(ECO_TRACE_SOURCE)/design.json"))["bench"]["plusargs"]) \
+	  + len(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	  test "$$(grep -cE '^test=.*first difference at clk edge [0-9]+: m2s_birsp_ready ' $(FIX_TRACE_CASE_DIR)/make.log)" \
+	  -eq "$$runs"
+
