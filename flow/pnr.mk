@@ -234,47 +234,50 @@ project-checks: $(LAYOUT_CHECKS) $(if $(GRADE),,$(RTL_CHECKS)) $(FINAL_DIR)/$(TO
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_REPORT=$(CTS_DIR)/cts.log
 	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_REPORT=$(CTS_DIR)/cts.log
 
-# Both revisions of a grade are built, the ECO from the base database of the same run.
-# The own checks of each and the two sign-off runs, one after the other, all run
-# whichever fails, and the target fails if any does.
-SIGNOFF_REVISIONS = $(CONFIG) $(CONFIG)_eco
-SIGNOFF_CHECKS = project-checks eco-project-checks
+# The three revisions of a grade are built, the ECO from the base database of the same run
+# and the fix from the ECO's. The own checks of each run beside the three sign-off runs,
+# which go side by side; all run whichever fails, and the target fails if any does.
+SIGNOFF_REVISIONS = $(CONFIG) $(CONFIG)_eco $(CONFIG)_eco_fix
+SIGNOFF_CHECKS = project-checks eco-project-checks eco-fix-project-checks digest-check $(if $(GRADE),,digest-case)
 
-revisions-signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-synth eco-gds eco-views $(DESIGN)
+revisions-signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-synth eco-gds eco-views eco-fix-source eco-fix-synth eco-fix-gds \
+  eco-fix-views $(DESIGN)
 	@mkdir -p $(SIGNOFF_DIR)
 	for checks in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory -k $$checks > $(SIGNOFF_DIR)/$$checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/$$checks.status; \
-	done
+	done & \
 	for name in $(SIGNOFF_REVISIONS); do \
 	  flags="$(SIGNOFF_VARS) $(SIGNOFF_FLAGS)"; \
 	  if [ $$name = $(CONFIG) ]; then flags="$$flags $(BASE_VARS)"; fi; \
 	  case " $(RECORD) " in *" $$name "*) flags="$$flags --record";; esac; \
-	  signoff run signoff/$$name.toml $$flags -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$name \
-	    > $(SIGNOFF_DIR)/$$name.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$$name.status; \
-	done
+	  { signoff run signoff/$$name.toml $$flags -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$name \
+	    > $(SIGNOFF_DIR)/$$name.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$$name.status; } & \
+	done; \
+	wait
 	@failed=0; \
 	for name in $(SIGNOFF_REVISIONS); do \
 	  tail -n 40 $(SIGNOFF_DIR)/$$name.log; \
 	  test "$$(cat $(SIGNOFF_DIR)/$$name.status)" -eq 0 || failed=1; \
 	done; \
 	for checks in $(SIGNOFF_CHECKS); do \
-	  grep -E '^(make.*Error|[a-z-]+: |SCAN SHIFT|known controls|frozen RTL|[0-9]+ of )' $(SIGNOFF_DIR)/$$checks.log; \
+	  grep -E '^(make.*Error|[a-z-]+: |SCAN SHIFT|known controls|frozen RTL|ECO revision against|[0-9]+ of |digest|START DIFFERS)' \
+	    $(SIGNOFF_DIR)/$$checks.log; \
 	  if [ "$$(cat $(SIGNOFF_DIR)/$$checks.status)" -eq 0 ]; then echo "$$checks: pass"; \
 	  else echo "$$checks: fail"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0
 
-# All four databases: the 850 MHz design and the 1 GHz grade, each with its ECO. The
-# grade's frozen outline and pins are compared with the 850 MHz base of the same run,
-# so that base is built first; the two grades then go side by side, each writing its
-# own log under $(SIGNOFF_DIR), and the target fails if either does.
+# All six databases: the 850 MHz design and the 1 GHz grade, each with its ECO and its fix.
+# The grade's frozen outline and pins are compared with the 850 MHz base of the same run,
+# so that base is built first; the two grades then go side by side, each writing its own
+# log under $(SIGNOFF_DIR), and the target fails if either does.
 signoff: $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory revisions-signoff > $(SIGNOFF_DIR)/850mhz.log 2>&1 & \
 	$(GRADE_MAKE) revisions-signoff > $(SIGNOFF_DIR)/1ghz.log 2>&1; grade=$$?; \
 	wait $$!; base=$$?; \
-	tail -n 60 $(SIGNOFF_DIR)/850mhz.log $(SIGNOFF_DIR)/1ghz.log; \
+	tail -n 80 $(SIGNOFF_DIR)/850mhz.log $(SIGNOFF_DIR)/1ghz.log; \
 	echo "850 MHz revisions: exit $$base, 1 GHz revisions: exit $$grade"; \
 	test $$base -eq 0 && test $$grade -eq 0
 
