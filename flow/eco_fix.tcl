@@ -203,8 +203,9 @@ proc cone_inputs {net depth} {
 
 # the first net of a list that reads only the registers that a pattern names, and whose
 # function over all the given leaf values is the wanted one or its complement, with the
-# polarity found
-proc find_term {pairs pattern cases wanted} {
+# polarity found; with prefer_same, a complement only where no net has the function itself
+proc find_term {pairs pattern cases wanted {prefer_same 0}} {
+  set backup {}
   foreach pair $pairs {
     set net [lindex $pair 1]
     set registers [fanin_registers $net 6]
@@ -228,11 +229,14 @@ proc find_term {pairs pattern cases wanted} {
     if {$same} {
       return [list $net 1]
     }
-    if {$inverse} {
+    if {$inverse && !$prefer_same} {
       return [list $net 0]
     }
+    if {$inverse && [llength $backup] == 0} {
+      set backup [list $net 0]
+    }
   }
-  return {}
+  return $backup
 }
 
 # held address, strobe, write flag and data
@@ -307,7 +311,7 @@ for {set level 0} {$level < 4} {incr level} {
   }
   set front [lsort -unique $next]
 }
-set found [find_term $reset_pairs {u_core_reset_sync\.second_stage_n} $cases $reset_wanted]
+set found [find_term $reset_pairs {u_core_reset_sync\.second_stage_n} $cases $reset_wanted 1]
 if {[llength $found] == 0} {
   error "eco_fix: no net fed by the reset synchronizer is the inverted core reset"
 }
@@ -323,7 +327,9 @@ set upper [gate NAND3x1 [list A $a7 B $a6 C $a5]]
 set lower [gate NAND3x1 [list A $a4 B $a2 C $a1]]
 set ones [gate NOR2x1 [list A $a3 B $a0]]
 set zeros [gate NOR2x1 [list A [out $upper] B [out $lower]]]
-set served_n [gate NAND3x1 [list A [out $zeros] B [out $ones] C $ready]]
+set match_n [gate NAND2x1 [list A [out $zeros] B [out $ones]]]
+set match [gate INVx1 [list A [out $match_n]]]
+set served_n [gate NAND2x1 [list A [out $match] B $ready]]
 
 # error: the mapped term gains 0x09 at every pin of the error's cone that reads it
 set address_pins {}
