@@ -33,6 +33,23 @@ report_checks -path_delay max -corner slow -from $reserve_starts -to $loop_ends 
   >> $reports/accept_loop.rpt
 puts [format "final: accept loop worst slack %.1f ps, from the registered terms %.1f ps" $loop $reserve]
 
+# A spare flop that reaches the loop ends is a register of a metal-only change, such as
+# RESERVE_CONTROL, whose output enters the reserve term.
+set spare_flops [get_cells -quiet -filter "ref_name =~ SDF*" spare_*]
+set spare_paths {}
+if {[llength $spare_flops] > 0} {
+  set spare_paths [find_timing_paths -path_delay max -corner slow -from $spare_flops -to $loop_ends -group_path_count 1]
+}
+if {[llength $spare_paths] > 0} {
+  set spare_slack [get_property [lindex $spare_paths 0] slack]
+  set file [open $reports/accept_loop.rpt a]
+  puts $file [format "accept loop: spare flops of a metal-only change to the loop ends: worst slack %.1f ps" $spare_slack]
+  close $file
+  report_checks -path_delay max -corner slow -from $spare_flops -to $loop_ends -fields {slew cap fanout} -digits 1 \
+    >> $reports/accept_loop.rpt
+  puts [format "final: accept loop from spare flops %.1f ps" $spare_slack]
+}
+
 # the ten worst paths of each check, by startpoint, endpoint and slack
 proc report_worst {mode} {
   global reports
