@@ -106,7 +106,7 @@ $(ECO_ROUTE_DIR)/$(TOP).odb: $(STAMPS)/$(ECO)_route.sha
 
 # fill, final database and extracted timing, as for the base
 $(STAMPS)/$(ECO)_final.sha: $(ECO_ROUTE_DIR)/$(TOP).odb FORCE
-	$(call content_stamp,$(ECO_ROUTE_DIR)/$(TOP).odb flow/finish.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
+	$(call content_stamp,$(ECO_ROUTE_DIR)/$(TOP).odb flow/finish.tcl flow/loop_report.tcl flow/corners.tcl $(CONSTRAINTS),$(PNR) $(PLATFORM_DIR))
 
 $(ECO_FINAL_DIR)/$(TOP).def: $(STAMPS)/$(ECO)_final.sha
 	@mkdir -p $(ECO_FINAL_DIR)

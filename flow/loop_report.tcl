@@ -35,17 +35,24 @@ puts [format "final: accept loop worst slack %.1f ps, from the registered terms 
 
 # A spare flop that reaches the loop ends is a register of a metal-only change, such as
 # RESERVE_CONTROL, whose output enters the reserve term.
+# Scan inputs are left out, since every spare flop reaches them through its chain.
 set spare_flops [get_cells -quiet -filter "ref_name =~ SDF*" spare_*]
+set loop_data {}
+foreach pin [get_pins -of_objects $loop_ends -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ni {SI SE CLK}} {
+    lappend loop_data $pin
+  }
+}
 set spare_paths {}
 if {[llength $spare_flops] > 0} {
-  set spare_paths [find_timing_paths -path_delay max -corner slow -from $spare_flops -to $loop_ends -group_path_count 1]
+  set spare_paths [find_timing_paths -path_delay max -corner slow -from $spare_flops -to $loop_data -group_path_count 1]
 }
 if {[llength $spare_paths] > 0} {
   set spare_slack [get_property [lindex $spare_paths 0] slack]
   set file [open $reports/accept_loop.rpt a]
   puts $file [format "accept loop: spare flops of a metal-only change to the loop ends: worst slack %.1f ps" $spare_slack]
   close $file
-  report_checks -path_delay max -corner slow -from $spare_flops -to $loop_ends -fields {slew cap fanout} -digits 1 \
+  report_checks -path_delay max -corner slow -from $spare_flops -to $loop_data -fields {slew cap fanout} -digits 1 \
     >> $reports/accept_loop.rpt
   puts [format "final: accept loop from spare flops %.1f ps" $spare_slack]
 }
