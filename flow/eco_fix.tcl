@@ -123,15 +123,6 @@ proc out {cell} {
   return [output_net $cell Y]
 }
 
-# the true value of a register that gives QN: an inverter of its tree if it has one
-proc inverted_net {net} {
-  set points [tree_points $net 1]
-  if {[llength $points] > 0} {
-    return [lindex $points 0]
-  }
-  return [out [gate INVx1 [list A $net]]]
-}
-
 # logic values
 # A net is evaluated from the Liberty functions of its drivers, back to register outputs
 # and ports whose values are given by name. The flops give QN.
@@ -393,12 +384,12 @@ set keep_n [gate NAND2x1 [list A [out $load_n] B $reset_n]]
 set next [gate OAI22x1 [list A1 [out $load_n] A2 $data_n B1 [out $keep_n] B2 $control_n]]
 attach [$control findITerm D] [out $next]
 
-# read data bit 0: the old next state ORed with a served read of 0x09 while the bit is set
+# Read data bit 0 is the old next state ORed with a served access of 0x09 that is not a
+# load, while the bit is set. The access and write flags enter through their QN and the
+# load, so no inverter of theirs, on the ring counters' paths, takes a load.
 set data_next [input_net $data_flop D]
-set access [inverted_net $access_n]
-set write [inverted_net $write_n]
-set read_term [gate NOR3x1 [list A [out $served_n] B $control_n C $write]]
-set data_or_n [gate AOI21x1 [list A1 [out $read_term] A2 $access B $data_next]]
+set read_term [gate NOR3x1 [list A [out $served_n] B $access_n C $control_n]]
+set data_or_n [gate AOI21x1 [list A1 [out $read_term] A2 [out $load_n] B $data_next]]
 set data_or [gate INVx1 [list A [out $data_or_n]]]
 attach [$data_flop findITerm D] [out $data_or]
 
