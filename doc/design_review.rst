@@ -382,3 +382,106 @@ N1 to N6. Each worked concrete cases through the text. The specification describ
      - ``free_available`` has one functional load, on which the cluster is centred. The routed distance of the
        reserve gate from that load is not checked again.
      - the ECO run record (distance of each spare taken from its aim)
+
+Reserve disable
+---------------
+
+The plan for the reserve disable (release 1.3), a second metal-only change made on the ECO revision, was reviewed in
+two readings. The first had the requirements and the plan and gave F1 to F6. The second had only the requirements
+and the new text of the specification (section Reserve disable), the interface (section Register ring) and the
+integration notes (section Revisions), as first written, and gave G1 to G6. Each worked concrete cases through the
+text. The documents describe the design after the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The fix checked only against the ECO revision of the same rebuild would pass on a rebuild whose base moved
+       one cell, and its metal would not fit the masks of release 1.2. A refactored ECO stage could also move the
+       ECO revision's own wiring unseen.
+     - serious
+     - Digests of release 1.2's base layers and of the ECO revision's wiring, for each grade, are committed with
+       their generator. The fix's stage stops when its start differs, and the rebuilt ECO revisions must match.
+     - ``make digest-check`` on both grades in run full-8, and ``make digest-case``, which stops the fix's stage on
+       a start with one cell moved
+   * - F2
+     - A reserve-term gate bound from a far group, or a change nearer the accept load, would add delay to the path
+       into every entry's write enable, which a metal fix cannot win back.
+     - note
+     - The disable enters at the reserve NOR2, on the registered side. The gates from there to the accept load and
+       the compare inputs do not change, and the reserve NOR3 comes from the reserve cluster alone.
+     - the fix's run record: the loop's worst path and the reserve term's path at both periods against release 1.2
+   * - F3
+     - Cutting 0x09 out of the final error of the ring response would also drop an error with another cause, such
+       as an access during initialization.
+     - minor
+     - The cut is on the mapped-address term.
+     - bench, ``test=fix_resets`` (an access to 0x09 while the core initializes, answered with an error)
+   * - F4
+     - The load reads the held ring address and data into a core flop, which is safe only with the same held copy
+       and synchronized strobe as the existing core register writes, also under a ring reset alone in mid-write.
+     - minor
+     - The load uses ``core_address``, ``core_write_data`` and ``core_access``, as the writes of ``ERR_INJECT`` do.
+     - the sign-off's crossings check on the fixed netlist; bench, ``test=fix_resets`` (ring reset alone in
+       mid-traffic)
+   * - F5
+     - Gating the set of ``STICKY[4]`` after the event register would drop a refusal made in the cycle before the bit
+       was set.
+     - minor
+     - The condition is applied to the event register's next state, where the refusal is formed.
+     - bench, ``test=fix_midtraffic`` (a refusal in the cycle before the set still recorded in ``STICKY[4]``)
+   * - F6
+     - Each fix waits for its grade's ECO revision, which waits for its base, so ``make signoff`` gains one ECO stage
+       and one sign-off run on its longest chain.
+     - note
+     - The three sign-off runs of a grade run side by side once their databases exist, and the record gives the
+       chain and the run's time.
+     - run full-8 record
+   * - G1
+     - The rule for the bit held only at the moment it was written. A next-stepping host attached later, with the
+       bit still 1, deadlocks the slice as the base does. The idle condition for clearing it could not be seen from
+       the ring, and a ring reset alone can discard the response of a write to 0x09.
+     - serious
+     - The rule is a condition for the whole time that the bit is 1. The bit is cleared and read back before a
+       next-stepping host is attached, and with hosts that may hold lines the DMA engine and the hosts are stopped
+       at their source until ``FREE_COUNT`` reads 5 or more.
+     - integration notes, section Revisions. A rule for software, which no test of the slice can cover
+   * - G2
+     - The text did not say which clock the new flop has. A spare on a ``ring_clk`` leaf or behind a clock gate
+       would miss its loads or its clear, and no check would see it.
+     - serious
+     - Every spare flop hangs on an ungated leaf of ``clk``. The stage traces the flop's clock back to the ``clk``
+       port and stops on a clock gate or another clock.
+     - the fix's stage; the frozen ``clock_tree`` check; bench and gate-level runs of the new tests
+   * - G3
+     - The table of cut points gave gate kinds without inputs or polarities. Read literally, the decode matched
+       0x00, the next state of the register stored its complement, and the error cut inverted the mapped term.
+     - serious
+     - The table gives every gate with its inputs and their polarity, and how the mapped and ready terms are found
+       by function in each grade. The sign-off's equivalence checks prove the bound netlist against the fixed RTL.
+     - the fix's sign-off, ``equiv`` and ``rtl``; gate-level runs of the new tests
+   * - G4
+     - With the bit set the revision was called the base at every port, while a ``STICKY[4]`` set before the bit
+       stays set and reads differently from the base.
+     - minor
+     - The interface names that exception.
+     - bench, ``test=fix_disable`` (``STICKY[4]`` not set with the bit set) and ``test=fix_midtraffic``
+   * - G5
+     - The table listed DMA writes, reads and ordinary host writes as refused, where the requirements name DMA
+       writes and host reads.
+     - minor
+     - Ordinary host writes are refused by the ECO revision's reserve since the review of that revision (R6). The
+       table now names the classes by their class bit and points to the specification.
+     - the ECO revision's reserve tests
+   * - G6
+     - A delay cell bound at an endpoint slows every path into it, so a hold miss at a load of the accept term would
+       put a delay cell on the loop.
+     - note
+     - A delay cell is bound only where a new gate drives the endpoint's net. A miss anywhere else stops the stage.
+     - ``make eco-fix-hold-case``, which binds three delay cells at such endpoints

@@ -133,6 +133,33 @@ reserve held a DMA write back at least once since the bit was last cleared by wr
 after each clear shows that DMA writes wait on the hosts, so that DMA throughput is limited by snoops, not by memory.
 Both registers read the same in the base, where ``STICKY[4]`` stays 0.
 
+Release 1.3 adds a third revision, the fixed ECO revision, which is the ECO revision with a ring register
+``RESERVE_CONTROL`` (address 0x09, Snoop-filter slice interface, section Register ring) whose bit ``disable`` turns
+the reserve off. It is made from the ECO revision's database in metal and via layers alone, so all three revisions
+of a grade share the base layers, and the fixed revision keeps the ECO revision's wiring on every net that the fix
+does not change. After a core reset the bit is 0 and the fixed revision is the ECO revision. With the bit set it is
+the base revision at every port apart from ring accesses to 0x09, and gives the four reserved entries back to DMA
+writes and reads. One part can then serve either kind of host.
+
+With the reserve off, DMA writes that snoop can take every entry, and a host that answers a BISnp with a writeback
+that needs an entry then deadlocks the slice, as the base revision does. The rule is therefore a condition that must
+hold for the whole time that ``disable`` is 1: no host attached to the slice answers a BISnp with a writeback that
+needs an entry, that is, every attached host answers at once. Software keeps it as follows:
+
+- Set ``disable`` only while every attached host answers at once. Setting it in mid-traffic is safe then.
+- Before a next-stepping host is attached, or is allowed its first request, write 0 to 0x09 and read 0x09 back. The
+  read-back matters because a ring reset alone discards the response of a write in flight, so the write may or may
+  not have landed.
+- If a next-stepping host may already hold lines of the slice when the bit is cleared, entries taken past the
+  reserve while it was off can still leave its writebacks without an entry. Clear the bit before such a host is
+  attached, or else stop the DMA engine and the hosts at their source and wait until ``FREE_COUNT`` reads 5 or more
+  before they resume.
+- After a core reset the bit is 0, so a system with next-stepping hosts is safe from reset on. A system with only
+  today's hosts that wants the four entries back sets the bit once initialization has ended (``STATUS[0]`` reads 1).
+  Until then the ECO revision's reserve applies and may set ``STICKY[4]``, which software can clear.
+
+A system that mixes the two kinds of host keeps the bit at 0.
+
 Grades
 ------
 
@@ -169,41 +196,46 @@ Spare cells and later fixes
 Each base carries spare gates, buffers, delay cells, scan flops and tie cells in groups: two clusters beside the
 accept logic and ``STICKY[3]``, two feeds beside the free-count and class registers, a group every 40 um along each
 tag channel, and a grid over the rest (Snoop-filter slice specification, section Spare cells and the metal-only ECO).
-In the base revision every spare is free. The ECO revision takes some of them, and the rest serve a later fix of
-either revision. The census of the final stage (``scripts/cell_census.tcl``, run on any final database) lists the
+In the base revision every spare is free. The ECO revision takes some of them, the fixed revision some more, and
+the rest serve a later fix of any revision. The census of the final stage (``scripts/cell_census.tcl``, run on any final database) lists the
 spares of each region with how many are free, and each kind by region.
 
-A later fix is made as the ECO revision is made. Its RTL change is a patch in ``eco/``, applied with the others in
-name order, and the ECO stage maps the patched RTL onto the spare kinds, binds the changed cones to the nearest free
-spares and routes the nets whose pins change with every other net held. The stage has been run from a base database
-only. A fix of the base revision starts there as it is. A fix of the ECO revision whose masks are already made must
-keep the ECO's own metal, so the stage must then start from the ECO revision's final database, with the ECO's spares
-taken, which it does not do yet.
+A later fix is made as the ECO revision is made, or as the reserve disable of release 1.3 is made on the ECO revision.
+Its RTL change is a patch in ``eco/``, and a stage binds the changed logic to the nearest free spares and routes the
+nets whose pins change with every other net held. The reserve change's stage (``flow/eco.tcl``) maps the patched RTL
+onto the spare kinds and copies the changed cones from the base. The fix's stage (``flow/eco_fix.tcl``) starts from
+the ECO revision's final database, after it has matched the digests of release 1.2 (``eco/release-1.2.digests``), and
+builds its gates at named cut points. The steps that both share are in ``flow/eco_common.tcl``. A fix of the fixed
+revision would start from the fixed revision's final database in the same way, with digests of the release whose
+masks it must fit.
 
-These spares are free in the ECO revisions of release 1.2 (census of the final databases of run full-7):
+These spares are free in the fixed revisions of release 1.3 (census of the final databases of run eco-fix-1, tie cells
+included):
 
-============================== =========== =========== ===========
-region                         in the base free, 850   free, 1 GHz
-                                           MHz ECO     ECO
-============================== =========== =========== ===========
-reserve cluster (accept logic) 49          39          40
-ring cluster (``STICKY[3]``)   142         68          72
-count feed (free-count regs)   12          5           5
-class feed (class registers)   8           4           8
-tag channels, 16 groups        256         253         247
-grid, 23 or 24 groups          368 or 384  360         373
-============================== =========== =========== ===========
+============================== =========== =========== =========== =========== ===========
+region                         in the base free, 850   free, 850   free, 1 GHz free, 1 GHz
+                                           MHz ECO     MHz fix     ECO         fix
+============================== =========== =========== =========== =========== ===========
+reserve cluster (accept logic) 49          39          37          40          38
+ring cluster (``STICKY[3]``)   142         68          50          72          53
+count feed (free-count regs)   12          5           5           5           5
+class feed (class registers)   8           4           4           8           8
+tag channels, 16 groups        256         253         253         247         247
+grid, 23 or 24 groups          368 or 384  360         357         373         372
+============================== =========== =========== =========== =========== ===========
 
 The grid has 23 groups in the 850 MHz base and 24 in the 1 GHz base, because a grid point within 20 um of a cluster
-is left out and the clusters follow their registers. Every group holds two spare tie cells, which stay free. A fix
-has these limits:
+is left out and the clusters follow their registers. Every group holds two spare tie cells, which stay free. After
+the fix the reserve cluster has no NOR3 left in either grade, and the 850 MHz ring cluster no NAND3 and no INVx2, so
+a later fix takes those kinds from the nearest group that has them or forms them from others. A fix has these
+limits:
 
 - Only the kinds of the spares are available (NAND2, NAND3, NOR2, NOR3, AOI21, AOI22, OAI21, OAI22, INVx1, INVx2,
   BUFx2, HB1xp67 and SDFHx1), all LVT. No cell can be resized or moved.
 - A new register is a spare flop on an ungated leaf of the core clock. A register on ``ring_clk`` or behind a clock
   gate has no spare, and would need the gate's enable built into its D.
-- The stage repairs no timing. A new path that misses hold stops it, and a delay cell must then be bound by a change
-  of the stage.
+- Hold on a new path can be mended only by a spare delay cell, which the fix's stage binds where a new gate drives the
+  endpoint's net. A miss at an endpoint that old paths share stops the stage.
 
 Hand-off views
 --------------

@@ -390,6 +390,8 @@ register                      address access           fields
                                       write clears
 ``PROTO_LOG``                 0x07    read-only,       [0] valid, [1] kind (0 unmatched BIRsp, 1 reserved opcode),
                                       write clears     [3:2] host, [9:4] ``bitag`` (0 for kind 1)
+``RESERVE_CONTROL``           0x09    read-write       [0] ``disable``, 1 turns the tracker reserve off (fixed ECO
+                                                       revision only, see below)
 ``ACCEPT_COUNT``              0x10    read-only        accepted requests
 ``REFUSE_COUNT``              0x11    read-only        cycles with a candidate that was refused
 ``DIR_WRITE_COUNT``           0x12    read-only        directory writes by decisions and single-bit write-backs
@@ -415,7 +417,7 @@ lookup once however many of its ways show the error.
 ``STICKY`` bits are set by their events and cleared by writing 1. Bit 4 reads 0 in the base revision. In the ECO
 revision it is set in every cycle in which the candidate is a DMA write and ``FREE_COUNT`` is 4 or less, so that the
 reserve holds it back (Snoop-filter slice specification, section ECO provisions). Everything else in this document
-holds for both revisions. ``ECC_LOG`` and ``PROTO_LOG`` hold the first error seen while their valid bit is 0, and a write of any value
+holds for every revision, except ``RESERVE_CONTROL`` below. ``ECC_LOG`` and ``PROTO_LOG`` hold the first error seen while their valid bit is 0, and a write of any value
 clears them. When one lookup shows errors in several ways, ``ECC_LOG`` names the lowest way with a double-bit error,
 or the lowest corrected way if no way has one. When an unmatched BIRsp and a reserved opcode are reported in the same
 cycle, ``PROTO_LOG`` records the BIRsp. An event in the same ``clk`` cycle as a clearing write is recorded after the
@@ -429,6 +431,39 @@ injection is taken is applied after that injection. The directory write taken in
 written value then stands. If it arms a new injection, that injection is taken by the next directory write that does
 not fall in the cycle right after the one taken, so none is lost and none is taken twice. The directory initialization after a core reset never
 uses it.
+
+``RESERVE_CONTROL`` exists in the fixed ECO revision alone. The base and ECO revisions answer address 0x09 as an
+unmapped address, with error = 1 and data 0, and address 0x08 stays unmapped in every revision. The register is a
+core register like the others: the core reset clears it, so the reserve is on after every core reset, and a ring
+reset alone leaves it. An access to 0x09 while the core is in reset or initializing is answered with error = 1, as
+for every address. Bits 31:1 read 0 and ignore writes, and a read returns ``disable`` in bit 0.
+
+============== ===========================================================================================
+``disable``    behaviour of the fixed ECO revision
+============== ===========================================================================================
+0              The ECO revision at every port, cycle for cycle, apart from ring accesses to 0x09. The reserve
+               refuses the classes with bit 1 clear (DMA writes, host reads and ordinary host writes) while
+               ``FREE_COUNT`` is 4 or less, and ``STICKY[4]`` is set as above.
+1              No request is refused for the reserve, and the reserve sets no ``STICKY[4]``. Every port behaves
+               as in the base revision, cycle for cycle, apart from ring accesses to 0x09 and reads of a
+               ``STICKY[4]`` that was set before the bit, which stays set until it is cleared by writing 1.
+============== ===========================================================================================
+
+A write to 0x09 changes the register at the ``clk`` edge that ends the cycle of the access, as a write of any other
+core register does, and the accept reads the register from the next cycle on. These are the outcomes when it is
+written in mid-traffic:
+
+- Set while the reserve holds requests back: a header refused by the reserve at the head of its queue is accepted the
+  next time that it is the candidate, from the first cycle after the register changes, unless something else holds
+  it back. A DMA write that is the
+  candidate with ``FREE_COUNT`` at 4 or less in the cycle of the write, or in any cycle before it, sets
+  ``STICKY[4]`` two cycles later, as it would without the write.
+- Cleared with ``FREE_COUNT`` at 4 or less: refusals start in the first cycle after the register changes. Entries
+  already taken past the reserve stay in use until they are released, so ``FREE_COUNT`` can read below 4 until then.
+- Written with the value that it holds: no effect.
+
+The bit may be set only while every host answers a BISnp at once, and cleared only while the slice is idle or every
+host answers at once (Snoop-filter slice integration notes, section Revisions).
 
 Which corrected way is written back is given in the Snoop-filter slice specification, section Requests and directory
 actions. A write-back counts in ``DIR_WRITE_COUNT``. An error that is not written back is counted in ``SEC_COUNT``

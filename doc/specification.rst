@@ -824,6 +824,135 @@ The stage has no timing repair. A spare delay cell or an existing buffer is all 
 take, and a metal-only change cannot resize or buffer a path that it does not touch, so the stage stops when its own
 extraction shows a negative slack in either mode at either corner.
 
+Reserve disable
+---------------
+
+Release 1.3 adds the register ``RESERVE_CONTROL`` (Snoop-filter slice interface, section Register ring) to the ECO
+revision as a second metal-only change, the fix, made on the final database of the ECO revision of each grade. Its
+RTL change is ``eco/reserve_disable/rtl.patch``, applied after ``eco/rtl.patch``. The masks of release 1.2 are taken
+as made: the fixed revision keeps every base layer of the base and the ECO revision, and the ECO revision's wiring on
+every net whose pins the fix does not change.
+
+Function
+~~~~~~~~
+
+The register is one flop in the ring registers, in the core domain. It is written as ``ERR_INJECT`` is:
+
+- load when the access strobe ``core_access``, ``core_write``, the core ready and not the core reset hold and the held
+  address ``core_address`` is 0x09,
+- data ``core_write_data[0]``,
+- cleared by the synchronized core reset, and kept otherwise.
+
+The held address and data are loaded in the core domain from the ring side's request registers, which stay stable
+while the ring request is up, and ``core_access`` follows the synchronized request by one cycle. The new flop reads
+only these core registers, so its crossing is the one that every core register write already has, under the same
+bound. The read returns the flop in bit 0 of the response data for a served read of 0x09, and 0x09 becomes a mapped
+address, so the unmapped-address term of the response error no longer holds for it. An access to 0x09 while the core
+is in reset or initializing is still answered with an error, by the terms of the error that are not the address.
+
+The flop's output ``disable`` enters the tracker in two places, both formed from registers in the cycle before the
+edge that they reach. The reserve term becomes ``FREE_COUNT`` <= 4 and not bit 1 of the class and not ``disable``. The
+next state of the event register that sets ``STICKY[4]`` gains the same ``not disable``. A DMA write refused in the
+cycle before the bit is set is therefore recorded, because the condition is applied where the refusal is formed and
+never after the event register (design review, F5).
+
+Cut points
+~~~~~~~~~~
+
+The fix rebuilds no multiplexer. Each changed next-state net is cut at one point and the change is made there from
+spare gates. The registers give QN, so ``!a[i]`` below is the QN net of bit i of the held address ``core_address``,
+``!w`` that of ``core_write``, ``!d`` that of ``core_write_data[0]``, ``!s`` that of ``core_access`` and ``!r`` that
+of the new flop. No true value of these registers is needed, so no inverter of theirs takes a load.
+
+=================================== =========================================================================
+net                                 spare gates, inputs in pin order
+=================================== =========================================================================
+six zero bits                       NOR2 of NAND3 (``!a[7]``, ``!a[6]``, ``!a[5]``) and NAND3 (``!a[4]``,
+                                    ``!a[2]``, ``!a[1]``)
+``a[3]`` and ``a[0]``               NOR2 (``!a[3]``, ``!a[0]``)
+0x09                                INV of a NAND2 (six zero bits, ``a[3]`` and ``a[0]``)
+``served_n``, low on an access of   NAND2 (0x09, ready term)
+0x09 that can be served
+load of ``r``                       NOR3 (``served_n``, ``!s``, ``!w``)
+next state of ``r``                 OAI22 (``!load``, ``!d``; ``keep_n``, ``!r``), with ``!load`` an INV of the
+                                    load and ``keep_n`` a NAND2 (``!load``, not in reset)
+read data bit 0, at D of            INV of AOI21 (read term, ``!load``; old next state), with the read term a
+``core_response_data[0]``           NOR3 (``served_n``, ``!s``, ``!r``), so a served access of 0x09 that is
+                                    not a load
+mapped-address term, at each input  INV of AOI21 (six zero bits, ``a[3]`` and ``a[0]``; mapped term), or, where
+of the error's gates that reads it  synthesis formed the unmapped term, AOI21 (six zero bits, ``a[3]`` and
+                                    ``a[0]``; INV of the unmapped term)
+``disable``                         INVx2 (``!r``)
+reserve term                        NOR3 (the two inputs of the reserve NOR2, ``disable``) at the input of the
+                                    AOI21 that the NOR2 drove
+event register                      NOR3 (the two inputs of the NOR2 that formed its next state, ``disable``)
+                                    at its D
+=================================== =========================================================================
+
+The ready term (core ready and not in reset), the mapped-address term and the inverted core reset are found by their
+function, since synthesis forms them differently in the two grades. The stage evaluates the nets of the response
+error's next-state cone from the Liberty functions of their drivers, over all 256 addresses and over every value of
+the core ready, the reset synchronizer, ``scan_mode`` and ``rst_n``, and takes the nearest net that equals the term
+or its complement. It stops when it finds none. In the 850 MHz ECO revision the error is a NAND2 of the mapped term
+and the ready term, and at 1 GHz an AO332 that reads the unmapped term and the complement of the ready term.
+
+The cut of the response error is on the mapped term, not on the final error, so that the other causes of an error,
+the core in reset or initializing, still answer 0x09 with one (design review, F3). For an address other than 0x09,
+for a write, and while the core is in reset or initializing, ``served_n`` is 1 and every cut gives the old
+function. Bits 31:1 of the read data are 0 for 0x09 in the old function, because the read multiplexer selects no
+register for an unmapped address, and stay so. The gates between the reserve NOR3 and the accept load, and every
+compare input of the accept term, are those of the ECO revision, and no gate of the reserve term comes from outside
+the reserve cluster (design review, F2). The decode and the read and error cuts use ring-cluster spares, the reserve
+and event NOR3 reserve-cluster spares. A kind that runs out in its cluster is taken from the nearest group that has
+it.
+
+The new register is a free spare flop of the ring cluster, which keeps its clock leaf and chain place, so the clock
+tree and the chains do not change. Every spare flop hangs on an ungated leaf of ``clk`` (section Spare cells and the
+metal-only ECO), so the flop gets an edge in every cycle, for each load and for the clear. The stage traces the
+flop's clock pin back through the tree's buffers and inverters and stops unless it reaches the ``clk`` port without
+a clock gate. The equivalence checks of the fix's sign-off (``equiv`` against the fixed RTL's netlist, ``rtl``
+against the fixed RTL) prove that the cuts give the patched function.
+
+Timing
+~~~~~~
+
+The accept loop's worst path, the line compare into the accept load, gains nothing. The reserve term's path from the
+registered count and class terms passes the NOR3 in place of the NOR2, one gate level as before but with a third
+series transistor, and then the AOI21 and INVx2 of the ECO revision. The path from ``r`` is a register output with a
+whole period: the inverter beside ``r``, about 80 um of wire at 850 MHz and 94 um at 1 GHz between the two clusters,
+and the same three gates. In release 1.2 the reserve term had +236.9 ps at 850 MHz and +116.9 ps at 1 GHz, so a few
+picoseconds for the NOR3 leave it far from the loop's own worst path. The read and error cuts add two gate levels to
+next-state paths of the ring registers, which start at the held address and data, some 900 ps before the edge at
+850 MHz.
+
+Binding, routing and the start database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix has a stage of its own, ``flow/eco_fix.tcl``, which starts from the ECO revision's final database of the
+same grade. The release 1.2 stage is kept as it was, so that it still makes the ECO revision of release 1.2. Before
+it binds anything, the stage compares its start with digests of release 1.2 committed in
+``eco/release-1.2.digests``: one of the base layers (every cell with its master, place and orientation, taps and fill
+included) and one of the wiring of every net of the ECO revision, regular and special, for each grade. It stops with
+a named error when either differs, because a fix that fits a rebuilt database need not fit the masks as made
+(design review, F1). ``scripts/layout_digest.py`` writes and checks the digests.
+
+Each new gate is bound to the nearest free spare of its kind in its cluster, aimed at the mean place of its input
+drivers and output loads. Inputs are taken from the nearest net of the same polarity in the buffer and inverter tree
+of their driver, and a load more than 20 um from its driver is fed through a spare buffer within 20 um of the driver,
+as in the reserve change. Only the nets whose pins change against the ECO revision are routed, in a scratch layout
+in which every other net is held as special wiring, and their wiring is spliced into the bound layout. The stage's
+wiring check then compares every other net, the ECO revision's own changed nets included, and every cell with its
+place, against the ECO revision.
+
+Hold on a new path can be mended only with a spare delay cell (design review, N4 of release 1.2). Before routing,
+the stage times the hold of every path through a new gate at the fast corner, with the ECO revision's extracted wires
+and no wire on the changed nets, which makes the data paths faster than they will be. A path below the hold target
+gets the free spare HB1xp67 nearest its endpoint, between the endpoint and its net, and is timed again. This is done
+only where a new gate drives the endpoint's net, so that every path that the delay cell slows is a new one. A miss at
+an endpoint that paths of the ECO revision share, such as a load of the accept term, stops the stage instead, since a
+delay cell there would slow the loop. The target is 0 ps in the build. After routing, the stage's own extraction
+times both modes at both corners and stops on any negative slack.
+
 Sign-off names
 --------------
 
