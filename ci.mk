@@ -1,13 +1,14 @@
 CI_DIR = $(BUILD)/ci
-CI_CHECKS = function eco-function place equiv early floorplan floorplan-case grade-place grade-early grade-function
+CI_CHECKS = function eco-function eco-fix-function place equiv early floorplan floorplan-case grade-place grade-early \
+  grade-function grade-eco-fix-function
 
-.PHONY: ci ci-bench ci-marks ci-grade-description $(addprefix ci-,$(CI_CHECKS))
+.PHONY: ci ci-bench ci-eco-fix-bench ci-marks ci-grade-description $(addprefix ci-,$(CI_CHECKS))
 
 # every step runs, each leaves a pass or fail mark and its log, and the summary decides
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory -k -j 5 ci-marks || true
+	@$(MAKE) --no-print-directory -k -j 6 ci-marks || true
 	@for check in $(CI_CHECKS); do \
 	  echo "== $$check"; cat $(CI_DIR)/$$check.make.log 2>/dev/null; \
 	done
@@ -19,28 +20,31 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The checks run in five lanes side by side, with about 15 threads in all:
-#   function                                              5
+# The checks run in six lanes side by side, with about 15 threads in all:
+#   function                                              4
 #   eco-function                                          3
-#   grade-function                                        2
-#   place, then equiv, early, floorplan, floorplan-case   4, then 2
-#   grade-place, grade-early, after place                 3
+#   eco-fix-function                                      4
+#   grade-function, then grade-eco-fix-function          2
+#   place, then equiv, early, floorplan, floorplan-case   3, then 2
+#   grade-place, grade-early, after place                 2
 # Each bench spends most of its time compiling one large file of the model, so
 # these lanes gain little from more threads.
 # The 850 MHz stamps (synth, floorplan, place) are rewritten by every make that
 # reaches them, so the checks that reach them share one lane. The grade checks
 # take the base floorplan as built (-o) for the same reason, and fail unrun when
 # place has failed, since that floorplan is then missing or stale.
-CI_THREADS_function = 5
+CI_THREADS_function = 4
 CI_THREADS_eco-function = 3
+CI_THREADS_eco-fix-function = 4
 CI_THREADS_grade-function = 2
-CI_THREADS_place = 4
+CI_THREADS_grade-eco-fix-function = 2
+CI_THREADS_place = 3
 CI_THREADS_equiv = 2
 CI_THREADS_early = 2
 CI_THREADS_floorplan = 2
 CI_THREADS_floorplan-case = 2
-CI_THREADS_grade-place = 3
-CI_THREADS_grade-early = 3
+CI_THREADS_grade-place = 2
+CI_THREADS_grade-early = 2
 CI_FLAGS_grade-place = -o $(FLOORPLAN_DIR)/$(TOP).odb
 CI_FLAGS_grade-early = -o $(FLOORPLAN_DIR)/$(TOP).odb
 CI_NEEDS_grade-place = place
@@ -58,6 +62,7 @@ $(CI_DIR)/%.result:
 
 # lanes
 $(CI_DIR)/grade-function.result: | ci-grade-description
+$(CI_DIR)/grade-eco-fix-function.result: | $(CI_DIR)/grade-function.result
 $(CI_DIR)/equiv.result: | $(CI_DIR)/place.result
 $(CI_DIR)/early.result: | $(CI_DIR)/equiv.result
 $(CI_DIR)/floorplan.result: | $(CI_DIR)/early.result
@@ -86,6 +91,12 @@ ci-eco-function: eco-source
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage --out $(CI_DIR)/eco-function -j $(THREADS) \
 	  > $(CI_DIR)/eco-function.log 2>&1; status=$$?; tail -n 25 $(CI_DIR)/eco-function.log; test $$status -eq 0
 
+# the fixed revision's design description, bench runs, coverage and mutants on its patched copy
+ci-eco-fix-function: eco-fix-source
+	signoff run signoff/$(TOP)_eco_fix.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco-fix-function \
+	  -j $(THREADS) > $(CI_DIR)/eco-fix-function.log 2>&1; status=$$?; tail -n 25 $(CI_DIR)/eco-fix-function.log; \
+	  test $$status -eq 0
+
 ci-place: place
 
 # the placed netlist, with its stitched chains, against the RTL
@@ -112,3 +123,13 @@ ci-grade-early: $(FLOORPLAN_DIR)/$(TOP).odb
 # the bench at the grade's 1.000 ns, where the ring clock must still drift against the core clock
 ci-grade-function:
 	$(GRADE_MAKE) ci-bench
+
+# the fixed revision's bench at 1.000 ns
+ci-grade-eco-fix-function:
+	$(GRADE_MAKE) ci-eco-fix-bench
+
+ci-eco-fix-bench: eco-fix-source
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(CONFIG)_eco_fix.toml $(SIGNOFF_VARS) --only design,bench --out $(CI_DIR)/eco-fix-bench \
+	  -j $(THREADS) > $(CI_DIR)/eco-fix-bench.log 2>&1; status=$$?; tail -n 25 $(CI_DIR)/eco-fix-bench.log; \
+	  test $$status -eq 0
