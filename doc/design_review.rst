@@ -219,7 +219,7 @@ notes were changed where the fix says so. The message model passes at the final 
      - The specification now says that the last four entries are kept for requests that need no snoop, which release
        their entries at their decisions, and how a request behind a refused header waits.
      - ``test=reserve_next_step`` (a clean evict accepted within the reserve). A clean evict behind a refused read is
-       not tested.
+       tested from release 1.3 on, in the fixed revision's bench (``test=fix_evict``), not in the ECO revision's.
    * - E5
      - A host that waits for the Cmp of its clean evict before answering a BISnp of that line deadlocks with the
        snooping entry, which blocks the clean evict.

@@ -953,6 +953,33 @@ an endpoint that paths of the ECO revision share, such as a load of the accept t
 delay cell there would slow the loop. The target is 0 ps in the build. After routing, the stage's own extraction
 times both modes at both corners and stops on any negative slack.
 
+Verification
+~~~~~~~~~~~~
+
+The fixed revision's testbench is the ECO revision's with ``eco/reserve_disable/tests.patch``, which adds five tests
+in ``tb/fix_tests.svh`` and chains them onto existing runs, so the bench keeps twelve runs. The reference model holds
+the register and the spans in which the reserve may be off, and the ECO revision's reserve check at the ports asks it
+whether the reserve was in force. In the existing tests it always was.
+
+=================== ================================================================================================
+test                checks
+=================== ================================================================================================
+``fix_register``    read-back and reserved bits, 0x08 unmapped, writes to the eight one-bit neighbours of 0x09
+``fix_disable``     with the bit set every entry takes a DMA write, reads and DMA writes are accepted within the last
+                    four entries and ``STICKY[4]`` stays 0; cleared while idle, the reserve is back
+``fix_resets``      a ring reset alone and a core reset alone in mid-traffic with the bit set, the first access to
+                    0x09 after each, and accesses while the core is in reset and initializing
+``fix_midtraffic``  the bit set and cleared in mid-traffic with hosts that answer at once, a refused DMA write
+                    accepted after the set, and a sweep in which the refusal in the cycle before the set is recorded
+                    in ``STICKY[4]``
+``fix_evict``       a clean evict behind a refused read accepted only once the read is (design review, E4)
+=================== ================================================================================================
+
+Each new test fails on the ECO revision's RTL, at its first access to 0x09. ``make fix-trace-compare`` runs the ECO
+bench on the ECO revision and on the fixed revision, which never writes the register there, and the base bench on the
+frozen RTL and on the fixed revision with the register held at 1 from time zero. Both pairs must be alike at every
+port apart from the ring responses to 0x09, and both fail in every run on the bad input of ``eco-trace-compare``.
+
 Sign-off names
 --------------
 
@@ -962,9 +989,10 @@ item                  name
 level                 ``snoop_filter_slice``, the only hardened level
 limits                ``signoff/snoop_filter_slice.limits.toml``, and ``signoff/snoop_filter_slice_1ghz.limits.toml``
                       for the 1 GHz grade, both locked
-configurations        ``signoff/snoop_filter_slice.toml``, and ``signoff/snoop_filter_slice_eco.toml`` with the same
-                      limits; ``signoff/snoop_filter_slice_1ghz.toml`` and ``signoff/snoop_filter_slice_1ghz_eco.toml``
-                      for the grade
+configurations        ``signoff/snoop_filter_slice.toml``, and ``signoff/snoop_filter_slice_eco.toml`` and
+                      ``signoff/snoop_filter_slice_eco_fix.toml`` with the same limits;
+                      ``signoff/snoop_filter_slice_1ghz.toml``, ``signoff/snoop_filter_slice_1ghz_eco.toml`` and
+                      ``signoff/snoop_filter_slice_1ghz_eco_fix.toml`` for the grade
 modes                 ``func``, ``shift``
 throughput figures    ``FIGURE nowrite_accepts_per_kcycle N`` and ``FIGURE write_accepts_per_kcycle N``, checked as
                       ``bench_nowrite_accepts_per_kcycle`` and ``bench_write_accepts_per_kcycle``
