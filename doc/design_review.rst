@@ -449,8 +449,8 @@ text. The documents describe the design after the fixes below.
        the ring, and a ring reset alone can discard the response of a write to 0x09.
      - serious
      - The rule is a condition for the whole time that the bit is 1. The bit is cleared and read back before a
-       next-stepping host is attached, and with hosts that may hold lines the DMA engine and the hosts are stopped
-       at their source until ``FREE_COUNT`` reads 5 or more.
+       next-stepping host is attached. Idle, for a clear, is the DMA engine and the hosts stopped at their source and
+       ``FREE_COUNT`` reading the tracker depth.
      - integration notes, section Revisions. A rule for software, which no test of the slice can cover
    * - G2
      - The text did not say which clock the new flop has. A spare on a ``ring_clk`` leaf or behind a clock gate

@@ -138,8 +138,8 @@ Release 1.3 adds a third revision, the fixed ECO revision, which is the ECO revi
 the reserve off. It is made from the ECO revision's database in metal and via layers alone, so all three revisions
 of a grade share the base layers, and the fixed revision keeps the ECO revision's wiring on every net that the fix
 does not change. After a core reset the bit is 0 and the fixed revision is the ECO revision. With the bit set it is
-the base revision at every port apart from ring accesses to 0x09, and gives the four reserved entries back to DMA
-writes and reads. One part can then serve either kind of host.
+the base revision at every port apart from ring accesses to 0x09 and a ``STICKY[4]`` set before the bit, and gives
+the four reserved entries back to DMA writes and reads. One part can then serve either kind of host.
 
 With the reserve off, DMA writes that snoop can take every entry, and a host that answers a BISnp with a writeback
 that needs an entry then deadlocks the slice, as the base revision does. The rule is therefore a condition that must
@@ -150,10 +150,10 @@ needs an entry, that is, every attached host answers at once. Software keeps it 
 - Before a next-stepping host is attached, or is allowed its first request, write 0 to 0x09 and read 0x09 back. The
   read-back matters because a ring reset alone discards the response of a write in flight, so the write may or may
   not have landed.
-- If a next-stepping host may already hold lines of the slice when the bit is cleared, entries taken past the
-  reserve while it was off can still leave its writebacks without an entry. Clear the bit before such a host is
-  attached, or else stop the DMA engine and the hosts at their source and wait until ``FREE_COUNT`` reads 5 or more
-  before they resume.
+- Clear ``disable`` only while every attached host answers at once, or while the slice is idle. Entries taken past
+  the reserve while it was off stay in use until released, so a next-stepping host that already holds lines could
+  find no entry for its writebacks. Idle is seen from the ring as follows: stop the DMA engine and the hosts at their
+  source, then wait until ``FREE_COUNT`` reads the tracker depth, before the bit is cleared and they resume.
 - After a core reset the bit is 0, so a system with next-stepping hosts is safe from reset on. A system with only
   today's hosts that wants the four entries back sets the bit once initialization has ended (``STATUS[0]`` reads 1).
   Until then the ECO revision's reserve applies and may set ``STICKY[4]``, which software can clear.
