@@ -40,6 +40,8 @@ full-7      6eab919 full signoff +143.3    0       +9.2  5        0     43,463 /
 full-7 ECO  6eab919 full signoff +128.1    0       +9.4  n/a      0     43,463 / 7,124
 full-7 1G   6eab919 full signoff +27.8     0       +6.7  8        0     43,466 / 7,085
 full-7 1GE  6eab919 full signoff +26.9     0       +6.0  n/a      0     43,466 / 7,085
+eco-fix-1   1bc9a9d final stage  +120.0    0       +9.6  n/a      0 (1) 43,463 / 7,124
+eco-fix-1 G 1bc9a9d final stage  +25.8     0       +7.7  n/a      0 (1) 43,466 / 7,085
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
@@ -73,9 +75,12 @@ Records
   rerouted, the loop's slack and the trace comparison, with the first binding (eco-2a) that lost 42 ps.
 * ``full-7.rst`` is ``make signoff`` of all four databases with spares and metal-only ECO revisions, and the release
   runs of 1.2.
+* ``eco-fix-1.rst`` makes the reserve disable a metal-only fix of each grade's ECO revision of release 1.2, on the
+  build of run full-7: the start digests, the spares taken, the timing against release 1.2, the hold step, the new
+  tests on the ECO revision's RTL and the trace comparison.
 
-(1) The router's own count; the sign-off DRC deck did not finish on route-1 and was not run on scan-order or on the
-1 GHz runs 1ghz-1 to 1ghz-5.
+(1) The router's own count; the sign-off DRC deck did not finish on route-1 and was not run on scan-order, on the
+1 GHz runs 1ghz-1 to 1ghz-5 or on eco-fix-1.
 
 (2) The working tree of commit 730f1bc with the changes that 158acb3 then made in part: the 850 MHz pins placed by the
 pin command, with the gate skew before (1ghz-3) or after (1ghz-4) the first setup repair.
