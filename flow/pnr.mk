@@ -235,9 +235,12 @@ project-checks: $(LAYOUT_CHECKS) $(if $(GRADE),,$(RTL_CHECKS)) $(FINAL_DIR)/$(TO
 	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_REPORT=$(CTS_DIR)/cts.log
 
 # The three revisions of a grade are built, the ECO from the base database of the same run
-# and the fix from the ECO's. The own checks of each run beside the three sign-off runs,
-# which go side by side; all run whichever fails, and the target fails if any does.
+# and the fix from the ECO's. The own checks of each run beside the sign-off runs, which go
+# in two waves, the base and the ECO side by side and then the fix, because six runs at once
+# (two grades of three) outgrow the machine's 48 GB. All run whichever fails, and the target
+# fails if any does.
 SIGNOFF_REVISIONS = $(CONFIG) $(CONFIG)_eco $(CONFIG)_eco_fix
+SIGNOFF_WAVES = "$(CONFIG) $(CONFIG)_eco" "$(CONFIG)_eco_fix"
 SIGNOFF_CHECKS = project-checks eco-project-checks eco-fix-project-checks digest-check $(if $(GRADE),,digest-case)
 
 revisions-signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-synth eco-gds eco-views eco-fix-source eco-fix-synth eco-fix-gds \
@@ -247,12 +250,17 @@ revisions-signoff: $(FINAL_DIR)/$(TOP).gds views eco-source eco-synth eco-gds ec
 	  $(MAKE) --no-print-directory -k $$checks > $(SIGNOFF_DIR)/$$checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_DIR)/$$checks.status; \
 	done & \
-	for name in $(SIGNOFF_REVISIONS); do \
-	  flags="$(SIGNOFF_VARS) $(SIGNOFF_FLAGS)"; \
-	  if [ $$name = $(CONFIG) ]; then flags="$$flags $(BASE_VARS)"; fi; \
-	  case " $(RECORD) " in *" $$name "*) flags="$$flags --record";; esac; \
-	  { signoff run signoff/$$name.toml $$flags -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$name \
-	    > $(SIGNOFF_DIR)/$$name.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$$name.status; } & \
+	for wave in $(SIGNOFF_WAVES); do \
+	  runs=""; \
+	  for name in $$wave; do \
+	    flags="$(SIGNOFF_VARS) $(SIGNOFF_FLAGS)"; \
+	    if [ $$name = $(CONFIG) ]; then flags="$$flags $(BASE_VARS)"; fi; \
+	    case " $(RECORD) " in *" $$name "*) flags="$$flags --record";; esac; \
+	    { signoff run signoff/$$name.toml $$flags -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$$name \
+	      > $(SIGNOFF_DIR)/$$name.log 2>&1; echo $$? > $(SIGNOFF_DIR)/$$name.status; } & \
+	    runs="$$runs $$!"; \
+	  done; \
+	  wait $$runs; \
 	done; \
 	wait
 	@failed=0; \
