@@ -929,8 +929,10 @@ Binding, routing and the start database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fix has a stage of its own, ``flow/eco_fix.tcl``, which starts from the ECO revision's final database of the
-same grade. The release 1.2 stage is kept as it was, so that it still makes the ECO revision of release 1.2. Before
-it binds anything, the stage compares its start with digests of release 1.2 committed in
+same grade. The release 1.2 stage keeps its function. The steps that both stages share (spare binding, the reuse of
+buffer and inverter trees, far loads, the spare report and the release of changed nets) moved into
+``flow/eco_common.tcl``, and the digests show that the stage still makes the ECO revisions of release 1.2 (run
+full-8). Before it binds anything, the fix's stage compares its start with digests of release 1.2 committed in
 ``eco/release-1.2.digests``: one of the base layers (every cell with its master, place and orientation, taps and fill
 included) and one of the wiring of every net of the ECO revision, regular and special, for each grade. It stops with
 a named error when either differs, because a fix that fits a rebuilt database need not fit the masks as made
