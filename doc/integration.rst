@@ -166,15 +166,16 @@ Grades
 Each revision comes in two grades, built from the same RTL and ECO patch. The 850 MHz databases are release 1.0, and
 release 1.1 adds the 1 GHz databases, with the 850 MHz ones unchanged. Release 1.2 builds all four again, each base
 with spare cells and each ECO revision in metal only. Its bases are placed and routed anew around the spares, so their
-layouts differ from those of releases 1.0 and 1.1, though their ports, pins, outline and function do not.
+layouts differ from those of releases 1.0 and 1.1, though their ports, pins, outline and function do not. Release 1.3
+adds the fixed revision of each grade on the ECO revisions of release 1.2, which it leaves as they are.
 The 1 GHz grade is for the controller product that runs the slice at 1 GHz in the same footprint.
 
-======================= ============================= ====================================
-product                 base hosts                    next-stepping hosts
-======================= ============================= ====================================
-controller at 850 MHz   base revision, 850 MHz        ECO revision, 850 MHz
-controller at 1 GHz     base revision, 1 GHz grade    ECO revision, 1 GHz grade
-======================= ============================= ====================================
+======================= ============================= ==================================== ============================
+product                 base hosts                    next-stepping hosts                  either kind, one part
+======================= ============================= ==================================== ============================
+controller at 850 MHz   base revision, 850 MHz        ECO revision, 850 MHz                fixed revision, 850 MHz
+controller at 1 GHz     base revision, 1 GHz grade    ECO revision, 1 GHz grade            fixed revision, 1 GHz grade
+======================= ============================= ==================================== ============================
 
 The grades are the same block at the chip level. Their outline, pins, pin layers and shapes, pin order, ports,
 function and cycle-level behaviour are those of the 850 MHz base, so a chip floorplan and the pin plans of the
@@ -240,9 +241,10 @@ limits:
 Hand-off views
 --------------
 
-``make views`` writes the views of the base revision to ``build/views`` and ``make eco-views`` those of the ECO
-revision to ``build/eco/views``, from the final database of each. ``make grade-views`` and ``make grade-eco-views``
-write those of the 1 GHz grade to ``build/1ghz/views`` and ``build/1ghz/eco/views``.
+``make views`` writes the views of the base revision to ``build/views``, ``make eco-views`` those of the ECO
+revision to ``build/eco/views`` and ``make eco-fix-views`` those of the fixed revision to ``build/eco_fix/views``,
+from the final database of each. ``make grade-views``, ``make grade-eco-views`` and ``make grade-eco-fix-views``
+write those of the 1 GHz grade to ``build/1ghz/views``, ``build/1ghz/eco/views`` and ``build/1ghz/eco_fix/views``.
 
 ======== ================================================== =============================================================
 view     file                                               contents
