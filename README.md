@@ -17,14 +17,34 @@ hand-off views and the choice of revision and grade, are in
 
 ## Status
 
-There are two revisions with the same ports, pins, outline and clock tree. The
+There are three revisions with the same ports, pins, outline and clock tree. The
 base revision is for hosts that answer a back-invalidate snoop at once. The ECO
 revision adds the tracker reserve that next-stepping hosts need, as one
-functional ECO on the base's routed database. Each revision is built in two
-grades: 850 MHz and 1 GHz. That makes four databases. From release 1.2 each
-base carries spare cells, and each ECO revision is bound to those spares and
-routed in metal and via layers alone, so the two revisions of a grade share
-every base layer.
+functional ECO on the base's routed database. The fixed revision, from release
+1.3, is the ECO revision with a ring register, `RESERVE_CONTROL` at 0x09, whose
+bit `disable` turns the reserve off, so that one part serves either kind of host
+(integration notes, section Revisions). Each revision is built in two grades:
+850 MHz and 1 GHz. That makes six databases. Each base carries spare cells; each
+ECO revision is bound to those spares and routed in metal and via layers alone,
+and each fixed revision is bound to the spares that its ECO revision left and
+routed in metal alone again. All three revisions of a grade therefore share the
+base layers, and the fixed revision keeps the ECO revision's wiring on every net
+whose pins the fix does not change.
+
+**Release 1.3: not yet named.** Run full-8, `make signoff` from a clean
+checkout of 7d49993, built all six databases in 21 minutes. The rebuilt
+release 1.2 databases matched their digests, and every own check passed on all
+six. The base and ECO revision at 850 MHz and the 1 GHz base gave SIGNOFF PASS
+in that run with the figures of release 1.2. Its six sign-off runs at once
+outgrew the machine's memory, so the 850 MHz fix, the 1 GHz ECO and the 1 GHz
+fix were run again on the same build. They had passed every check that they
+had reached, frozen, equivalence, slack, routing, LVS, bench, coverage and
+gate-level runs among them, when this work was landed, but their mutants and
+DRC checks had not ended, so they give no verdict yet
+([runs/full-8.rst](runs/full-8.rst)). `signoff run --release` has not been run
+on the six configurations, so release 1.3 is not named. The fixes cost the
+ECO revisions 1.9 and 0.1 ps of setup at the final stage, and the reserve term
+9.5 and 2.1 ps ([runs/eco-fix-1.rst](runs/eco-fix-1.rst)).
 
 **Release 1.2 (commit 6e31180): all four signed off.** In run full-7, `make
 signoff` from a clean checkout of 6eab919 built all four databases with the
@@ -35,6 +55,12 @@ keeps the base's placement, base layers and whole clock tree (the sign-off's
 frozen check), with 0 cells added or moved and only the nets whose pins
 changed routed again ([runs/eco-2.rst](runs/eco-2.rst)). The spares, their cost
 and the bases against release 1.1 are in [runs/spares-1.rst](runs/spares-1.rst).
+The digests of release 1.2's databases are committed in
+[eco/release-1.2.digests](eco/release-1.2.digests), written by
+`scripts/layout_digest.py` from the final DEF files of run full-7: the base
+layers of each grade and the wiring of each ECO revision. A fresh clone of
+de62222, whose flow is that of 6e31180, rebuilt all four databases on this
+machine, and each matched ([runs/eco-fix-1.rst](runs/eco-fix-1.rst)).
 
 **Releases 1.0 (commit 0996eee) and 1.1 (commit 7d7de8a)** stay named as they
 were: the 850 MHz databases, and then the 1 GHz grade beside them, with
@@ -42,7 +68,7 @@ placement ECOs that add cells. Their databases have no spares, and are built
 from their own commits on main (`git checkout 7d7de8a`, then `make signoff`),
 since the flow of later commits adds spares. Beside run full-7, a fresh clone
 of 7d7de8a rebuilt all four release 1.1 databases to the final stage with the
-cells and area of run full-6 ([runs/full-7.rst](runs/full-7.rst)). The two
+cells and area of run full-6 ([runs/full-7.rst](runs/full-7.rst)). The
 revisions of a grade share base layers from release 1.2 on; the 850 MHz and
 1 GHz grades have placements of their own and share none.
 
@@ -52,9 +78,12 @@ The spare cells are highlighted in both pictures.
 
 The RTL is frozen at commit 73ec268, and both grades build it. The ECO
 revisions change it only through [eco/rtl.patch](eco/rtl.patch), and their
-testbench through [eco/tests.patch](eco/tests.patch); `make` applies both to a
-copy. The one open-items list, [tb/pending](tb/pending), is empty. These
-weaknesses are known and fail no check:
+testbench through [eco/tests.patch](eco/tests.patch). The fixed revisions add
+[eco/reserve_disable/rtl.patch](eco/reserve_disable/rtl.patch) and
+[eco/reserve_disable/tests.patch](eco/reserve_disable/tests.patch), applied
+after them; `make` applies the patches to a copy. The one open-items list,
+[tb/pending](tb/pending), is empty. These weaknesses are known and fail no
+check:
 
 - At the ports, the bench cannot tell a `STICKY[4]` event kept in the cycle of
   its clearing write from a clear one cycle later. It shows the `ERR_INJECT`
@@ -66,59 +95,79 @@ weaknesses are known and fail no check:
 - In the ECO revision, the fill and occupancy tests hold all but the four
   reserve entries with waiting requests, so entries 44 to 47 are not held
   that way.
-- A clean evict behind a refused read, and the host rule for a clean evict in
-  flight, are not tested (design review, E4 and E5). No bound in cycles is
-  given for a DMA write's wait once the reserve is left (E13).
+- A clean evict behind a refused read is tested in the fixed revision's bench
+  alone (`test=fix_evict`, design review E4). The host rule for a clean evict
+  in flight is not tested (E5). No bound in cycles is given for a DMA write's
+  wait once the reserve is left (E13).
+- The fixed revision's bench infers the clock edge at which `RESERVE_CONTROL`
+  changes from a sweep of refusal counts, which relies on the two clocks'
+  drift. It does not test a ring reset that cuts a write of 0x09 in flight,
+  an access in the three ring cycles after the core readies rise, or the
+  forbidden use of the bit with next-stepping hosts. The rule for the bit in
+  the integration notes is one for software, which no test of the slice
+  covers (design review, G1).
+- The trace comparison shows the fixed revision with the bit at 1 alike to the
+  frozen RTL with the register forced to 1 from time zero, not written over
+  the ring; the bench's own tests write it.
 - The sign-off's DRC deck ran on a sample of the die's windows, by its own draw.
-- The reserve gate and the list of changed registers in `flow/eco.tcl` are
-  written for this change. The equivalence checks of the ECO sign-off prove
-  the result.
-- The ECO stage repairs no timing. It would stop on a hold miss of a new path,
-  since no step binds a spare delay cell (design review, N4); none missed.
-  Of about 30 far loads of the ECO in each grade, 19 and 18 found no spare
-  buffer within 20 um of their driver and are connected directly, one of them
-  97.5 um from a port buffer at 850 MHz ([runs/eco-2.rst](runs/eco-2.rst)).
+- Each ECO stage names the registers and cut points of its own change
+  (`flow/eco.tcl`, `flow/eco_fix.tcl`), and the fix's stage finds its terms in
+  the ECO revision's netlist by their function. The equivalence checks of each
+  sign-off prove the result.
+- The ECO stages repair no timing. The fix's stage binds a spare delay cell on
+  a new path below its hold target only where a new gate drives the endpoint;
+  it was shown on a raised target (`make eco-fix-hold-case`), and no new path
+  needed one. Of about 30 far loads of the ECO in each grade, 19 and 18 found
+  no spare buffer within 20 um of their driver and are connected directly, one
+  of them 97.5 um from a port buffer at 850 MHz ([runs/eco-2.rst](runs/eco-2.rst));
+  of 12 and 15 far loads of the fix, 9 and 14
+  ([runs/eco-fix-1.rst](runs/eco-fix-1.rst)).
 - At 1 GHz the event register of the ECO is a spare flop of the reserve
   cluster 93.4 um from `ev_accept`, which the placer put near the ring
   registers. It is a sink of its own leaf, so no clock arrival moves.
-- The ECO stage has been run from a base database only. A second metal fix of
-  an ECO revision whose masks are made would have to start from that
-  revision's database, which the stage does not do yet.
-- The wiring check of the metal-only ECO compares the DEF text of each held
+- After the fix the reserve cluster has no NOR3 left in either grade, and the
+  850 MHz ring cluster no NAND3 and no INVx2.
+- The wiring check of the metal-only changes compares the DEF text of each held
   net, so a held net written in another but equal form would count as
-  changed. It reads via names, not their LEF geometry.
+  changed. It reads via names, not their LEF geometry. The release digests are
+  taken from the same DEF text, put in a canonical order.
 - The grade's tightest path, `dma_wr_valid` to the write buffer's allocation
   flops in the north band, is the worst setup path at 1 GHz.
 - In the 850 MHz base the clock skew at SS is 72.1 ps against the 80 ps
   target (own check, run full-7): the way-0 tag macro's clock pin arrives
   first. It was 49.1 ps in release 1.1.
 
-The sign-off's figures are from the release runs of 1.2 at commit 6e31180, on
-the build of run full-7 (commit 6eab919), and those of the own checks from run
-full-7. Setup is at SS, 0.63 V and 100 C, and hold at FF.
+The sign-off's figures of the first four columns are from the release runs of
+1.2 at commit 6e31180, on the build of run full-7 (commit 6eab919), which run
+full-8 gave again for the 850 MHz base and ECO revision and the 1 GHz base.
+Those of the fixes are from `signoff run --only` with the layout and timing
+checks on the databases of run eco-fix-1, which run full-8 made again with the
+same figures; their coverage and mutants from CI on 7d49993, and their DRC, IR
+drop and power from no ended run. The own checks' figures are from runs full-7
+and full-8. Setup is at SS, 0.63 V and 100 C, and hold at FF.
 
-| target (specification) | limit | base, 850 MHz | ECO, 850 MHz | base, 1 GHz | ECO, 1 GHz | judged by |
-|---|---|---|---|---|---|---|
-| core clock, 5% OCV, 35 ps uncertainty | 1176 ps (1000 ps in the grade), WNS >= 0 | +143.3 ps | +128.1 ps | +27.8 ps | +26.9 ps | sign-off |
-| hold at FF, 8 ps uncertainty, both modes | >= 0 | +9.2 ps | +9.4 ps | +6.7 ps | +6.0 ps | sign-off |
-| ring clock | 5 ns | met | met | met | met | sign-off |
-| clock insertion delay and skew (clk, all sinks), SS and FF | 350 ps and 80 ps | 289.8 and 72.1 ps, 180.4 and 44.8 ps | 289.9 and 72.1 ps, 180.4 and 44.8 ps | 288.3 and 52.7 ps, 179.3 and 38.0 ps | 288.3 and 52.7 ps, 179.4 and 38.0 ps | own check |
-| no-write throughput | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | sign-off, bench test=workload |
-| write throughput (lowest phase) | >= 500 per 1000 cycles | 500 | 500 | 500 | 500 | sign-off, bench test=workload |
-| latency, handshake to `mc_req_valid` | <= 9 cycles | 9 | 9 | 9 | 9 | sign-off, bench test=latency |
-| scan chains | 16, at most 800 flops | 16, longest 666 (45 spare flops among 9,878) | 16, longest 666 | 16, longest 667 (46 spare flops among 9,879) | 16, longest 667 | own check (scan shift) |
-| SLVT share | <= 35% of cells | 2.6% | 2.6% | 6.5% | 6.5% | own check |
-| outline (die) | <= 72,200 um2 | 285.55 x 252.72 um, 72,165 um2 | the same | the same | the same | sign-off (goal, frozen), own check |
-| pin edges | host north, memory south, DMA west, ring east | all 1,991 signal pins on their edge (1,993 DEF pins with VDD and VSS) | the same pins (frozen) | the same pins (frozen against the 850 MHz base) | the same pins (frozen) | own check, sign-off |
-| signal routing | M1 to M7 | 0 router violations | 0 | 0 | 0 | sign-off |
-| DRC and LVS | no class beyond a stock block's | 0 outside the stock rules, LVS 7 of 7 | the same | the same | the same | sign-off |
-| static IR drop | <= 3% per rail | 0.81% | 0.81% | 0.87% | 0.87% | sign-off |
-| size (synthesized, routed) | about 32,000 synthesized cells, ceiling 64,000 | 32,126, 43,463 | 32,231, 43,463 | 32,250, 43,466 | 32,824, 43,466 | sign-off |
-| ten SRAM macros | macro area >= 29,800 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | sign-off |
-| port behaviour | unchanged against the frozen RTL | 12 of 12 runs alike | 4 alike, 8 differ only after the first refusal by the reserve | the RTL of the 850 MHz base | the RTL of the 850 MHz ECO | own check ([runs/trace-compare.rst](runs/trace-compare.rst)) |
-| ECO | at most 300 cells added or moved, every target met; base layers, placement and clock tree kept (release 1.2) | n/a | 0 added or moved, 0 resized, 0 removed; 106 spares bound, 163 nets rerouted, frozen 7 of 7 | n/a | 0 added or moved, 0 resized, 0 removed; 106 spares bound, 160 nets rerouted, frozen 7 of 7 | sign-off (frozen, eco figures), own check (wiring) |
-| coverage (lines, branches) and mutants caught | 90%, 90%; 85% and 70% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | sign-off |
-| power on the workload | none | 52.2 mW (43.3 mW in the macros) | 52.2 mW (43.3 mW in the macros) | 61.0 mW (50.7 mW in the macros) | 61.0 mW (50.7 mW in the macros) | sign-off |
+| target (specification) | limit | base, 850 MHz | ECO, 850 MHz | base, 1 GHz | ECO, 1 GHz | fix, 850 MHz | fix, 1 GHz | judged by |
+|---|---|---|---|---|---|---|---|---|
+| core clock, 5% OCV, 35 ps uncertainty | 1176 ps (1000 ps in the grade), WNS >= 0 | +143.3 ps | +128.1 ps | +27.8 ps | +26.9 ps | +126.8 ps | +27.8 ps | sign-off |
+| hold at FF, 8 ps uncertainty, both modes | >= 0 | +9.2 ps | +9.4 ps | +6.7 ps | +6.0 ps | +9.4 ps | +5.8 ps | sign-off |
+| ring clock | 5 ns | met | met | met | met | met | met | sign-off |
+| clock insertion delay and skew (clk, all sinks), SS and FF | 350 ps and 80 ps | 289.8 and 72.1 ps, 180.4 and 44.8 ps | 289.9 and 72.1 ps, 180.4 and 44.8 ps | 288.3 and 52.7 ps, 179.3 and 38.0 ps | 288.3 and 52.7 ps, 179.4 and 38.0 ps | 289.9 and 72.1 ps, 180.4 and 44.8 ps | 288.3 and 52.7 ps, 179.4 and 38.0 ps | own check |
+| no-write throughput | >= 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | sign-off, bench test=workload |
+| write throughput (lowest phase) | >= 500 per 1000 cycles | 500 | 500 | 500 | 500 | 500 | 500 | sign-off, bench test=workload |
+| latency, handshake to `mc_req_valid` | <= 9 cycles | 9 | 9 | 9 | 9 | 9 | 9 | sign-off, bench test=latency |
+| scan chains | 16, at most 800 flops | 16, longest 666 (45 spare flops among 9,878) | 16, longest 666 | 16, longest 667 (46 spare flops among 9,879) | 16, longest 667 | 16, longest 666 | 16, longest 667 | own check (scan shift) |
+| SLVT share | <= 35% of cells | 2.6% | 2.6% | 6.5% | 6.5% | 2.6% | 6.5% | own check |
+| outline (die) | <= 72,200 um2 | 285.55 x 252.72 um, 72,165 um2 | the same | the same | the same | the same | the same | sign-off (goal, frozen), own check |
+| pin edges | host north, memory south, DMA west, ring east | all 1,991 signal pins on their edge (1,993 DEF pins with VDD and VSS) | the same pins (frozen) | the same pins (frozen against the 850 MHz base) | the same pins (frozen) | the same pins (frozen) | the same pins (frozen) | own check, sign-off |
+| signal routing | M1 to M7 | 0 router violations | 0 | 0 | 0 | 0 | 0 | sign-off |
+| DRC and LVS | no class beyond a stock block's | 0 outside the stock rules, LVS 7 of 7 | the same | the same | the same | LVS 7 of 7; DRC not ended | LVS 7 of 7; DRC not ended | sign-off |
+| static IR drop | <= 3% per rail | 0.81% | 0.81% | 0.87% | 0.87% | not ended | not ended | sign-off |
+| size (synthesized, routed) | about 32,000 synthesized cells, ceiling 64,000 | 32,126, 43,463 | 32,231, 43,463 | 32,250, 43,466 | 32,824, 43,466 | 32,211, 43,463 | 32,159, 43,466 | sign-off |
+| ten SRAM macros | macro area >= 29,800 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | sign-off |
+| port behaviour | unchanged against the frozen RTL | 12 of 12 runs alike | 4 alike, 8 differ only after the first refusal by the reserve | the RTL of the 850 MHz base | the RTL of the 850 MHz ECO | with `disable` at 0, 12 of 12 runs alike against the ECO revision; at 1, 12 of 12 alike against the frozen RTL, apart from the responses to 0x09 | the RTL of the 850 MHz fix | own check ([runs/trace-compare.rst](runs/trace-compare.rst)) |
+| ECO | at most 300 cells added or moved, every target met; base layers, placement and clock tree kept (release 1.2) | n/a | 0 added or moved, 0 resized, 0 removed; 106 spares bound, 163 nets rerouted, frozen 7 of 7 | n/a | 0 added or moved, 0 resized, 0 removed; 106 spares bound, 160 nets rerouted, frozen 7 of 7 | 0 added or moved, 0 resized, 0 removed; 23 spares bound, 50 nets rerouted, frozen 7 of 7 against the ECO revision | 0 added or moved, 0 resized, 0 removed; 22 spares bound, 46 nets rerouted, frozen 7 of 7 against the ECO revision | sign-off (frozen, eco figures), own check (wiring) |
+| coverage (lines, branches) and mutants caught | 90%, 90%; 85% and 70% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | 98.9%, 97.7%; 100%, 100% (CI) | the RTL of the 850 MHz fix | sign-off |
+| power on the workload | none | 52.2 mW (43.3 mW in the macros) | 52.2 mW (43.3 mW in the macros) | 61.0 mW (50.7 mW in the macros) | 61.0 mW (50.7 mW in the macros) | not ended | not ended | sign-off |
 
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates. Runs and their records are in [runs/](runs/runs.rst).
@@ -128,9 +177,11 @@ estimates. Runs and their records are in [runs/](runs/runs.rst).
 The planned size is the synthesized count at the largest tracker depth, about
 32,000 cells, with a locked ceiling of 64,000 (the requirements' 50,000 was an
 estimate that no depth reaches). Synthesis reports 32,136 cells for the base
-(9,833 registers, 116 clock gates) and 32,241 for the ECO revision at 850 MHz,
-and 32,260 and 32,834 at 1 GHz. The spares are added in the layout, not in
-synthesis. The routed bases have these cells, taps and fill left out
+(9,833 registers, 116 clock gates), 32,241 for the ECO revision and 32,221 for
+the fixed revision at 850 MHz, and 32,260, 32,834 and 32,169 at 1 GHz. The
+spares are added in the layout, not in synthesis, and the layouts of the ECO
+and fixed revisions are bound to spares, so these netlists serve the sign-off's
+equivalence checks alone. The routed bases have these cells, taps and fill left out
 (`scripts/cell_census.tcl` on the final databases of run full-7):
 
 | kind | 850 MHz cells | area (um2) | 1 GHz cells | area (um2) |
@@ -152,7 +203,8 @@ corner (the census of the final databases of run full-7). In the 850 MHz base
 that is 0.9% of the standard cells' leakage there
 ([runs/spares-1.rst](runs/spares-1.rst)).
 The ECO revisions have the same cells in the same places, and take 106 of the
-spares in each grade.
+spares in each grade. The fixed revisions have them too, and take 23 and 22
+more.
 
 ## Tools
 
@@ -166,7 +218,10 @@ equivalence check are named, with their versions and the step each runs, in
 ## Building
 
 Everything is built under `build/` (or `BUILD=DIR`) from the committed files.
-A stage is redone when the content of its inputs changes. The 1 GHz grade is
+A stage is redone when the content of its inputs changes. The layout stages'
+stamps hold the thread count, since their results depend on it, so every layout
+target and own check of one build is made at the same `THREADS` (8 in the
+recorded runs), or the layouts are made again at the new count. The 1 GHz grade is
 built in `build/1ghz` by the same targets with `grade-` in front (`make
 grade-place`, `make grade-eco`, and so on), and needs the 850 MHz floorplan,
 whose pins it keeps.
@@ -182,20 +237,26 @@ whose pins it keeps.
 | `make spare-case` | the spare stage stopped on its bad input, a cluster register that matches nothing |
 | `make eco` | the ECO revision bound to the spares of the base's final database and routed in metal only, to GDS and its views in `build/eco` |
 | `make eco-check-wiring`, `make eco-check-wiring-case` | every net but the changed ones and every cell of the ECO layout against the base, and the same check failing on a copy with one held wire moved |
-| `make signoff` | all four databases to GDS and their views, the project's own checks on each and the four full sign-off runs, the two grades side by side; `RECORD="NAME ..."` records those configurations' figures |
+| `make eco-fix` | the fixed revision, the reserve disable bound to spares of the ECO revision's final database and routed in metal only, to GDS and its views in `build/eco_fix`; `make eco-fix-TARGET` makes any ECO target for the fix |
+| `make digest-check`, `make digest-case` | the base and ECO revision against the digests of release 1.2 in `eco/release-1.2.digests`, and the fix's stage stopping on a start with one cell moved |
+| `make eco-fix-hold-case` | the fix's hold step binding spare delay cells under a raised hold target |
+| `make signoff` | all six databases to GDS and their views, the project's own checks on each and the six full sign-off runs, the three of a grade side by side and the two grades side by side; `RECORD="NAME ..."` records those configurations' figures |
 | `make scan-shift`, `make four-state`, `make trace-compare`, `make credit-case` | the project's own simulations (`trace-compare` against the frozen RTL of 73ec268) |
-| `make eco-project-checks` | the own checks on the ECO revision, with `eco-trace-compare` |
+| `make eco-project-checks`, `make eco-fix-project-checks` | the own checks on the ECO revision, with `eco-trace-compare`, and on the fixed revision, with `fix-trace-compare` |
 | `make picture` | the layout picture (`runs/layout.png` is this picture, halved by `scripts/shrink_png.py`; `runs/layout-1ghz.png` is that of `make grade-picture`) |
 | `make model` | the two Murphi models, outside CI |
 | `make ci` | the test command that continuous integration runs |
 
 The test command is `make ci`. It runs `signoff run signoff/snoop_filter_slice.toml
 --only lock,design,bench,coverage,mutants`, the ECO revision's design, bench and
-coverage checks, the flow through placement, the equivalence check, `signoff run
---early` on the placed DEF, the floorplan check with its bad input, and the 1 GHz
-grade through placement with `signoff run --early` on it and every bench run at
-the grade's 1.000 ns, and prints one line of passed and failed steps. The steps
-run in five lanes side by side within 15 threads. From a fresh clone of
-04729f2 with an empty home folder and nothing else running, `.ci/run` passed
-10 of 10 in 7 min 43 s; on 3a5ac1a, with two sign-off runs beside it, it took
-11 min 48 s (41 min one step after another before).
+coverage checks, the fixed revision's design, bench, coverage and mutants checks,
+the flow through placement, the equivalence check, `signoff run --early` on the
+placed DEF, the floorplan check with its bad input, and the 1 GHz grade through
+placement with `signoff run --early` on it and every bench run of the base and
+of the fixed revision at the grade's 1.000 ns, and prints one line of passed and
+failed steps. The steps run in six lanes side by side within about 15 threads.
+From a fresh clone of 7d49993 with an empty home folder, beside the build and
+sign-off runs of run full-8, `.ci/run` passed 12 of 12 in 22 min 15 s, the
+fixed revision's lane being the longest. It has not been timed on an otherwise
+idle machine, where release 1.2's passed in 7 min 43 s; the fixed revision's
+bench and second run of mutants add to that.
