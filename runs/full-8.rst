@@ -68,23 +68,21 @@ release 1.2 to the last digit recorded (their rows of ``runs/signoff.csv`` did n
    digest-case: pass
    850 MHz revisions: exit 2, 1 GHz revisions: exit 2
 
-``make signoff`` took 143 minutes, from 17:47 to 20:10 UTC, and exited 2 on the three runs cut short. The three runs
-made again had passed every check that they had reached when this record was written, at 21:20 UTC:
+``make signoff`` took 143 minutes, from 17:47 to 20:10 UTC, and exited 2 on the three runs cut short. Of the three runs
+made again, two gave SIGNOFF PASS:
 
-=========================================== =================================================================
-run                                         checks passed so far, none failed
-=========================================== =================================================================
-``snoop_filter_slice_eco_fix``, again       26, among them frozen (7 of 7), equiv, rtl, slack (36 of 36),
-                                            routing, lvs, bench, coverage and gatesim (24 of 24)
-``snoop_filter_slice_1ghz_eco``, again      26, the same
-``snoop_filter_slice_1ghz_eco_fix``, again  21, among them frozen, equiv, rtl, slack, routing, lvs, bench and
-                                            coverage
-=========================================== =================================================================
+.. code-block:: text
 
-Their mutants and DRC checks were still running, and the session that made this record ended before they could end,
-so these three runs give no verdict here, and ``make signoff`` has not given SIGNOFF PASS on all six configurations.
-The fixes' sign-off figures below are from the runs of ``signoff run --only`` with the layout and timing checks on the
-databases of run eco-fix-1, which the fixes' stages of run full-8 made again with the same figures:
+   SIGNOFF PASS snoop_filter_slice_eco_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS snoop_filter_slice_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The 1 GHz ECO gave the figures of release 1.2, and the 850 MHz fix's figures are recorded in ``runs/signoff.csv``. The
+1 GHz fix's run had passed 22 checks and failed none when this record was written, at 21:30 UTC: frozen (7 of 7),
+equiv, rtl, slack (36 of 36), routing, lvs, bench, coverage and gatesim (24 of 24) among them. Its mutants and DRC
+checks were still running, and the session that made this record was to end before they could, so that run gives no
+verdict here, and ``make signoff`` has not given SIGNOFF PASS on all six configurations. The 1 GHz fix's figures below
+are from ``signoff run --only`` with the layout and timing checks on the database of run eco-fix-1, which the fix's
+stage of run full-8 made again with the same figures:
 
 =============================================== ============ ============ ============ ============
 figure (sign-off)                               850 ECO      850 fix      1 GHz ECO    1 GHz fix
@@ -96,6 +94,11 @@ frozen against the start                        7 of 7       7 of 7       7 of 7
 nets rerouted (stage's changed nets)            163 (163)    50 (50)      160 (160)    46 (46)
 cells added or moved, resized, removed          0, 0, 0      0, 0, 0      0, 0, 0      0, 0, 0
 synthesized cells                               32,231       32,211       32,824       32,159
+static IR drop                                  0.81%        0.81%        0.87%        not ended
+power on the workload (in the macros)           52.2 mW      52.2 mW      61.0 mW      not ended
+                                                (43.3)       (43.3)       (50.7)
+lines, branches covered                         98.9, 97.7%  98.9, 97.7%  98.9, 97.7%  passed
+mutants caught, control mutants                 100, 100%    100, 100%    100, 100%    not ended
 =============================================== ============ ============ ============ ============
 
 The ECO columns are those of release 1.2 (``full-7.rst``), which run full-8 gave again for the 850 MHz ECO. The

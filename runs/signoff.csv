@@ -69,3 +69,23 @@ snoop_filter_slice_eco,setup_slack_ns,0.12809
 snoop_filter_slice_eco,synth_cells,32231
 snoop_filter_slice_eco,timed_endpoints,42981
 snoop_filter_slice_eco,wire_length_um,613851
+snoop_filter_slice_eco_fix,bench_mc_latency_max_cycles,9
+snoop_filter_slice_eco_fix,bench_nowrite_accepts_per_kcycle,1000
+snoop_filter_slice_eco_fix,bench_write_accepts_per_kcycle,500
+snoop_filter_slice_eco_fix,cell_area_um2,7124.41
+snoop_filter_slice_eco_fix,core_area_um2,69858
+snoop_filter_slice_eco_fix,die_area_um2,72164.7
+snoop_filter_slice_eco_fix,eco_cells_added_or_moved,0
+snoop_filter_slice_eco_fix,eco_cells_removed,0
+snoop_filter_slice_eco_fix,eco_cells_resized,0
+snoop_filter_slice_eco_fix,eco_nets_rerouted,50
+snoop_filter_slice_eco_fix,excepted_endpoints,3692
+snoop_filter_slice_eco_fix,exceptions,10
+snoop_filter_slice_eco_fix,hold_slack_ns,0.009446
+snoop_filter_slice_eco_fix,max_delays_ns,11.176
+snoop_filter_slice_eco_fix,period_ns,1.176
+snoop_filter_slice_eco_fix,power_mw,52.1712
+snoop_filter_slice_eco_fix,setup_slack_ns,0.12677
+snoop_filter_slice_eco_fix,synth_cells,32211
+snoop_filter_slice_eco_fix,timed_endpoints,42984
+snoop_filter_slice_eco_fix,wire_length_um,614326
