@@ -76,13 +76,15 @@ made again, two gave SIGNOFF PASS:
    SIGNOFF PASS snoop_filter_slice_eco_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS snoop_filter_slice_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The 1 GHz ECO gave the figures of release 1.2, and the 850 MHz fix's figures are recorded in ``runs/signoff.csv``. The
-1 GHz fix's run had passed 22 checks and failed none when this record was written, at 21:30 UTC: frozen (7 of 7),
-equiv, rtl, slack (36 of 36), routing, lvs, bench, coverage and gatesim (24 of 24) among them. Its mutants and DRC
-checks were still running, and the session that made this record was to end before they could, so that run gives no
-verdict here, and ``make signoff`` has not given SIGNOFF PASS on all six configurations. The 1 GHz fix's figures below
-are from ``signoff run --only`` with the layout and timing checks on the database of run eco-fix-1, which the fix's
-stage of run full-8 made again with the same figures:
+The 1 GHz fix's run made again gave SIGNOFF PASS too, at 21:46 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS snoop_filter_slice_1ghz_eco_fix: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+So all six configurations gave SIGNOFF PASS on the build of run full-8, three in ``make signoff`` and three in runs
+made again on the same build, and every own check passed. The 1 GHz ECO gave the figures of release 1.2, and the
+fixes' figures are recorded in ``runs/signoff.csv``:
 
 =============================================== ============ ============ ============ ============
 figure (sign-off)                               850 ECO      850 fix      1 GHz ECO    1 GHz fix
@@ -94,16 +96,16 @@ frozen against the start                        7 of 7       7 of 7       7 of 7
 nets rerouted (stage's changed nets)            163 (163)    50 (50)      160 (160)    46 (46)
 cells added or moved, resized, removed          0, 0, 0      0, 0, 0      0, 0, 0      0, 0, 0
 synthesized cells                               32,231       32,211       32,824       32,159
-static IR drop                                  0.81%        0.81%        0.87%        not ended
-power on the workload (in the macros)           52.2 mW      52.2 mW      61.0 mW      not ended
-                                                (43.3)       (43.3)       (50.7)
-lines, branches covered                         98.9, 97.7%  98.9, 97.7%  98.9, 97.7%  passed
-mutants caught, control mutants                 100, 100%    100, 100%    100, 100%    not ended
+static IR drop                                  0.81%        0.81%        0.87%        0.87%
+power on the workload (in the macros)           52.2 mW      52.2 mW      61.0 mW      61.0 mW
+                                                (43.3)       (43.3)       (50.7)       (50.7)
+lines, branches covered                         98.9, 97.7%  98.9, 97.7%  98.9, 97.7%  98.9, 97.7%
+mutants caught, control mutants                 100, 100%    100, 100%    100, 100%    100, 100%
 =============================================== ============ ============ ============ ============
 
-The ECO columns are those of release 1.2 (``full-7.rst``), which run full-8 gave again for the 850 MHz ECO. The
-longest chain of the run is the 1 GHz grade's: its base, ECO revision and fix built in 21 minutes, then the fix's
-sign-off, which at six runs at once did not end within the session. With the two waves of commit 50a5ec0 the chain
+The ECO columns equal those of release 1.2 (``full-7.rst``). The longest chain of the run is the 1 GHz grade's: its
+base, ECO revision and fix built in 21 minutes, then the fix's sign-off, which ended only in its third start, at 21:46
+UTC, four hours after the run began. With the two waves of commit 50a5ec0 the chain
 is the build, the base's and ECO's sign-offs side by side (about 100 minutes in this run), and the fix's (about 75
 minutes beside two others), about 3 hours 20 minutes in all, well inside a working session.
 

@@ -47,7 +47,7 @@ full-8 ECO  7d49993 full signoff +128.1    0       +9.4  n/a      0     43,463 /
 full-8 fix  7d49993 full signoff +126.8    0       +9.4  n/a      0     43,463 / 7,124
 full-8 1G   7d49993 full signoff +27.8     0       +6.7  8        0     43,466 / 7,085
 full-8 1GE  7d49993 full signoff +26.9     0       +6.0  n/a      0     43,466 / 7,085
-full-8 1GF  7d49993 (5)          +27.8     0       +5.8  n/a      (5)   43,466 / 7,085
+full-8 1GF  7d49993 full signoff +27.8     0       +5.8  n/a      0     43,466 / 7,085
 =========== ======= ============ ========= ======= ===== ======== ===== =======================
 
 Records
@@ -82,8 +82,7 @@ Records
 * ``full-7.rst`` is ``make signoff`` of all four databases with spares and metal-only ECO revisions, and the release
   runs of 1.2.
 * ``full-8.rst`` is ``make signoff`` of all six databases, with the fixed revisions: three SIGNOFF PASS, and three
-  runs cut short by memory and run again, of which two gave SIGNOFF PASS and the 1 GHz fix's had not ended when it
-  was written.
+  runs cut short by memory and run again on the same build, which gave SIGNOFF PASS.
 * ``eco-fix-1.rst`` makes the reserve disable a metal-only fix of each grade's ECO revision of release 1.2, on the
   build of run full-7: the start digests, the spares taken, the timing against release 1.2, the hold step, the new
   tests on the ECO revision's RTL and the trace comparison.
@@ -98,8 +97,3 @@ pin command, with the gate skew before (1ghz-3) or after (1ghz-4) the first setu
 
 (4) Not kept: the run's build folder is gone, and its record (``spares-1.rst``, ``eco-2.rst``) gives setup, the
 slew violations and the cells alone.
-
-(5) Sign-off run cut short by memory in ``make signoff`` and run again on the same build; it had passed every check
-that it reached, but its mutants and DRC checks had not ended (``full-8.rst``). Setup and hold are those of ``signoff
-run --only`` on the database of run eco-fix-1, which run full-8 made again with the same figures. The full-8 rows
-of the 850 MHz fix and the 1 GHz ECO are their runs made again, which gave SIGNOFF PASS.

@@ -50,6 +50,26 @@ snoop_filter_slice_1ghz_eco,setup_slack_ns,0.02686
 snoop_filter_slice_1ghz_eco,synth_cells,32824
 snoop_filter_slice_1ghz_eco,timed_endpoints,42983
 snoop_filter_slice_1ghz_eco,wire_length_um,606263
+snoop_filter_slice_1ghz_eco_fix,bench_mc_latency_max_cycles,9
+snoop_filter_slice_1ghz_eco_fix,bench_nowrite_accepts_per_kcycle,1000
+snoop_filter_slice_1ghz_eco_fix,bench_write_accepts_per_kcycle,500
+snoop_filter_slice_1ghz_eco_fix,cell_area_um2,7085.02
+snoop_filter_slice_1ghz_eco_fix,core_area_um2,69858
+snoop_filter_slice_1ghz_eco_fix,die_area_um2,72164.7
+snoop_filter_slice_1ghz_eco_fix,eco_cells_added_or_moved,0
+snoop_filter_slice_1ghz_eco_fix,eco_cells_removed,0
+snoop_filter_slice_1ghz_eco_fix,eco_cells_resized,0
+snoop_filter_slice_1ghz_eco_fix,eco_nets_rerouted,46
+snoop_filter_slice_1ghz_eco_fix,excepted_endpoints,3692
+snoop_filter_slice_1ghz_eco_fix,exceptions,10
+snoop_filter_slice_1ghz_eco_fix,hold_slack_ns,0.005839
+snoop_filter_slice_1ghz_eco_fix,max_delays_ns,11
+snoop_filter_slice_1ghz_eco_fix,period_ns,1
+snoop_filter_slice_1ghz_eco_fix,power_mw,60.9694
+snoop_filter_slice_1ghz_eco_fix,setup_slack_ns,0.027848
+snoop_filter_slice_1ghz_eco_fix,synth_cells,32159
+snoop_filter_slice_1ghz_eco_fix,timed_endpoints,42986
+snoop_filter_slice_1ghz_eco_fix,wire_length_um,606689
 snoop_filter_slice_eco,bench_mc_latency_max_cycles,9
 snoop_filter_slice_eco,bench_nowrite_accepts_per_kcycle,1000
 snoop_filter_slice_eco,bench_write_accepts_per_kcycle,500

@@ -31,18 +31,15 @@ routed in metal alone again. All three revisions of a grade therefore share the
 base layers, and the fixed revision keeps the ECO revision's wiring on every net
 whose pins the fix does not change.
 
-**Release 1.3: not yet named.** Run full-8, `make signoff` from a clean
+**Release 1.3: all six signed off, not yet named.** Run full-8, `make signoff` from a clean
 checkout of 7d49993, built all six databases in 21 minutes. The rebuilt
 release 1.2 databases matched their digests, and every own check passed on all
 six. The base and ECO revision at 850 MHz and the 1 GHz base gave SIGNOFF PASS
 in that run with the figures of release 1.2. Its six sign-off runs at once
 outgrew the machine's memory, so the 850 MHz fix, the 1 GHz ECO and the 1 GHz
-fix were run again on the same build. The 850 MHz fix and the 1 GHz ECO then
-gave SIGNOFF PASS (29 passed each). The 1 GHz fix had passed every check that
-it had reached, frozen, equivalence, slack, routing, LVS, bench, coverage and
-gate-level runs among them, when this work was landed, but its mutants and DRC
-checks had not ended, so it gives no verdict yet
-([runs/full-8.rst](runs/full-8.rst)). `signoff run --release` has not been run
+fix were run again on the same build. All three then gave SIGNOFF PASS
+(29 passed each), so all six configurations are signed off, in
+runs of one build from a clean checkout ([runs/full-8.rst](runs/full-8.rst)). `signoff run --release` has not been run
 on the six configurations, so release 1.3 is not named. The fixes cost the
 ECO revisions 1.9 and 0.1 ps of setup at the final stage, and the reserve term
 9.5 and 2.1 ps ([runs/eco-fix-1.rst](runs/eco-fix-1.rst)).
@@ -141,10 +138,7 @@ check:
 The sign-off's figures of the first four columns are from the release runs of
 1.2 at commit 6e31180, on the build of run full-7 (commit 6eab919), which run
 full-8 gave again for the 850 MHz base and ECO revision and the 1 GHz base.
-Those of the 850 MHz fix are from its sign-off run of full-8. Those of the
-1 GHz fix are from `signoff run --only` with the layout and timing checks on
-the databases of run eco-fix-1, which run full-8 made again with the same
-figures; its DRC, IR drop and power come from no ended run. The own checks' figures are from runs full-7
+Those of the fixes are from their sign-off runs of full-8. The own checks' figures are from runs full-7
 and full-8. Setup is at SS, 0.63 V and 100 C, and hold at FF.
 
 | target (specification) | limit | base, 850 MHz | ECO, 850 MHz | base, 1 GHz | ECO, 1 GHz | fix, 850 MHz | fix, 1 GHz | judged by |
@@ -161,14 +155,14 @@ and full-8. Setup is at SS, 0.63 V and 100 C, and hold at FF.
 | outline (die) | <= 72,200 um2 | 285.55 x 252.72 um, 72,165 um2 | the same | the same | the same | the same | the same | sign-off (goal, frozen), own check |
 | pin edges | host north, memory south, DMA west, ring east | all 1,991 signal pins on their edge (1,993 DEF pins with VDD and VSS) | the same pins (frozen) | the same pins (frozen against the 850 MHz base) | the same pins (frozen) | the same pins (frozen) | the same pins (frozen) | own check, sign-off |
 | signal routing | M1 to M7 | 0 router violations | 0 | 0 | 0 | 0 | 0 | sign-off |
-| DRC and LVS | no class beyond a stock block's | 0 outside the stock rules, LVS 7 of 7 | the same | the same | the same | the same | LVS 7 of 7; DRC not ended | sign-off |
-| static IR drop | <= 3% per rail | 0.81% | 0.81% | 0.87% | 0.87% | 0.81% | not ended | sign-off |
+| DRC and LVS | no class beyond a stock block's | 0 outside the stock rules, LVS 7 of 7 | the same | the same | the same | the same | the same | sign-off |
+| static IR drop | <= 3% per rail | 0.81% | 0.81% | 0.87% | 0.87% | 0.81% | 0.87% | sign-off |
 | size (synthesized, routed) | about 32,000 synthesized cells, ceiling 64,000 | 32,126, 43,463 | 32,231, 43,463 | 32,250, 43,466 | 32,824, 43,466 | 32,211, 43,463 | 32,159, 43,466 | sign-off |
 | ten SRAM macros | macro area >= 29,800 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | 30,208 um2 | sign-off |
 | port behaviour | unchanged against the frozen RTL | 12 of 12 runs alike | 4 alike, 8 differ only after the first refusal by the reserve | the RTL of the 850 MHz base | the RTL of the 850 MHz ECO | with `disable` at 0, 12 of 12 runs alike against the ECO revision; at 1, 12 of 12 alike against the frozen RTL, apart from the responses to 0x09 | the RTL of the 850 MHz fix | own check ([runs/trace-compare.rst](runs/trace-compare.rst)) |
 | ECO | at most 300 cells added or moved, every target met; base layers, placement and clock tree kept (release 1.2) | n/a | 0 added or moved, 0 resized, 0 removed; 106 spares bound, 163 nets rerouted, frozen 7 of 7 | n/a | 0 added or moved, 0 resized, 0 removed; 106 spares bound, 160 nets rerouted, frozen 7 of 7 | 0 added or moved, 0 resized, 0 removed; 23 spares bound, 50 nets rerouted, frozen 7 of 7 against the ECO revision | 0 added or moved, 0 resized, 0 removed; 22 spares bound, 46 nets rerouted, frozen 7 of 7 against the ECO revision | sign-off (frozen, eco figures), own check (wiring) |
 | coverage (lines, branches) and mutants caught | 90%, 90%; 85% and 70% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | 99.2%, 98.0%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | 98.9%, 97.7%; 100%, 100% | the RTL of the 850 MHz fix | sign-off |
-| power on the workload | none | 52.2 mW (43.3 mW in the macros) | 52.2 mW (43.3 mW in the macros) | 61.0 mW (50.7 mW in the macros) | 61.0 mW (50.7 mW in the macros) | 52.2 mW (43.3 mW in the macros) | not ended | sign-off |
+| power on the workload | none | 52.2 mW (43.3 mW in the macros) | 52.2 mW (43.3 mW in the macros) | 61.0 mW (50.7 mW in the macros) | 61.0 mW (50.7 mW in the macros) | 52.2 mW (43.3 mW in the macros) | 61.0 mW (50.7 mW in the macros) | sign-off |
 
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates. Runs and their records are in [runs/](runs/runs.rst).
