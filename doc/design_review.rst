@@ -204,7 +204,7 @@ notes were changed where the fix says so. The message model passes at the final 
      - Waiting DMA writes and refused queued writes can hold every write-buffer line, so a writeback finds no line.
      - none
      - Already bounded. The bound in the specification, section Pipeline, now counts the writeback queue too: at most
-       58 of the 64 lines wait for anything but memory credits.
+       59 of the 64 lines wait for anything but memory credits.
      - ``test=reserve_next_step``
    * - E3
      - The reserved opcode has no class of its own, and loaded as a read it would be refused.

@@ -157,11 +157,11 @@ are accepted as they arrive therefore keeps its ready high and takes one header 
 
 ``m2s_rwd`` and ``dma_wr`` also carry data. The data goes into the port's input register at the handshake and from
 there into a line of the write buffer, in the first cycle in which the buffer port is free. Drain reads for the memory
-controller take the buffer port first, and the two input registers take turns when both wait. Each data port holds a
-buffer line of its own, reserved ahead of time from the free list, and gives that line to its next handshake. Two
-ports never hold the same line. The two classes of ``m2s_rwd`` share its input register and its reserved line. A ready
-of a data port (``m2s_rwd_ready``, ``m2s_rwd_writeback_ready`` or ``dma_wr_ready``) is high in cycle t+1 when all of
-these hold:
+controller take the buffer port first, and the two input registers take turns when both wait, the one that did not
+write last going first (``m2s_rwd`` after a core reset). Each data port holds a buffer line of its own, reserved ahead
+of time from the free list, and gives that line to its next handshake. Two ports never hold the same line. The two
+classes of ``m2s_rwd`` share its input register and its reserved line. A ready of a data port (``m2s_rwd_ready``,
+``m2s_rwd_writeback_ready`` or ``dma_wr_ready``) is high in cycle t+1 when all of these hold:
 
 - the queue rule above holds for its queue,
 - the port holds a reserved line for cycle t+1,
@@ -324,6 +324,7 @@ full set with every way held          A read that misses finds no free way and i
                                       completes with Cmp, changes nothing and reads memory at once.
 credits exhausted                     Requests wait in the memory queue in order, and ``mc_req_valid`` stays low.
                                       Accepts that need a memory place stop once the 16 places are reserved.
+                                      A memory place is released in the cycle in which its request is issued.
                                       Clean evicts and the reserved opcode still complete when they reach the
                                       head of their queue. Writes then fill their header queues, and the readies
                                       of their ports fall.
@@ -372,15 +373,17 @@ while an access is in flight, or while the ring side sees the core in reset or i
 answered in its own slot, in cycle n+1, with an error response (error = 1, data 0). A response carries
 ``ring_node_id`` as its source and echoes bits 41 and 39:32 of the request.
 
-Accesses reach the registers in the ``clk`` domain through a request and acknowledge handshake, and a read returns
-the value of the register in the ``clk`` cycle of the access. An unmapped address is answered with error = 1 and
-data 0. A write to a read-only register is ignored without error. Bits shown as reserved read 0 and ignore writes.
+Accesses reach the registers in the ``clk`` domain through a request and acknowledge handshake, and a read returns the
+value of the register in the ``clk`` cycle of the access. Reads and writes take the same number of ``clk`` cycles to
+cross. An unmapped address is answered with error = 1 and data 0. A write to a read-only register is ignored without
+error. Bits shown as reserved read 0 and ignore writes.
 
 ============================= ======= ================ ==============================================================
 register                      address access           fields
 ============================= ======= ================ ==============================================================
 ``NODE_INFO``                 0x00    read-only        [31:16] 0x5346, [15:8] ``TRACKER_DEPTH``, [7:0] 0x01
-``CONTROL``                   0x01    write pulse      [0] write 1 to clear every event counter, reads 0
+``CONTROL``                   0x01    write pulse      [0] write 1 to clear every event counter, reads 0. An event
+                                                       in the cycle of the clear counts after it.
 ``STATUS``                    0x02    read-only        [0] core ready, [13:8] free tracker entries
 ``FREE_COUNT``                0x03    read-only        [5:0] free tracker entries, 0 to 48
 ``STICKY``                    0x04    write 1 to clear [0] single-bit error corrected, [1] double-bit error detected,
@@ -416,21 +419,22 @@ lookup once however many of its ways show the error.
 
 ``STICKY`` bits are set by their events and cleared by writing 1. Bit 4 reads 0 in the base revision. In the ECO
 revision it is set in every cycle in which the candidate is a DMA write and ``FREE_COUNT`` is 4 or less, so that the
-reserve holds it back (Snoop-filter slice specification, section ECO provisions). Everything else in this document
-holds for every revision, except ``RESERVE_CONTROL`` below. ``ECC_LOG`` and ``PROTO_LOG`` hold the first error seen while their valid bit is 0, and a write of any value
-clears them. When one lookup shows errors in several ways, ``ECC_LOG`` names the lowest way with a double-bit error,
-or the lowest corrected way if no way has one. When an unmatched BIRsp and a reserved opcode are reported in the same
-cycle, ``PROTO_LOG`` records the BIRsp. An event in the same ``clk`` cycle as a clearing write is recorded after the
-clear, so no event is lost.
+reserve holds it back (Snoop-filter slice specification, section ECO provisions). A refusal in the cycle before a
+clearing write is recorded after the clear too. Everything else in this document holds for every revision, except
+``RESERVE_CONTROL`` below. ``ECC_LOG`` and ``PROTO_LOG`` hold the first error seen while their valid bit is 0, and a
+write of any value clears them. When one lookup shows errors in several ways, ``ECC_LOG`` names the lowest way with a
+double-bit error, or the lowest corrected way if no way has one. When an unmatched BIRsp and a reserved opcode are
+reported in the same cycle, ``PROTO_LOG`` records the BIRsp. An event in the same ``clk`` cycle as a clearing write is
+recorded after the clear, so no event is lost.
 
 ``ERR_INJECT`` is written by software. While bit 7 is set, the next directory write (a decision's write or a
 single-bit write-back) stores its check bits XORed with the mask. Bit 7 clears at the edge at which that write is
 loaded into the directory write register. A mask with one bit set gives a single-bit error at the next lookup of that
-entry, and a mask with two bits set gives a double-bit error. A write of ``ERR_INJECT`` in the cycle in which an armed
-injection is taken is applied after that injection. The directory write taken in that cycle uses the old mask, and the
-written value then stands. If it arms a new injection, that injection is taken by the next directory write that does
-not fall in the cycle right after the one taken, so none is lost and none is taken twice. The directory initialization after a core reset never
-uses it.
+entry, and a mask with two bits set gives a double-bit error. A mask may have one or two bits set; more are forbidden.
+A write of ``ERR_INJECT`` in the cycle in which an armed injection is taken is applied after that injection. The
+directory write taken in that cycle uses the old mask, and the written value then stands. If it arms a new injection,
+that injection is taken by the next directory write that does not fall in the cycle right after the one taken, so none
+is lost and none is taken twice. The directory initialization after a core reset never uses it.
 
 ``RESERVE_CONTROL`` exists in the fixed ECO revision alone. The base and ECO revisions answer address 0x09 as an
 unmapped address, with error = 1 and data 0, and address 0x08 stays unmapped in every revision. The register is a
@@ -475,9 +479,10 @@ Resets
 The core reset and the ring reset are independent. Each is asserted by its pin going low, which may happen at any
 time, and is synchronized into its own domain by two flops. The pin must stay low for at least four cycles of its
 clock while the clock runs. The logic of the domain is reset at the edge E at which it first sees its synchronized
-reset, the third or fourth rising edge of its clock after the pin falls. A transfer whose handshake is at E or earlier
-is discarded with the rest of the state of the domain. From E on, every ready and valid of the domain is 0, so no port
-accepts a transfer while the logic behind it is in reset.
+reset, the third or fourth rising edge of its clock after the pin falls. The domain leaves reset at the third or
+fourth rising edge of its clock after the pin rises. A transfer whose handshake is at E or earlier is discarded with
+the rest of the state of the domain. From E on, every ready and valid of the domain is 0, so no port accepts a
+transfer while the logic behind it is in reset.
 
 After ``rst_n`` rises, the core writes the empty codeword to all 2048 sets of the directory. The core readies rise,
 and ``STATUS[0]`` reads 1, between 2,050 and 2,060 ``clk`` cycles after ``rst_n`` rises. A transfer offered in the
@@ -522,9 +527,9 @@ in reset or initializing is answered with error = 1 in the first empty slot, and
 before the reset is answered normally. A write just before the reset has no lasting effect, because every register
 resets.
 
-A ring reset alone clears the ring side. An access in flight in the core completes, and its response is discarded.
-The registers keep their values. A request to this node in the first ring cycle after the ring reset ends is taken and
-served normally, within the same 12 cycles.
+A ring reset alone clears the ring side. An access in flight in the core completes, and its response is discarded. The
+registers keep their values. A request to this node sampled at the edge at which the ring side leaves reset is taken
+and served normally, within the same 12 cycles.
 
 Test ports
 ----------

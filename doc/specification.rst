@@ -110,11 +110,13 @@ its request is ordered. The reserved opcode is also logged as a protocol error.
 
 A victim is the lowest empty way. When no way is empty, it is the first way at or above a rotating pointer, wrapping
 past way 7, that no live entry holds. The slice has one pointer for all sets, which moves to the way above each
-recalled victim. A read that waits for BIRsp holds the way in which it installed its host until it is ordered, and a
-recall entry holds the victim's way until its last BIRsp. The set compare at accept gives the mask of held ways. When
-every way of a full set is held, the read is served without a copy. A recall snoops the victim's hosts with BISnpInv
-and needs no memory access. The read that recalls is ordered at its decision, and its tracker entry then becomes the
-recall entry, with the victim's line address, until the last BIRsp.
+recalled victim. The pointer is at way 0 after a core reset. The victim is chosen in the match stage, so a request
+that decides in the cycle after a recall uses the pointer from before that recall. A read that waits for BIRsp holds
+the way in which it installed its host until it is ordered, and a recall entry holds the victim's way until its last
+BIRsp. The set compare at accept gives the mask of held ways. When every way of a full set is held, the read is served
+without a copy. A recall snoops the victim's hosts with BISnpInv and needs no memory access. The read that recalls is
+ordered at its decision, and its tracker entry then becomes the recall entry, with the victim's line address, until
+the last BIRsp.
 
 A decision makes at most one directory write. A single-bit error is corrected in the lookup, and an error in the check
 bits alone counts as one. When the decision writes the directory, a corrected error in another way stays in the macro
@@ -205,9 +207,9 @@ figures are therefore measured on requests that need no back-invalidate.
 
 Buffer lines are held from the handshake until the drain read. Lines that wait for anything other than memory credits
 are held by tracker entries, by the DMA ingress (three headers and its reserved line) and by the queues of ordinary
-host writes and of writebacks (three headers each), at most ``TRACKER_DEPTH`` + 10, which is 58 at the depth of 48. A
-writeback can therefore always obtain one of the 64 lines once the memory queue drains, also while the ECO's reserve
-refuses DMA writes and ordinary writes that hold lines.
+host writes and of writebacks (three headers each) with the reserved line that they share, at most ``TRACKER_DEPTH`` +
+11, which is 59 at the depth of 48. A writeback can therefore always obtain one of the 64 lines once the memory queue
+drains, also while the ECO's reserve refuses DMA writes and ordinary writes that hold lines.
 
 Accept rules and the one-cycle loop
 -----------------------------------
