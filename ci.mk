@@ -1,6 +1,6 @@
 CI_DIR = $(BUILD)/ci
-CI_CHECKS = function eco-function eco-fix-function place equiv early floorplan floorplan-case grade-place grade-early \
-  grade-function grade-eco-fix-function
+CI_CHECKS = function eco-function eco-fix-function place equiv early floorplan floorplan-case clock-gating grade-place \
+  grade-early grade-function grade-eco-fix-function
 
 .PHONY: ci ci-bench ci-eco-fix-bench ci-marks ci-grade-description $(addprefix ci-,$(CI_CHECKS))
 
@@ -25,7 +25,8 @@ ci:
 #   eco-function                                          3
 #   eco-fix-function                                      4
 #   grade-function, then grade-eco-fix-function          2
-#   place, then equiv, early, floorplan, floorplan-case   3, then 2
+#   place, then equiv, early, floorplan, floorplan-case,
+#   clock-gating                                          3, then 2
 #   grade-place, grade-early, after place                 2
 # Each bench spends most of its time compiling one large file of the model, so
 # these lanes gain little from more threads.
@@ -43,6 +44,7 @@ CI_THREADS_equiv = 2
 CI_THREADS_early = 2
 CI_THREADS_floorplan = 2
 CI_THREADS_floorplan-case = 2
+CI_THREADS_clock-gating = 2
 CI_THREADS_grade-place = 2
 CI_THREADS_grade-early = 2
 CI_FLAGS_grade-place = -o $(FLOORPLAN_DIR)/$(TOP).odb
@@ -67,6 +69,7 @@ $(CI_DIR)/equiv.result: | $(CI_DIR)/place.result
 $(CI_DIR)/early.result: | $(CI_DIR)/equiv.result
 $(CI_DIR)/floorplan.result: | $(CI_DIR)/early.result
 $(CI_DIR)/floorplan-case.result: | $(CI_DIR)/floorplan.result
+$(CI_DIR)/clock-gating.result: | $(CI_DIR)/floorplan-case.result
 $(CI_DIR)/grade-place.result: | $(CI_DIR)/place.result
 $(CI_DIR)/grade-early.result: | $(CI_DIR)/grade-place.result ci-grade-description
 
@@ -112,6 +115,11 @@ ci-early: place $(DESIGN)
 ci-floorplan: check-floorplan
 
 ci-floorplan-case: check-floorplan-case
+
+# clock gating of the placed netlist, the committed list against the synthesized netlist, and the check's bad input
+ci-clock-gating: place
+	$(MAKE) --no-print-directory clock-gating-run check-clock-gating-case CLOCK_GATING_NETLIST=$(PLACE_DIR)/$(TOP).v \
+	  CLOCK_GATING_NEEDS=$(PLACE_DIR)/$(TOP).odb CHECK_CLOCK_GATING_DIR=$(CI_DIR)/clock-gating
 
 # the 1 GHz grade through placement, and its constraints and taps there
 ci-grade-place: $(FLOORPLAN_DIR)/$(TOP).odb

@@ -319,9 +319,17 @@ two reset synchronizers are the only crossings. The three crossing synchronizers
 core side have no reset, so that a core reset cannot cut off an acknowledge while the ring side captures the held
 response. They settle within two cycles of their clock. Every flop is clocked on the rising edge. Clock gates are ICG
 cells behind the ``clock_gate`` wrapper, with the test enable from ``scan_en``. They gate the wide registers, which
-are the tracker entries, header queue entries, data registers and queue storage. The clock tree must keep insertion
-delay within 350 ps and skew within 80 ps, so that the slice balances with the transaction layer and the memory
-controller on the same clock.
+are the tracker entries, header queue entries, data registers and queue storage, and the ring's event counters. The
+register groups that the synthesized netlist of the frozen RTL clocks through ICG cells are listed, with their numbers
+of flops and the number of gates, in ``scripts/clock_gating.list``, which ``make clock-gating-list`` writes from that
+netlist. The own check of clock gating (``make check-clock-gating``, and the same on the ECO and fixed revisions)
+traces every flop's clock pin in the final netlist back through buffers and inverters. It fails when a flop of a
+listed group is missing or is clocked other than through an ICG cell whose enable a logic cell or a port drives, when
+a group holds more flops than listed, or when fewer gates clock flops than the list gives. On the 850 MHz design it
+first writes the list again from the synthesized netlist and fails when it differs from the committed one. ``make
+check-clock-gating-case`` shows it failing on a copy of the final netlist with one gate bypassed and another's enable
+tied high. CI runs both on the placed netlist. The clock tree must keep insertion delay within 350 ps and skew within
+80 ps, so that the slice balances with the transaction layer and the memory controller on the same clock.
 
 Resets
 ------

@@ -165,7 +165,8 @@ eco-scan-shift: $(ECO_FINAL_DIR)/$(TOP).def
 ECO_CHECK_DIR = $(ECO_DIR)/checks
 ECO_TRACE_CASE_DIR = $(SIM_DIR)/eco_trace_case
 
-.PHONY: eco-project-checks eco-check-clock-tree eco-check-vt-share eco-four-state eco-trace-compare-case
+.PHONY: eco-project-checks eco-check-clock-tree eco-check-vt-share eco-check-clock-gating eco-four-state \
+  eco-trace-compare-case
 
 eco-check-clock-tree: $(ECO_FINAL_DIR)/$(TOP).def
 	@mkdir -p $(ECO_CHECK_DIR)
@@ -178,6 +179,12 @@ eco-check-vt-share: $(ECO_FINAL_DIR)/$(TOP).def
 	$(PNR_ENV) FINAL_DEF=$(ECO_FINAL_DIR)/$(TOP).def $(OPENROAD) -no_splash -exit scripts/check_vt_share.tcl \
 	  > $(ECO_CHECK_DIR)/vt_share.log 2>&1; status=$$?; \
 	  grep -E '^(pass|fail|info) ' $(ECO_CHECK_DIR)/vt_share.log; test $$status -eq 0
+
+eco-check-clock-gating: $(ECO_FINAL_DIR)/$(TOP).def
+	@mkdir -p $(ECO_CHECK_DIR)
+	MODE=check NETLIST=$(ECO_FINAL_DIR)/$(TOP).v EXPECTED=$(CLOCK_GATING_LIST) $(CHECK_CLOCK_GATING) \
+	  > $(ECO_CHECK_DIR)/clock_gating.log 2>&1; status=$$?; \
+	  grep -E '^(pass|fail|info) ' $(ECO_CHECK_DIR)/clock_gating.log; test $$status -eq 0
 
 eco-four-state:
 	$(MAKE) --no-print-directory four-state FOUR_STATE_PATCH="$(ECO_RTL_PATCHES)" FOUR_STATE_DIR=$(SIM_DIR)/$(ECO)_four_state
@@ -200,7 +207,8 @@ eco-trace-compare-case: $(ECO_SOURCE)/design.json
 # the runs on the ECO RTL are shared by the grades and run with the 850 MHz design
 ECO_RTL_CHECKS ?= eco-four-state eco-trace-compare eco-trace-compare-case
 
-eco-project-checks: eco-check-wiring eco-check-wiring-case eco-check-clock-tree eco-check-vt-share $(if $(GRADE),,$(ECO_RTL_CHECKS)) \
+eco-project-checks: eco-check-wiring eco-check-wiring-case eco-check-clock-tree eco-check-vt-share eco-check-clock-gating \
+  $(if $(GRADE),,$(ECO_RTL_CHECKS)) \
   $(ECO_FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory eco-scan-shift
 	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(ECO_FINAL_DIR)/$(TOP).v \

@@ -224,10 +224,75 @@ check-vt-share-case: $(FINAL_DIR)/$(TOP).def
 	  status=$$?; grep -E '^fail ' $(CHECK_VT_SHARE_DIR)/tight.log; \
 	  test $$status -ne 0 && test "$$(grep -c '^fail ' $(CHECK_VT_SHARE_DIR)/tight.log)" -eq 1
 
+# Clock gating: every flop of the register groups that the netlist of the frozen RTL gates
+# is clocked through an ICG cell with a driven enable, and no fewer gates clock flops. The
+# list is written from the 850 MHz synthesized netlist of the frozen RTL by make
+# clock-gating-list, and the check of that design first shows that the committed list is
+# still the one that the netlist gives. The project checks read the final netlist, CI the
+# placed one.
+CLOCK_GATING_LIST = scripts/clock_gating.list
+CLOCK_GATING_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+CLOCK_GATING_NEEDS ?= $(FINAL_DIR)/$(TOP).def
+CHECK_CLOCK_GATING_DIR ?= $(BUILD)/check_clock_gating
+CHECK_CLOCK_GATING = $(PNR_ENV) $(OPENROAD) -no_splash -exit scripts/check_clock_gating.tcl
+CLOCK_GATING_CASE_GATES = 'u_tracker.entry[0].u_entry.u_clock_gate.u_cell' 'u_write_buffer.u_dma_input_gate.u_cell'
+CLOCK_GATING_CASE_LOG = $(CHECK_CLOCK_GATING_DIR)/bypassed.log
+
+.PHONY: clock-gating-list check-clock-gating check-clock-gating-case clock-gating-run
+
+check-clock-gating: $(STAMPS)/check_clock_gating.passed
+
+clock-gating-list: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECK_CLOCK_GATING_DIR)
+	test -z "$(GRADE)"
+	MODE=write NETLIST=$(SYNTH_NETLIST) EXPECTED=$(CLOCK_GATING_LIST) $(CHECK_CLOCK_GATING) \
+	  > $(CHECK_CLOCK_GATING_DIR)/list.log 2>&1; status=$$?; \
+	  grep -E '^(fail|info) ' $(CHECK_CLOCK_GATING_DIR)/list.log; test $$status -eq 0
+
+$(STAMPS)/check_clock_gating.sha: $(FINAL_DIR)/$(TOP).def $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(FINAL_DIR)/$(TOP).v $(if $(GRADE),,$(SYNTH_NETLIST)) scripts/check_clock_gating.tcl \
+	  $(CLOCK_GATING_LIST),)
+
+$(STAMPS)/check_clock_gating.passed: $(STAMPS)/check_clock_gating.sha
+	rm -f $@
+	$(MAKE) --no-print-directory clock-gating-run
+	touch $@
+
+# the list against the synthesized netlist (850 MHz alone), then the netlist against the list
+clock-gating-run: $(SYNTH_NETLIST) $(CLOCK_GATING_NEEDS)
+	@mkdir -p $(CHECK_CLOCK_GATING_DIR)
+	$(if $(GRADE),,MODE=write NETLIST=$(SYNTH_NETLIST) EXPECTED=$(CHECK_CLOCK_GATING_DIR)/frozen.list \
+	  $(CHECK_CLOCK_GATING) > $(CHECK_CLOCK_GATING_DIR)/list.log 2>&1 \
+	  || { grep -E '^(fail|info) ' $(CHECK_CLOCK_GATING_DIR)/list.log; exit 1; }; \
+	  diff $(CLOCK_GATING_LIST) $(CHECK_CLOCK_GATING_DIR)/frozen.list \
+	  && echo "pass clock_gating_list: $(CLOCK_GATING_LIST) is the list of $(SYNTH_NETLIST)")
+	MODE=check NETLIST=$(CLOCK_GATING_NETLIST) EXPECTED=$(CLOCK_GATING_LIST) $(CHECK_CLOCK_GATING) \
+	  > $(CHECK_CLOCK_GATING_DIR)/check.log 2>&1; status=$$?; \
+	  grep -E '^(pass|fail|info) ' $(CHECK_CLOCK_GATING_DIR)/check.log; test $$status -eq 0
+
+# The check must fail on a copy of the netlist with the first gate bypassed and the
+# second gate's enable tied high: on the groups of both gates, on the flops and on the
+# number of gates, and on nothing else.
+check-clock-gating-case: $(CLOCK_GATING_NEEDS)
+	@mkdir -p $(CHECK_CLOCK_GATING_DIR)
+	python3 tests/cases/bypassed_gate.py $(CLOCK_GATING_NETLIST) $(CHECK_CLOCK_GATING_DIR)/bypassed.v \
+	  $(CLOCK_GATING_CASE_GATES) > $(CLOCK_GATING_CASE_LOG)
+	MODE=check NETLIST=$(CHECK_CLOCK_GATING_DIR)/bypassed.v EXPECTED=$(CLOCK_GATING_LIST) $(CHECK_CLOCK_GATING) \
+	  >> $(CLOCK_GATING_CASE_LOG) 2>&1; status=$$?; grep -E '^(bypassed|tied|fail)[: ]' $(CLOCK_GATING_CASE_LOG); \
+	  test $$status -ne 0 \
+	  && test "$$(grep -c '^fail gated_group: u_tracker\.entry\[\*\]\.u_entry\.' $(CLOCK_GATING_CASE_LOG))" -eq 5 \
+	  && grep -q '^info gated_group: u_tracker\.entry\[0\]\.u_entry\..* is clocked from port clk$$' $(CLOCK_GATING_CASE_LOG) \
+	  && test "$$(grep -c '^fail gated_group: u_write_buffer\.dma_input_' $(CLOCK_GATING_CASE_LOG))" -eq 2 \
+	  && grep -q '^info gated_group: u_write_buffer\.dma_input_.* whose enable is tied by ' $(CLOCK_GATING_CASE_LOG) \
+	  && grep -q '^fail gated_flops: ' $(CLOCK_GATING_CASE_LOG) \
+	  && grep -q '^fail clock_gates: 114 gates clock flops, at least 116$$' $(CLOCK_GATING_CASE_LOG) \
+	  && test "$$(grep -c '^fail ' $(CLOCK_GATING_CASE_LOG))" -eq 9
+	rm -f $(CHECK_CLOCK_GATING_DIR)/bypassed.v
+
 # The chains are shifted through the final netlist. The runs on the RTL alone are the
 # same for every grade, since the grades share the RTL, and run with the 850 MHz design.
 LAYOUT_CHECKS = check-floorplan check-floorplan-case spare-case check-clock-tree check-clock-tree-case \
-  check-vt-share check-vt-share-case
+  check-vt-share check-vt-share-case check-clock-gating check-clock-gating-case
 RTL_CHECKS = four-state four-state-case trace-compare trace-compare-case credit-case
 
 project-checks: $(LAYOUT_CHECKS) $(if $(GRADE),,$(RTL_CHECKS)) $(FINAL_DIR)/$(TOP).def
