@@ -86,6 +86,9 @@ Records
 * ``eco-fix-1.rst`` makes the reserve disable a metal-only fix of each grade's ECO revision of release 1.2, on the
   build of run full-7: the start digests, the spares taken, the timing against release 1.2, the hold step, the new
   tests on the ECO revision's RTL and the trace comparison.
+* ``clock-gating-1.rst`` is the first run of the own check of clock gating, on the six final netlists of a rebuild
+  that matched the release 1.2 digests, with its bad input and two changes of the RTL that it catches. It changed no
+  layout, so it has no row above.
 
 (1) The router's own count; the sign-off DRC deck did not finish on route-1 and was not run on scan-order, on the
 1 GHz runs 1ghz-1 to 1ghz-5 or on eco-fix-1.

@@ -108,6 +108,12 @@ check:
   frozen RTL with the register forced to 1 from time zero, not written over
   the ring; the bench's own tests write it.
 - The sign-off's DRC deck ran on a sample of the die's windows, by its own draw.
+- The clock-gating check holds the register groups that the frozen RTL gates, not
+  registers added later. It passes a gate whose enable logic is always 1 without
+  a tie cell, and it does not read a gate's test enable. A gate that stays shut
+  in shift is left to the scan shift check: with the DMA input gate's test
+  enable tied low in a copy of the 850 MHz final netlist, that check failed on
+  8 of 16 chains ([runs/clock-gating-1.rst](runs/clock-gating-1.rst)).
 - Each ECO stage names the registers and cut points of its own change
   (`flow/eco.tcl`, `flow/eco_fix.tcl`), and the fix's stage finds its terms in
   the ECO revision's netlist by their function. The equivalence checks of each
@@ -139,7 +145,8 @@ The sign-off's figures of the first four columns are from the release runs of
 1.2 at commit 6e31180, on the build of run full-7 (commit 6eab919), which run
 full-8 gave again for the 850 MHz base and ECO revision and the 1 GHz base.
 Those of the fixes are from their sign-off runs of full-8. The own checks' figures are from runs full-7
-and full-8. Setup is at SS, 0.63 V and 100 C, and hold at FF.
+and full-8, and those of clock gating from run clock-gating-1
+([runs/clock-gating-1.rst](runs/clock-gating-1.rst)). Setup is at SS, 0.63 V and 100 C, and hold at FF.
 
 | target (specification) | limit | base, 850 MHz | ECO, 850 MHz | base, 1 GHz | ECO, 1 GHz | fix, 850 MHz | fix, 1 GHz | judged by |
 |---|---|---|---|---|---|---|---|---|
@@ -151,6 +158,7 @@ and full-8. Setup is at SS, 0.63 V and 100 C, and hold at FF.
 | write throughput (lowest phase) | >= 500 per 1000 cycles | 500 | 500 | 500 | 500 | 500 | 500 | sign-off, bench test=workload |
 | latency, handshake to `mc_req_valid` | <= 9 cycles | 9 | 9 | 9 | 9 | 9 | 9 | sign-off, bench test=latency |
 | scan chains | 16, at most 800 flops | 16, longest 666 (45 spare flops among 9,878) | 16, longest 666 | 16, longest 667 (46 spare flops among 9,879) | 16, longest 667 | 16, longest 666 | 16, longest 667 | own check (scan shift) |
+| clock gating | ICG cells throughout: every flop of the register groups that the frozen RTL's netlist gates, and at least as many gates | 7,829 of 7,829 flops in 100 groups through 116 gates | the same | the same | the same | the same | the same | own check (clock gating) |
 | SLVT share | <= 35% of cells | 2.6% | 2.6% | 6.5% | 6.5% | 2.6% | 6.5% | own check |
 | outline (die) | <= 72,200 um2 | 285.55 x 252.72 um, 72,165 um2 | the same | the same | the same | the same | the same | sign-off (goal, frozen), own check |
 | pin edges | host north, memory south, DMA west, ring east | all 1,991 signal pins on their edge (1,993 DEF pins with VDD and VSS) | the same pins (frozen) | the same pins (frozen against the 850 MHz base) | the same pins (frozen) | the same pins (frozen) | the same pins (frozen) | own check, sign-off |
@@ -228,6 +236,8 @@ whose pins it keeps.
 | `make early` | the sign-off's constraint checks on the synthesized netlist |
 | `make place` | fixed floorplan, power grid, scan swap, placement with stitched chains |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
+| `make check-clock-gating`, `make check-clock-gating-case` | every flop of the register groups that the frozen RTL's netlist gates clocked through an ICG cell in the final netlist, and no fewer gates; the same check failing on a copy with one gate bypassed and another's enable tied high |
+| `make clock-gating-list` | `scripts/clock_gating.list`, the gated register groups written from the synthesized netlist of the frozen RTL |
 | `make cts route final gds views` | clock tree with the chains stitched again by leaf, routing, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make spare-case` | the spare stage stopped on its bad input, a cluster register that matches nothing |
 | `make eco` | the ECO revision bound to the spares of the base's final database and routed in metal only, to GDS and its views in `build/eco` |
@@ -246,12 +256,12 @@ The test command is `make ci`. It runs `signoff run signoff/snoop_filter_slice.t
 --only lock,design,bench,coverage,mutants`, the ECO revision's design, bench and
 coverage checks, the fixed revision's design, bench, coverage and mutants checks,
 the flow through placement, the equivalence check, `signoff run --early` on the
-placed DEF, the floorplan check with its bad input, and the 1 GHz grade through
+placed DEF, the floorplan check with its bad input, the clock-gating check on the
+placed netlist with its bad input, and the 1 GHz grade through
 placement with `signoff run --early` on it and every bench run of the base and
 of the fixed revision at the grade's 1.000 ns, and prints one line of passed and
 failed steps. The steps run in six lanes side by side within about 15 threads.
-From a fresh clone of 7d49993 with an empty home folder, beside the build and
-sign-off runs of run full-8, `.ci/run` passed 12 of 12 in 22 min 15 s, the
-fixed revision's lane being the longest. It has not been timed on an otherwise
-idle machine, where release 1.2's passed in 7 min 43 s; the fixed revision's
-bench and second run of mutants add to that.
+From a fresh clone of d53d521 with an empty home folder, on a machine that ran
+nothing else but a few checks of seconds, `.ci/run` passed 13 of 13 in 15 min
+39 s, the fixed revision's lane being the longest
+([runs/clock-gating-1.rst](runs/clock-gating-1.rst)).
