@@ -60,9 +60,9 @@ data bits under 7 check bits of a (39,32) Hsiao code.
 ========== ======================================
 bits       field
 ========== ======================================
-26:0       tag
-30:27      presence, one bit for each host 3 to 0
-31         exclusive
+0          exclusive
+4:1        presence, one bit for each host 3 to 0
+31:5       tag
 38:32      check bits
 ========== ======================================
 
@@ -1049,6 +1049,41 @@ periods at run time: 0.281 to 0.563 ns at 1.176 ns and 0.321 to 0.643 ns at 1.00
 phase enters that window within 6 and 19 ring cycles. The search gives up after 40 ring cycles with a named bench
 failure. With a ring period of five core periods the phase stays where it starts, which at 1.000 ns is outside the
 window, and the run fails at its first step.
+
+Directory ECC bench
+-------------------
+
+The testbench builds its line addresses from small tag numbers, so the data bits that hold the upper tag bits stay 0
+in the entries that it looks up (entry layout in section Requests and directory actions), and many terms of each
+syndrome equation never see a 1. A fault that puts an OR in place of the XOR between data bits 21 and 22 of the
+seventh syndrome bit, ``syndrome[6]``, passes every run of it. A
+second bench of the same top, ``directory_ecc_tb`` in ``tb/directory_ecc_tb.sv``, fills entries whose data bits take
+many values and checks the directory's ECC at the ports alone. It has one run, ``+seed=1``, at the period that it is
+given, with the ring clock of section Testbench clocks, and it sends one request at a time.
+
+- Clean entries. Sixteen sets hold 1 to 8 lines each, 79 lines in all, so that every way of a set holds a line in
+  some sets. The first 27 tags each have one bit set, walking over the 27 tag bits, the next two are all ones and
+  alternating ones, and the rest are random. Each line is installed by reads shared from a random set of hosts, or by
+  one read own. Each line is then read again by a listed host, which writes nothing, and is then hit by a DMA write,
+  which must snoop exactly its listed hosts. ``SEC_COUNT``, ``DED_COUNT``, ``ECC_LOG`` and ``STICKY[1:0]`` must stay
+  0, and ``DIR_WRITE_COUNT`` must count the decisions' writes alone.
+- Injected errors. Each of the 7 one-bit and 21 two-bit masks of ``ERR_INJECT`` is taken by the install of a line in
+  a set of its own, in a way from 0 to 7 behind clean lines. A read again by its host must find a one-bit error
+  corrected and written back, or a two-bit error making the way count as empty, so that the read installs its host
+  there again. ``SEC_COUNT`` or ``DED_COUNT``, ``DIR_WRITE_COUNT``, ``ECC_LOG`` with set, way and kind, and
+  ``STICKY[1:0]`` must follow, and a DMA write must then hit the line.
+
+Every completion, snoop and memory request is compared with the expected one after each request. The sign-off
+settings name the bench as an extra bench, so the sign-off's coverage and mutants checks run it for every
+configuration, at the configuration's period, and its bench check does not. At a release the coverage and mutant
+figures of the main bench alone bind. ``make directory-ecc`` runs it in the simulator, and ``make directory-ecc-case``
+must see it fail on ``tests/cases/syndrome_or.patch``, the fault above, at the check of ``SEC_COUNT`` after the clean
+entries are installed. The same fault stands in the base configuration as a fault of the sign-off's own, with that
+command. ``make directory-ecc-xor-faults`` runs the bench on every fault that puts an OR in place of one XOR of the
+encoder's or the decoder's equations.
+
+``ERR_INJECT`` flips check bits alone, so no port can give a data bit in error, and the correction of data bits is not
+seen at the ports: neither bench checks it.
 
 Protocol model results
 ----------------------

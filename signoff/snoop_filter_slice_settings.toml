@@ -62,3 +62,11 @@ reason = "held in ring-side flops from the request until the acknowledge; the co
 scheme = "qualified"
 from = ["u_ring_node.core_response_data", "u_ring_node.core_response_error"]
 reason = "held in core-side flops until the request falls; the ring side takes them on the synchronized acknowledge"
+
+# the directory ECC at the ports, with tags over all 27 bits: the main bench's tags are at most
+# 12, so most terms of each syndrome equation see no 1 there
+[[extra_bench]]
+top = "directory_ecc_tb"
+files = ["tb/models/fakeram7_2048x39.v", "tb/models/fakeram7_64x256.v", "tb/models/ICGx1_ASAP7_75t_L.v", "tb/directory_ecc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
