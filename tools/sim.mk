@@ -4,7 +4,8 @@ BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json")
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 .PHONY: scan-shift scan-shift-case four-state four-state-case trace-compare trace-compare-case credit-case \
-  eco-trace-compare fix-trace-compare fix-trace-compare-case
+  eco-trace-compare fix-trace-compare fix-trace-compare-case directory-ecc directory-ecc-case \
+  directory-ecc-xor-faults
 
 # a copy of the RTL in folder $(1), with the patches $(2) applied in turn
 define rtl_copy
@@ -123,6 +124,53 @@ credit-case:
 	cd $(CREDIT_CASE_DIR) && ! $(SIM_RUN) --top $(BENCH_TOP) -f files.f +test=core_reset +keep_mc_over_reset \
 	  +period_ns=1.176 > run.log 2>&1
 	grep -m 1 'more than its 16 places' $(CREDIT_CASE_DIR)/run.log
+
+# The directory ECC bench, the sign-off's extra bench, on a copy of the RTL with
+# DIRECTORY_ECC_PATCH applied, at this build's period. Its top, files and arguments are
+# those of [[extra_bench]] in the sign-off settings.
+DIRECTORY_ECC_PATCH ?=
+DIRECTORY_ECC_DIR ?= $(SIM_DIR)/directory_ecc
+EXTRA_BENCH = $(shell python3 -c 'import tomllib; \
+  bench = tomllib.load(open("signoff/$(TOP)_settings.toml", "rb"))["extra_bench"][0]; print($(1))')
+
+directory-ecc:
+	$(call rtl_copy,$(DIRECTORY_ECC_DIR)/source,$(DIRECTORY_ECC_PATCH))
+	{ python3 scripts/port_trace.py sources $(DIRECTORY_ECC_DIR)/source; \
+	  printf '%s\n' $(abspath $(call EXTRA_BENCH," ".join(bench["files"]))); } > $(DIRECTORY_ECC_DIR)/files.f
+	cd $(DIRECTORY_ECC_DIR) && $(SIM_RUN) --top $(call EXTRA_BENCH,bench["top"]) -f files.f \
+	  $(call EXTRA_BENCH," ".join(bench["plusargs"])) +period_ns=$(CORE_PERIOD_NS) > run.log 2>&1; \
+	  status=$$?; grep -E '^(run|ERROR|checked|BENCH)' run.log; \
+	  test $$status -eq 0 && test "$$(tail -n 1 run.log)" = "BENCH PASS"
+
+# the same run must fail on a copy with an OR in place of one XOR of the syndrome, on
+# clean entries, which the main bench passes
+DIRECTORY_ECC_CASE_DIR = $(SIM_DIR)/directory_ecc_case
+
+directory-ecc-case:
+	mkdir -p $(SIM_DIR)
+	! $(MAKE) --no-print-directory directory-ecc DIRECTORY_ECC_PATCH=tests/cases/syndrome_or.patch \
+	  DIRECTORY_ECC_DIR=$(DIRECTORY_ECC_CASE_DIR) > $(SIM_DIR)/directory_ecc_case.log 2>&1
+	grep -m 1 '^ERROR .*: clean entries installed, SEC_COUNT: ' $(DIRECTORY_ECC_CASE_DIR)/run.log
+
+# The directory ECC bench on every fault that puts an OR in place of one XOR of the
+# SEC-DED encoder or decoder, outside CI. Each must make the run fail with BENCH FAIL;
+# a run that ends otherwise stops the target.
+XOR_FAULTS_DIR = $(SIM_DIR)/xor_faults
+XOR_FAULT_SOURCES = rtl/secded_decode.v rtl/secded_encode.v
+
+directory-ecc-xor-faults:
+	rm -rf $(XOR_FAULTS_DIR)
+	python3 scripts/xor_faults.py --output $(XOR_FAULTS_DIR)/patches $(XOR_FAULT_SOURCES)
+	ls $(XOR_FAULTS_DIR)/patches | sed 's/\.patch$$//' | xargs -P $(THREADS) -I NAME sh -c \
+	  '$(MAKE) --no-print-directory directory-ecc DIRECTORY_ECC_PATCH=$(XOR_FAULTS_DIR)/patches/NAME.patch \
+	    DIRECTORY_ECC_DIR=$(XOR_FAULTS_DIR)/NAME > $(XOR_FAULTS_DIR)/NAME.log 2>&1; \
+	  if grep -q "^BENCH PASS$$" $(XOR_FAULTS_DIR)/NAME/run.log; then echo "missed NAME"; \
+	  elif grep -q "^BENCH FAIL" $(XOR_FAULTS_DIR)/NAME/run.log; then echo "caught NAME"; \
+	  else echo "error NAME"; fi' | sort > $(XOR_FAULTS_DIR)/summary
+	cat $(XOR_FAULTS_DIR)/summary
+	@echo "$$(grep -c '^caught' $(XOR_FAULTS_DIR)/summary) caught, $$(grep -c '^missed' $(XOR_FAULTS_DIR)/summary) missed," \
+	  "$$(grep -c '^error' $(XOR_FAULTS_DIR)/summary) not run, of $$(ls $(XOR_FAULTS_DIR)/patches | wc -l) faults"
+	! grep -q '^error' $(XOR_FAULTS_DIR)/summary
 
 # The ECO revision's bench on the frozen RTL and on the patched copy. A run may differ
 # only from the first cycle in which the reserve refuses a candidate.
