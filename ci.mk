@@ -1,6 +1,6 @@
 CI_DIR = $(BUILD)/ci
 CI_CHECKS = function eco-function eco-fix-function place equiv early floorplan floorplan-case clock-gating grade-place \
-  grade-early grade-function grade-eco-fix-function
+  grade-early grade-function grade-eco-fix-function directory-ecc
 
 .PHONY: ci ci-bench ci-eco-fix-bench ci-marks ci-grade-description $(addprefix ci-,$(CI_CHECKS))
 
@@ -20,7 +20,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The checks run in six lanes side by side, with about 15 threads in all:
+# The checks run in seven lanes, at most six side by side, with about 15 threads in all:
 #   function                                              4
 #   eco-function                                          3
 #   eco-fix-function                                      4
@@ -28,6 +28,7 @@ ci:
 #   place, then equiv, early, floorplan, floorplan-case,
 #   clock-gating                                          3, then 2
 #   grade-place, grade-early, after place                 2
+#   directory-ecc, a few seconds                          1
 # Each bench spends most of its time compiling one large file of the model, so
 # these lanes gain little from more threads.
 # The 850 MHz stamps (synth, floorplan, place) are rewritten by every make that
@@ -47,6 +48,7 @@ CI_THREADS_floorplan-case = 2
 CI_THREADS_clock-gating = 2
 CI_THREADS_grade-place = 2
 CI_THREADS_grade-early = 2
+CI_THREADS_directory-ecc = 1
 CI_FLAGS_grade-place = -o $(FLOORPLAN_DIR)/$(TOP).odb
 CI_FLAGS_grade-early = -o $(FLOORPLAN_DIR)/$(TOP).odb
 CI_NEEDS_grade-place = place
@@ -113,6 +115,9 @@ ci-early: place $(DESIGN)
 	  > $(CI_DIR)/early.log 2>&1; status=$$?; tail -n 25 $(CI_DIR)/early.log; test $$status -eq 0
 
 ci-floorplan: check-floorplan
+
+# the directory ECC bench on the RTL, and failing on its bad input
+ci-directory-ecc: directory-ecc directory-ecc-case
 
 ci-floorplan-case: check-floorplan-case
 

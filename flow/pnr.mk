@@ -293,7 +293,7 @@ check-clock-gating-case: $(CLOCK_GATING_NEEDS)
 # same for every grade, since the grades share the RTL, and run with the 850 MHz design.
 LAYOUT_CHECKS = check-floorplan check-floorplan-case spare-case check-clock-tree check-clock-tree-case \
   check-vt-share check-vt-share-case check-clock-gating check-clock-gating-case
-RTL_CHECKS = four-state four-state-case trace-compare trace-compare-case credit-case
+RTL_CHECKS = four-state four-state-case trace-compare trace-compare-case credit-case directory-ecc directory-ecc-case
 
 project-checks: $(LAYOUT_CHECKS) $(if $(GRADE),,$(RTL_CHECKS)) $(FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_REPORT=$(CTS_DIR)/cts.log

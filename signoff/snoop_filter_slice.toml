@@ -17,3 +17,11 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# a fault of the directory decode on which the main bench passes every run: the directory
+# ECC bench, an extra bench that the bench check does not run, must fail on it
+[[fault]]
+name = "syndrome_or"
+patch = "tests/cases/syndrome_or.patch"
+command = "make directory-ecc"
+says = "clean entries installed, SEC_COUNT"

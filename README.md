@@ -107,6 +107,14 @@ check:
 - The trace comparison shows the fixed revision with the bit at 1 alike to the
   frozen RTL with the register forced to 1 from time zero, not written over
   the ring; the bench's own tests write it.
+- The main bench builds its line addresses from small tag numbers, and an OR in
+  place of one XOR of the directory decode (`tests/cases/syndrome_or.patch`)
+  passes all of its runs. The directory ECC bench (`tb/directory_ecc_tb.sv`,
+  specification, section Directory ECC bench) fails on it. The sign-off runs
+  that bench in its coverage and mutants checks alone, as an extra bench, not in
+  its bench or gate-level checks, and at a release only the main bench's
+  coverage and mutant figures bind. `ERR_INJECT` flips check bits alone, so no
+  bench shows a data bit corrected.
 - The sign-off's DRC deck ran on a sample of the die's windows, by its own draw.
 - The clock-gating check holds the register groups that the frozen RTL gates, not
   registers added later. It passes a gate whose enable logic is always 1 without
@@ -247,6 +255,8 @@ whose pins it keeps.
 | `make eco-fix-hold-case` | the fix's hold step binding spare delay cells under a raised hold target |
 | `make signoff` | all six databases to GDS and their views, the project's own checks on each and the six full sign-off runs, the three of a grade side by side and the two grades side by side; `RECORD="NAME ..."` records those configurations' figures |
 | `make scan-shift`, `make four-state`, `make trace-compare`, `make credit-case` | the project's own simulations (`trace-compare` against the frozen RTL of 73ec268) |
+| `make directory-ecc`, `make directory-ecc-case` | the directory ECC bench on the RTL, and the same bench failing on a copy with an OR in place of one XOR of the directory decode |
+| `make directory-ecc-xor-faults` | the directory ECC bench on every fault that puts an OR in place of one XOR of the SEC-DED encoder or decoder, outside CI |
 | `make eco-project-checks`, `make eco-fix-project-checks` | the own checks on the ECO revision, with `eco-trace-compare`, and on the fixed revision, with `fix-trace-compare` |
 | `make picture` | the layout picture (`runs/layout.png` is this picture, halved by `scripts/shrink_png.py`; `runs/layout-1ghz.png` is that of `make grade-picture`) |
 | `make model` | the two Murphi models, outside CI |
@@ -257,10 +267,13 @@ The test command is `make ci`. It runs `signoff run signoff/snoop_filter_slice.t
 coverage checks, the fixed revision's design, bench, coverage and mutants checks,
 the flow through placement, the equivalence check, `signoff run --early` on the
 placed DEF, the floorplan check with its bad input, the clock-gating check on the
-placed netlist with its bad input, and the 1 GHz grade through
+placed netlist with its bad input, the directory ECC bench with its bad input,
+and the 1 GHz grade through
 placement with `signoff run --early` on it and every bench run of the base and
 of the fixed revision at the grade's 1.000 ns, and prints one line of passed and
-failed steps. The steps run in six lanes side by side within about 15 threads.
+failed steps. The coverage and mutants checks run the directory ECC bench too,
+as the sign-off's extra bench. The steps run in seven lanes, at most six side by
+side, within about 15 threads.
 From a fresh clone of d53d521 with an empty home folder, on a machine that ran
 nothing else but a few checks of seconds, `.ci/run` passed 13 of 13 in 15 min
 39 s, the fixed revision's lane being the longest
