@@ -44,6 +44,13 @@ on the six configurations, so release 1.3 is not named. The fixes cost the
 ECO revisions 1.9 and 0.1 ps of setup at the final stage, and the reserve term
 9.5 and 2.1 ps ([runs/eco-fix-1.rst](runs/eco-fix-1.rst)).
 
+Since commit b8d4c87 the six sign-off configurations also run the directory ECC
+bench in their coverage and mutants checks, and the base configuration holds one
+fault of its own, an OR in place of one XOR of the directory decode. On all six,
+the design, bench, coverage, mutants and faults checks passed at b8d4c87 (run
+[directory-ecc-1](runs/directory-ecc-1.rst)). The whole sign-off has not been run
+on these configurations yet.
+
 **Release 1.2 (commit 6e31180): all four signed off.** In run full-7, `make
 signoff` from a clean checkout of 6eab919 built all four databases with the
 spares and gave SIGNOFF PASS on each configuration, with every own check
@@ -274,7 +281,6 @@ of the fixed revision at the grade's 1.000 ns, and prints one line of passed and
 failed steps. The coverage and mutants checks run the directory ECC bench too,
 as the sign-off's extra bench. The steps run in seven lanes, at most six side by
 side, within about 15 threads.
-From a fresh clone of d53d521 with an empty home folder, on a machine that ran
-nothing else but a few checks of seconds, `.ci/run` passed 13 of 13 in 15 min
-39 s, the fixed revision's lane being the longest
-([runs/clock-gating-1.rst](runs/clock-gating-1.rst)).
+From a fresh clone of b8d4c87 with an empty home folder, on a machine that ran
+nothing else, `.ci/run` passed 14 of 14 in 18 min 42 s, the fixed revision's
+lane being the longest ([runs/directory-ecc-1.rst](runs/directory-ecc-1.rst)).
