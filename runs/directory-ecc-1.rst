@@ -90,3 +90,25 @@ CI
    function: pass, 714 s
    eco-fix-function: pass, 1122 s
    ci: 14 passed, 0 failed
+
+Whole sign-off
+--------------
+
+``make THREADS=8 signoff`` in the same clone of b8d4c87 built the six databases and ran every own check and the six
+sign-off runs in 12,771 s (07:05 to 10:38 UTC) and exited 0. The base and ECO revisions of both grades matched the
+release 1.2 digests, and every own check passed, with ``directory-ecc`` and ``directory-ecc-case`` among the 850 MHz
+project checks. All six configurations gave SIGNOFF PASS (29 passed each), with the figures of run full-8:
+
+.. code-block:: text
+
+   configuration                     setup (ps)  hold (ps)  power (mW)
+   snoop_filter_slice                +143.3      +9.2       52.2
+   snoop_filter_slice_eco            +128.1      +9.4       52.2
+   snoop_filter_slice_eco_fix        +126.8      +9.4       52.2
+   snoop_filter_slice_1ghz           +27.8       +6.7       61.0
+   snoop_filter_slice_1ghz_eco       +26.9       +6.0       61.0
+   snoop_filter_slice_1ghz_eco_fix   +27.8       +5.8       61.0
+
+The base's faults check passed on ``syndrome_or``; its copy of the project lacked 457 built files of over 1 MB, which
+the command does not read. The gate-level runs were those of the main bench alone (24 items). ``signoff run
+--release`` was not run, so release 1.3 is not named.

@@ -91,7 +91,8 @@ Records
   layout, so it has no row above.
 * ``directory-ecc-1.rst`` is the first run of the directory ECC bench: the main bench passing on the fault that it
   was written for, the bench failing on that fault and on 185 of 185 OR-for-XOR faults of the SEC-DED equations, the
-  sign-off's function checks on the six configurations and CI. It changed no layout, so it has no row above.
+  sign-off's function checks on the six configurations, CI, and ``make signoff`` at b8d4c87 (SIGNOFF PASS on all
+  six, with the figures of full-8). It changed no layout, so it has no row above.
 
 (1) The router's own count; the sign-off DRC deck did not finish on route-1 and was not run on scan-order, on the
 1 GHz runs 1ghz-1 to 1ghz-5 or on eco-fix-1.

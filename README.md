@@ -48,8 +48,10 @@ Since commit b8d4c87 the six sign-off configurations also run the directory ECC
 bench in their coverage and mutants checks, and the base configuration holds one
 fault of its own, an OR in place of one XOR of the directory decode. On all six,
 the design, bench, coverage, mutants and faults checks passed at b8d4c87 (run
-[directory-ecc-1](runs/directory-ecc-1.rst)). The whole sign-off has not been run
-on these configurations yet.
+[directory-ecc-1](runs/directory-ecc-1.rst)). `make signoff` from a clean
+checkout of b8d4c87 then gave SIGNOFF PASS on all six configurations, with the
+figures of run full-8 and every own check passing, so all six are signed off at
+b8d4c87. `signoff run --release` has not been run.
 
 **Release 1.2 (commit 6e31180): all four signed off.** In run full-7, `make
 signoff` from a clean checkout of 6eab919 built all four databases with the
